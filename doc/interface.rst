@@ -1,0 +1,395 @@
+..
+   ===========================================================================
+   interface.rst : ports, registers and port behaviour of Mullet-IGU
+   ===========================================================================
+
+==========================================
+Mullet-IGU interface
+==========================================
+
+Mullet-IGU is the indirect gather run-ahead unit of one compute cluster. This
+document gives everything that is seen at its ports and registers: the top
+level ``igu_top`` that chip integration connects, and the hardened slice
+``igu_slice`` that the top instantiates eight times. It is written to be
+verified from. Sizes and timing budgets are derived in the specification.
+
+1 Conventions
+=============
+
+Every port is synchronous to ``core_clk`` unless its table says otherwise. A
+valid/ready pair transfers on a rising edge at which both are high. Once a
+valid is high, it and its payload stay unchanged until the transfer. Buses are
+packed, port ``b`` of a group of eight occupying bits ``[W*b+W-1 : W*b]``. All
+resets are active low, asserted asynchronously and released synchronously
+inside the unit.
+
+2 Top-level ports
+=================
+
+2.1 Clocks and resets
+---------------------
+
+The clock and reset ports are given in the following table.
+
+============== ===== ===== ====================================================
+Port           Dir   Width Description
+============== ===== ===== ====================================================
+core_clk       in    1     Core clock, 909 ps (10 ns in the scan modes)
+core_rst_n     in    1     Core-domain reset
+csr_rst_n      in    1     Register-domain reset, shared with the AXI4-Lite master
+csr_clk        out   1     Forwarded register clock, ``core_clk`` divided by two
+tap_tck        in    1     Test clock, 20 ns, asynchronous
+tap_trst_n     in    1     TAP reset
+============== ===== ===== ====================================================
+
+2.2 Bank request ports (west)
+-----------------------------
+
+Eight request ports, one per scratchpad bank, are given below. A request on
+port ``b`` always has ``addr[5:3] = b``.
+
+================ ===== ===== ==================================================
+Port             Dir   Width Description
+================ ===== ===== ==================================================
+bank_req_valid   out   8     Request valid, one bit a port
+bank_req_ready   in    8     Bank accepts the request
+bank_req_addr    out   320   40-bit byte address a port, 8-byte aligned
+bank_req_tag     out   88    11-bit tag a port, ``{slice[2:0], slot[7:0]}``
+================ ===== ===== ==================================================
+
+2.3 Bank response ports (west)
+------------------------------
+
+The bank returns one response for every accepted request, on the port that
+took the request, in any order and after any latency. The response ports are
+given below.
+
+================ ===== ===== ==================================================
+Port             Dir   Width Description
+================ ===== ===== ==================================================
+bank_rsp_valid   in    8     Response valid
+bank_rsp_ready   out   8     Unit accepts the response
+bank_rsp_data    in    512   64-bit read data a port
+bank_rsp_tag     in    88    The tag of the request that it answers
+================ ===== ===== ==================================================
+
+2.4 Index read port (west)
+--------------------------
+
+The index port is an AXI4 read-only master with single-beat, full-width
+(32-byte) incremental reads. ARLEN, ARSIZE, ARBURST and RLAST would carry only
+their default values and are left out. The ports are given below.
+
+============== ===== ===== ====================================================
+Port           Dir   Width Description
+============== ===== ===== ====================================================
+idx_arvalid    out   1     Read address valid
+idx_arready    in    1     Read address ready
+idx_araddr     out   40    Byte address, 32-byte aligned
+idx_arid       out   3     Number of the requesting slice
+idx_rvalid     in    1     Read data valid
+idx_rready     out   1     Read data ready
+idx_rdata      in    256   Eight 32-bit indices, index ``k`` in ``[32k+31:32k]``
+idx_rid        in    3     ID of the read
+idx_rresp      in    2     OKAY (0) or an error (2 or 3); 1 is taken as an error
+============== ===== ===== ====================================================
+
+The unit has at most 16 reads outstanding for each ID, 128 in all. Beats of
+one ID return in order, as AXI4 requires; beats of different IDs may
+interleave freely.
+
+2.5 Element streams (east)
+--------------------------
+
+Slice ``s`` drives stream ``s``. The ports are given below.
+
+============== ===== ===== ====================================================
+Port           Dir   Width Description
+============== ===== ===== ====================================================
+elem_valid     out   8     Element valid
+elem_ready     in    8     Execution array takes the element
+elem_data      out   512   64-bit element a stream
+============== ===== ===== ====================================================
+
+2.6 Descriptor registers, AXI4-Lite (north)
+-------------------------------------------
+
+The register port is an AXI4-Lite slave on ``csr_clk``, with 32-bit data. The
+protection signals are left out. The ports are given below.
+
+============== ===== ===== ====================================================
+Port           Dir   Width Description
+============== ===== ===== ====================================================
+csr_awvalid    in    1     Write address valid
+csr_awready    out   1     Write address ready
+csr_awaddr     in    12    Byte address
+csr_wvalid     in    1     Write data valid
+csr_wready     out   1     Write data ready
+csr_wdata      in    32    Write data
+csr_wstrb      in    4     Byte strobes
+csr_bvalid     out   1     Write response valid
+csr_bready     in    1     Write response ready
+csr_bresp      out   2     OKAY (0), SLVERR (2) or DECERR (3)
+csr_arvalid    in    1     Read address valid
+csr_arready    out   1     Read address ready
+csr_araddr     in    12    Byte address
+csr_rvalid     out   1     Read data valid
+csr_rready     in    1     Read data ready
+csr_rdata      out   32    Read data
+csr_rresp      out   2     OKAY (0) or DECERR (3)
+============== ===== ===== ====================================================
+
+2.7 Test ports (north)
+----------------------
+
+The TAP and scan ports are given below.
+
+============== ===== ===== ====================================================
+Port           Dir   Width Description
+============== ===== ===== ====================================================
+tap_tms        in    1     Test mode select, sampled on the rising edge of TCK
+tap_tdi        in    1     Test data in, sampled on the rising edge of TCK
+tap_tdo        out   1     Test data out, changes on the falling edge of TCK
+scan_en        in    1     Scan shift enable
+scan_mode      in    1     Scan test mode
+scan_in        in    36    Scan chain inputs
+scan_out       out   36    Scan chain outputs
+============== ===== ===== ====================================================
+
+Chains 0 to 3 are the top's. Chain ``4 + 4s + k`` is chain ``k`` of slice
+``s``. ``tap_tdo`` is driven low outside the Shift-IR and Shift-DR states.
+
+3 Descriptor registers
+======================
+
+Each slice has a block of eight registers at ``0x20 * s``; the common
+registers follow at ``0x100``. The map is given in the following table.
+
+======== ============= ====== =================================================
+Offset   Name          Access Fields
+======== ============= ====== =================================================
+0x00     IDX_BASE_LO   RW     [31:5] index array address bits 31:5; [4:0] read 0
+0x04     IDX_BASE_HI   RW     [7:0] index array address bits 39:32
+0x08     IDX_COUNT     RW     [31:0] number of indices in the stream
+0x0C     ELEM_BASE_LO  RW     [31:3] element base bits 31:3; [2:0] read 0
+0x10     ELEM_BASE_HI  RW     [7:0] element base bits 39:32
+0x14     ELEM_SHIFT    RW     [2:0] left shift applied to each index
+0x18     CONTROL       W      [0] START, reads as 0
+0x1C     STATUS        R      [0] BUSY, [1] DONE, [2] ERROR
+0x100    ID            R      0x49475501
+0x104    BUSY_ALL      R      [7:0] BUSY of each slice
+======== ============= ====== =================================================
+
+Every register resets to 0 with ``csr_rst_n``, except STATUS and BUSY_ALL,
+which reflect the core domain and read 0 while it is in reset. Bits above a
+field read as 0 and ignore writes. Write strobes apply byte by byte.
+
+The responses are as follows.
+
+- A write to an RW register of a slice whose BUSY is 1 returns SLVERR and
+  changes nothing.
+- A write of START = 1 returns SLVERR, and starts nothing, while the slice is
+  busy, while the core domain is in reset, or while memory BIST runs. A write
+  of START = 0, or without strobe 0, returns OKAY and does nothing.
+- A write to STATUS, ID or BUSY_ALL returns SLVERR. Any access to an unmapped
+  address returns DECERR, and a read of one returns 0.
+- The port takes one write and one read at a time. ``csr_awready`` and
+  ``csr_wready`` rise together, once both valids are high and no write
+  response waits. A read and a write accepted on the same edge are ordered
+  read first, so the read returns the value before the write.
+
+4 Streams
+=========
+
+4.1 Elements
+------------
+
+A stream is set by its descriptor. For ``i`` from 0 to ``IDX_COUNT - 1``, with
+``index[i]`` the 32-bit unsigned word at ``IDX_BASE + 4i``, element ``i`` is
+the 64-bit word that the bank ports return for the address
+
+    ``addr[i] = (ELEM_BASE + (index[i] << ELEM_SHIFT)) mod 2^40``, with bits
+    ``[2:0]`` cleared.
+
+The elements leave on ``elem_data`` in the order of ``i``, each exactly once.
+The index array is read in whole 32-byte beats from ``IDX_BASE`` upwards, so a
+final partial beat is read whole and its unused indices are dropped. Bank
+requests may be issued in any order within the run-ahead window.
+
+4.2 Start, done and errors
+--------------------------
+
+Writing START = 1 to an idle slice makes it busy. BUSY reads 1 on any read
+issued after the write response. The slice then loads its descriptor, which
+must not change until BUSY falls (writes are refused, as section 3 says). A
+stream of zero indices finishes at once. DONE and ERROR are cleared by START
+and set when the stream ends, as BUSY falls.
+
+An index beat with RRESP other than OKAY ends the stream with an error. The
+slice issues no further index reads or bank requests, delivers every element
+whose index came before the failing beat, and then sets DONE and ERROR.
+
+4.3 Ordering where requests meet
+--------------------------------
+
+The cases in which requests meet on one address or resource are settled as
+follows.
+
+- Two responses for one slice in one cycle: both are accepted if the bank
+  ports have room, and the slice takes one a cycle. The element order is set
+  by the stream, never by arrival.
+- A response for the slice's head slot is served before every other response
+  for that slice, including one that waits at the pins with ``bank_rsp_ready``
+  low (section 5.3).
+- Two slices requesting one bank: the allocator grants the bank to one of them
+  a cycle, round robin, so the order between slices is free.
+- Several slices reading the same element address: each gets its own request
+  and response. The order of those requests at the bank is free.
+- A descriptor write while the slice runs: refused with SLVERR.
+- A START while the port stage drains after a core reset: held. The slice
+  reads BUSY = 1 at once, and starts when the drain ends (section 5.4).
+- A read of STATUS during a core reset returns 0. A read during a
+  register-domain reset is not accepted (its ready is low).
+
+5 Reset and port behaviour
+==========================
+
+5.1 Resets
+----------
+
+Each reset and its minimum length are given below. A reset of one domain
+alone leaves the others running.
+
+============ =============== ==================================================
+Reset        Minimum length  Effect
+============ =============== ==================================================
+core_rst_n   8 core cycles   Slices, allocator, crossbar queues, start logic
+                             and BIST controller. Streams end without DONE.
+csr_rst_n    8 core cycles   Descriptor registers and the AXI4-Lite port.
+                             Running streams continue.
+tap_trst_n   1 TCK cycle     TAP controller and instruction register
+both         8 core cycles   All of the above, the port stage and the divider
+============ =============== ==================================================
+
+While a domain is in reset, the ready outputs of its ports are low. The
+AXI4-Lite valid and ready outputs fall asynchronously with ``csr_rst_n`` and
+stay low until two ``csr_clk`` edges after its release, whether the register
+clock runs or not.
+
+5.2 The register clock
+----------------------
+
+``csr_clk`` is ``core_clk`` divided by two and runs through a reset of either
+domain alone. It stops low while both resets are asserted, and restarts with
+its first rising edge two core cycles after one of them is released. A master
+that resets synchronously therefore needs ``core_rst_n`` released at least
+eight core cycles (four ``csr_clk`` edges) before ``csr_rst_n`` at power-on
+and after a joint reset. Integration must order the two releases so.
+
+5.3 Port stage
+--------------
+
+The port stage is the bank request output registers, the bank response skid
+buffers, the index read address register and read-data skid buffer, and a
+count of responses owed on each port. It is reset only while both
+``core_rst_n`` and ``csr_rst_n`` are asserted. The scratchpad banks and the
+index memory must be reset whenever that joint reset is asserted, since AXI4
+requires both ends of an interface to share one reset.
+
+Each bank response port holds two skid entries and one entry kept for a head
+response. A response that waits with ``bank_rsp_ready`` low is sampled; if it
+answers its slice's head slot, ``bank_rsp_ready`` rises in the next cycle and
+the response enters the kept entry. A response that completes its slice's
+head slot leaves on ``elem_data`` within 9 core cycles of the first edge at
+which its ``bank_rsp_valid`` is high, while ``elem_ready`` is high.
+
+5.4 Core reset alone
+--------------------
+
+Through a core reset alone the port stage completes every request that it
+presents, withdraws no valid, and then accepts and discards every response
+and index beat still owed. START is held, and the slices stay idle, until all
+counts of owed responses are zero. The execution array shares ``core_rst_n``,
+since an element stream loses its valid in a core reset.
+
+6 TAP instructions
+==================
+
+The instruction register is 4 bits long and captures 0b0001. The instructions
+are given below; every other code selects BYPASS.
+
+============== ====== ======= =================================================
+Instruction    Code   DR bits Function
+============== ====== ======= =================================================
+IDCODE         0x1    32      0x100A7001; selected after a TAP reset
+MBIST_START    0x8    1       Update-DR with 1 starts a BIST run
+MBIST_STATUS   0x9    26      [0] DONE, [1] RUNNING, [25:2] FAIL of macro 0 to 23
+BYPASS         0xF    1       Bypass register
+============== ====== ======= =================================================
+
+Macro ``m = 3s + k`` is macro ``k`` of slice ``s``: 0 the index queue, 1 the
+even reorder bank, 2 the odd one. A BIST run clears DONE and every FAIL bit,
+then runs March C- with a solid and a checkerboard background over all 24
+macros in parallel, and sets DONE. MBIST_START is ignored while any slice is
+busy or a run is in progress. The run takes the macros over, so streams must
+not be started during it; START is refused then.
+
+7 Slice ports
+=============
+
+Every slice port but ``elem_ready`` leaves a register on one side and enters
+one on the other. Single-bit pulses last one core cycle. The ports are given
+below, west edge first.
+
+================== ===== ===== ================================================
+Port               Dir   Width Description
+================== ===== ===== ================================================
+core_clk           in    1     Core clock
+core_rst_n         in    1     Synchronous core reset from the top
+cfg_start          in    1     Pulse: load the descriptor and start
+cfg_idx_base       in    35    Index array address bits 39:5, static
+cfg_idx_count      in    32    Index count, static
+cfg_elem_base      in    37    Element base bits 39:3, static
+cfg_elem_shift     in    3     Index shift, static
+stat_busy          out   1     Stream running
+stat_done          out   1     Pulse: stream ended
+stat_error         out   1     The ended stream had an index error
+fetch_valid        out   1     Pulse: one index read request
+fetch_addr         out   35    Its address bits 39:5
+fetch_credit       in    1     Pulse: the top freed one fetch request entry
+beat_valid         in    1     Pulse: one index beat
+beat_data          in    256   Its eight indices
+beat_error         in    1     The beat had an error response
+beat_credit        out   1     Pulse: one staging entry freed
+alloc_new_valid    out   1     Pulse: a window entry was added
+alloc_new_bank     out   3     Its bank
+alloc_grant_valid  in    1     Pulse: issue the oldest entry of a bank
+alloc_grant_bank   in    3     That bank
+req_valid          out   1     Pulse: a bank request
+req_addr           out   37    Its address bits 39:3
+req_slot           out   8     Its reorder slot
+rsp_valid          in    1     Pulse: a response
+rsp_slot           in    8     Its slot
+rsp_data           in    64    Its data
+rsp_head_slot      out   8     The slot at the reorder head
+mbist_en           in    1     Collars select the BIST inputs
+mbist_we           in    1     BIST write
+mbist_re           in    1     BIST read
+mbist_addr         in    7     BIST address
+mbist_checker      in    1     Checkerboard background
+mbist_value        in    1     Background value
+mbist_compare      in    1     Compare the read that this command issues
+mbist_clear        in    1     Clear the fail flags
+mbist_fail         out   3     Sticky fail flag of each macro
+scan_en            in    1     Scan shift enable
+scan_mode          in    1     Scan test mode
+scan_in            in    4     Chain inputs
+scan_out           out   4     Chain outputs
+elem_valid         out   1     Element valid (east)
+elem_ready         in    1     Element ready (east), to the output enable
+elem_data          out   64    Element (east)
+================== ===== ===== ================================================
+
+The top gives each slice two fetch credits and two beat credits after a core
+reset. A grant for bank ``b`` is sent only against a reported entry of bank
+``b`` that has not yet been granted, so every grant finds an entry.

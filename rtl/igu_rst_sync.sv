@@ -1,0 +1,28 @@
+// ============================================================================
+// igu_rst_sync.sv : reset synchronizer, asynchronous assert
+// ============================================================================
+// In the scan modes the output is held released so that scan controls every
+// flop of the domain.
+module igu_rst_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n_out = stage2 | scan_mode;
+
+endmodule
