@@ -94,9 +94,9 @@ idx_rid        in    3     ID of the read
 idx_rresp      in    2     OKAY (0) or an error (2 or 3); 1 is taken as an error
 ============== ===== ===== ====================================================
 
-The unit has at most 16 reads outstanding for each ID, 128 in all. Beats of
-one ID return in order, as AXI4 requires; beats of different IDs may
-interleave freely.
+The unit has at most 16 reads outstanding for each ID, 128 in all, and issues
+at most one read every four cycles for each ID. Beats of one ID return in
+order, as AXI4 requires; beats of different IDs may interleave freely.
 
 2.5 Element streams (east)
 --------------------------
@@ -212,8 +212,9 @@ the 64-bit word that the bank ports return for the address
     ``[2:0]`` cleared.
 
 The elements leave on ``elem_data`` in the order of ``i``, each exactly once.
-The index array is read in whole 32-byte beats from ``IDX_BASE`` upwards, so a
-final partial beat is read whole and its unused indices are dropped. Bank
+The index array is read in whole 32-byte beats from ``IDX_BASE`` upwards,
+with addresses modulo 2^40, so a final partial beat is read whole and its
+unused indices are dropped. Bank
 requests may be issued in any order within the run-ahead window.
 
 4.2 Start, done and errors
@@ -242,7 +243,8 @@ follows.
   for that slice, including one that waits at the pins with ``bank_rsp_ready``
   low (section 5.3).
 - Two slices requesting one bank: the allocator grants the bank to one of them
-  a cycle, round robin, so the order between slices is free.
+  a cycle, by a priority that rotates every cycle, so the order between slices
+  is free.
 - Several slices reading the same element address: each gets its own request
   and response. The order of those requests at the bank is free.
 - A descriptor write while the slice runs: refused with SLVERR.
