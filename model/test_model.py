@@ -1,0 +1,186 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py : hand cases for the reference and throughput models
+# ============================================================================
+
+import contextlib
+import io
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import igu_perf  # noqa: E402
+import igu_ref  # noqa: E402
+from igu_ref import Descriptor, IndexMemory, bank_data, expected_stream  # noqa: E402
+
+
+def memory_with(base, indices, errors=()):
+    memory = IndexMemory()
+    memory.store_indices(base, indices)
+    memory.errors = {base + 32 * beat for beat in errors}
+    return memory
+
+
+# ============================================================================
+# Bank data function
+# ============================================================================
+
+class BankData(unittest.TestCase):
+
+    def test_splitmix64_outputs(self):
+        self.assertEqual(igu_ref.mix64(0), 0xE220A8397B1DCDAF)
+        self.assertEqual(igu_ref.mix64(0x9E3779B97F4A7C15), 0x6E789E6AA1B965F4)
+
+    def test_word_address_only(self):
+        self.assertEqual(bank_data(0x1238), bank_data(0x123F))
+        self.assertEqual(bank_data(0x100_0000_0000), bank_data(0x0))
+        self.assertNotEqual(bank_data(0x1238), bank_data(0x1240))
+
+    def test_every_bit_moves(self):
+        changed = 0
+        for addr in range(0, 8 * 64, 8):
+            changed |= bank_data(addr) ^ bank_data(addr + 8)
+        self.assertEqual(changed, (1 << 64) - 1)
+
+
+# ============================================================================
+# Expected streams
+# ============================================================================
+
+class Streams(unittest.TestCase):
+
+    def test_unit_stride(self):
+        desc = Descriptor(0x4000, 16, 0x20_0000, 3)
+        result = expected_stream(desc, memory_with(0x4000, list(range(16))))
+        self.assertEqual([e.addr for e in result.elements], [0x20_0000 + 8 * i for i in range(16)])
+        self.assertEqual([igu_ref.bank_of(e.addr) for e in result.elements], [i % 8 for i in range(16)])
+        self.assertEqual(result.data, [bank_data(0x20_0000 + 8 * i) for i in range(16)])
+        self.assertTrue(result.done)
+        self.assertFalse(result.error)
+
+    def test_shift_values(self):
+        cases = [
+            (0, 5, 0x1000),
+            (1, 7, 0x1008),
+            (3, 5, 0x1028),
+            (4, 3, 0x1030),
+            (7, 0xFFFF_FFFF, (0x1000 + (0xFFFF_FFFF << 7)) & igu_ref.MASK40),
+        ]
+        for shift, index, addr in cases:
+            with self.subTest(shift=shift):
+                desc = Descriptor(0x100, 1, 0x1000, shift)
+                element = expected_stream(desc, memory_with(0x100, [index])).elements[0]
+                self.assertEqual(element.addr, addr)
+                self.assertEqual(element.data, bank_data(addr))
+
+    def test_address_wraps_at_40_bits(self):
+        desc = Descriptor(0x0, 1, 0xFF_FFFF_FFF8, 3)
+        element = expected_stream(desc, memory_with(0x0, [2])).elements[0]
+        self.assertEqual(element.addr, 0x8)
+
+    def test_register_fields(self):
+        desc = Descriptor(0x100_0000_401F, 1 << 32 | 3, 0xAB_12_3456_789F, 0xB)
+        self.assertEqual(desc.idx_base, 0x4000)
+        self.assertEqual(desc.idx_count, 3)
+        self.assertEqual(desc.elem_base, 0x12_3456_7898)
+        self.assertEqual(desc.elem_shift, 3)
+
+    def test_partial_final_beat(self):
+        indices = [100 + i for i in range(16)]
+        desc = Descriptor(0x800, 11, 0x0, 3)
+        result = expected_stream(desc, memory_with(0x800, indices))
+        self.assertEqual([e.index for e in result.elements], indices[:11])
+        self.assertEqual(desc.beat_count, 2)
+
+    def test_error_beat(self):
+        desc = Descriptor(0x800, 20, 0x0, 3)
+        result = expected_stream(desc, memory_with(0x800, list(range(20)), errors=[1]))
+        self.assertEqual([e.position for e in result.elements], list(range(8)))
+        self.assertTrue(result.done)
+        self.assertTrue(result.error)
+
+    def test_error_in_first_and_final_beat(self):
+        desc = Descriptor(0x800, 20, 0x0, 3)
+        first = expected_stream(desc, memory_with(0x800, list(range(20)), errors=[0]))
+        self.assertEqual(first.elements, [])
+        self.assertTrue(first.error)
+        final = expected_stream(desc, memory_with(0x800, list(range(20)), errors=[2]))
+        self.assertEqual(len(final.elements), 16)
+        self.assertTrue(final.error)
+
+    def test_error_beyond_count_is_not_read(self):
+        desc = Descriptor(0x800, 8, 0x0, 3)
+        result = expected_stream(desc, memory_with(0x800, list(range(16)), errors=[1]))
+        self.assertEqual(len(result.elements), 8)
+        self.assertFalse(result.error)
+
+    def test_zero_count(self):
+        desc = Descriptor(0x800, 0, 0x0, 3)
+        result = expected_stream(desc, memory_with(0x800, [], errors=[0]))
+        self.assertEqual(result.elements, [])
+        self.assertTrue(result.done)
+        self.assertFalse(result.error)
+
+    def test_dictionary_element_memory(self):
+        desc = Descriptor(0x0, 2, 0x40, 3)
+        words = {0x48: 0x1111, 0x50: 0x2222}
+        result = expected_stream(desc, memory_with(0x0, [1, 2]), words)
+        self.assertEqual(result.data, [0x1111, 0x2222])
+
+    def test_wrong_expected_value_fails(self):
+        desc = Descriptor(0x4000, 10, 0x20_0000, 3)
+        expected = expected_stream(desc, memory_with(0x4000, list(range(10))))
+        self.assertEqual(igu_ref.check_stream(expected, expected.data, False), [])
+
+        flipped = list(expected.data)
+        flipped[4] ^= 1 << 63
+        self.assertEqual(len(igu_ref.check_stream(expected, flipped, False)), 1)
+        self.assertTrue(igu_ref.check_stream(expected, expected.data[:9], False))
+        self.assertTrue(igu_ref.check_stream(expected, expected.data, True))
+
+        wrong_hand_value = [bank_data(0x20_0000 + 8 * i + 8) for i in range(10)]
+        with self.assertRaises(AssertionError):
+            self.assertEqual(expected.data, wrong_hand_value)
+
+    def test_command_line(self):
+        out = io.StringIO()
+        with contextlib.redirect_stdout(out):
+            igu_ref.main(["--idx-count", "11", "--error-beat", "1"])
+        lines = out.getvalue().splitlines()
+        self.assertEqual(lines[-1], "END elements 8 done 1 error 1")
+        self.assertEqual(sum(line.startswith("ELEM") for line in lines), 8)
+
+
+# ============================================================================
+# Throughput model
+# ============================================================================
+
+class Throughput(unittest.TestCase):
+
+    def test_wavefront_full_matching(self):
+        for start in range(8):
+            self.assertEqual(len(igu_perf.wavefront_allocate([0xFF] * 8, start)), 8)
+
+    def test_grants_are_a_matching(self):
+        requests = [0b00000011, 0b00000001, 0b00000110, 0, 0b10000000, 0b10000000, 0b01000000, 0b00100000]
+        for allocator in (igu_perf.WavefrontAllocator(), igu_perf.RoundRobinAllocator()):
+            for _ in range(8):
+                grants = allocator.allocate(requests)
+                self.assertEqual(len({s for s, _ in grants}), len(grants))
+                self.assertEqual(len({b for _, b in grants}), len(grants))
+                for s, b in grants:
+                    self.assertTrue((requests[s] >> b) & 1)
+
+    def test_round_robin_misses_full_matching(self):
+        grants = igu_perf.RoundRobinAllocator().allocate([0xFF] * 8)
+        self.assertLess(len(grants), 8)
+
+    def test_own_bank_reaches_eight(self):
+        config = igu_perf.Config(window=16, idx_latency=20, bank_latency=4, pattern="bank",
+                                 warmup=500, cycles=1000)
+        self.assertEqual(igu_perf.simulate(config)["elements_per_cycle"], 8.0)
+
+
+if __name__ == "__main__":
+    unittest.main()
