@@ -1,0 +1,644 @@
+..
+   ===========================================================================
+   specification.rst : architecture, clocking and floorplan of Mullet-IGU
+   ===========================================================================
+
+==========================================
+Mullet-IGU specification
+==========================================
+
+1 Design
+========
+
+Mullet-IGU is the indirect gather run-ahead unit of one compute cluster, built
+in ASAP7 for a core clock of 909 ps (1.1 GHz at the slow corner, 0.63 V and
+100 C). It contains eight copies of one hardened slice, each running one
+gather stream, and the top logic that joins them to eight scratchpad bank
+ports, one AXI4 index read port, eight element streams and an AXI4-Lite
+register port. The unit delivers up to eight 64-bit elements a cycle. Its
+ports, registers and port behaviour are given in the Mullet-IGU interface,
+which this document does not repeat.
+
+1.1 Levels
+----------
+
+The design is built and signed off at the two levels given in the following
+table.
+
+=============== ============= ================================ ============= ==============
+Level           Module        Instances                        Signal layers Supply layers
+=============== ============= ================================ ============= ==============
+Slice partition ``igu_slice`` ``u_slice_0`` to ``u_slice_7``,  M1 to M6      M1, M2, M5, M6
+                              one GDS
+Top             ``igu_top``   the unit                         M1 to M7      M7 to M9
+=============== ============= ================================ ============= ==============
+
+The planned size is 21,000 cells per slice and 17,000 at the top, about
+185,000 in all, with 24 SRAM macros. The issue-window depth ``WINDOW_DEPTH``
+(planned 32, accepted 16 to 48) moves the slice's size most, and it is set
+after the first synthesis to bring the synthesized slice nearest 21,000
+cells. The locked cell ceilings are twice each estimate, 42,000 for the slice
+and 34,000 for the top.
+
+1.2 Memories
+------------
+
+Every memory is the kit's 128x64 1R1W register file ``fakeregfile_128x64``
+(8.36 x 33.6 um, all pins on its west edge on M4), used through the wrapper
+``igu_sram_128x64`` and inside a BIST collar. Its only Liberty view is
+typical, with 218 ps from clock to output and 50 ps of setup and of hold.
+Sign-off adds a 10% derate to it, and timing figures through a macro are
+marked as estimates. A read that meets a write to the same word in one
+cycle returns the old word, and a read in the next cycle returns the new one.
+
+2 Slice
+=======
+
+2.1 Units
+---------
+
+A slice fetches indices, turns them into bank requests and returns the
+responses in stream order. Its units, in data-flow order, are given below.
+
+================= ==================== ========================================================================
+Unit              Module               Function
+================= ==================== ========================================================================
+Index fetcher     ``igu_idx_fetch``    Walks the index array in single-beat 32-byte reads, at most 16
+                                       outstanding, each charged against eight indices of reserved queue space
+                                       and sent against a fetch credit. Beats enter a two-beat staging buffer
+                                       and are written into the queue as four 64-bit words, and a beat credit
+                                       returns as each staging entry empties.
+Index queue       ``igu_idx_queue``    256 32-bit indices in one macro, two to a word, with write and read
+                                       pointers.
+Address generator ``igu_addr_gen``     Reads one index a cycle, forms ``elem_base + (index << elem_shift)`` (40
+                                       bits, 8-byte aligned), takes the bank from ``addr[5:3]`` and allocates
+                                       the next reorder slot while credits remain.
+Issue window      ``igu_issue_window`` ``WINDOW_DEPTH`` entries of address and slot in age order. It reports
+                                       the bank of each new entry to the top, and on each grant it issues the
+                                       oldest entry of the granted bank in the same cycle.
+Reorder buffer    ``igu_reorder``      256 slots of 64 bits in two macros (even and odd slots), a 256-bit valid
+                                       map and head and tail pointers. It writes one response a cycle and
+                                       drains the head in order, one element a cycle, through a head mux and a
+                                       three-entry skid buffer to the east output register. The head slot goes
+                                       to the top as a registered field.
+Slice control     ``igu_slice_ctrl``   Loads the descriptor on ``cfg_start``, counts the stream and reports
+                                       busy, done and error.
+BIST collars      ``igu_mbist_collar`` A mux on every macro input, the expected-data compare and a sticky fail
+                                       flag, one collar per macro.
+================= ==================== ========================================================================
+
+2.2 Data flow
+-------------
+
+Run-ahead stops when the index queue is empty, the issue window is full or no
+reorder credit is left. A reorder credit is a free slot, taken at address
+generation and returned when the slot drains. The tag of a request is
+``{slice[2:0], slot[7:0]}``. The slice drives only the slot and the top adds
+the slice number, so the one hardened slice needs no strap or parameter
+override.
+
+Issue select takes one cycle, so that a slice can issue on consecutive cycles.
+Its path runs from the grant register through the bank compare over all
+entries, the oldest-first pick and the entry mux to the request register, and
+the picked entry is removed in the same cycle. It is the longest path of the
+slice, and it limits ``WINDOW_DEPTH`` together with the cell count.
+
+An index beat with an error response ends the stream as the Mullet-IGU
+interface, section 4.2, describes. The slice then issues no further reads or
+requests and drains the elements whose indices came before the failing beat.
+
+3 Top logic
+===========
+
+3.1 Units
+---------
+
+The top holds the crossbars, the index port arbiter, the descriptor registers,
+the clock divider and the test controller. Its units are given below.
+
+==================== ================== ========================================================================
+Unit                 Module             Function
+==================== ================== ========================================================================
+Bank allocator       ``igu_bank_alloc`` An 8x8 round-robin allocator over 64 six-bit entry counts, one for each
+                                        slice and bank, raised by the slices' reports of new window entries and
+                                        lowered by grants, so every grant finds an entry however late it
+                                        arrives. It grants each bank to at most one slice and each slice at most
+                                        one bank a cycle. Each bank has credits equal to its request FIFO depth,
+                                        taken at a grant and returned when the request leaves the FIFO, so a
+                                        grant is made only while the FIFO has room for all grants in flight.
+Request crossbar     ``igu_req_xbar``   For each bank, the mux that takes the granted slice's request, an
+                                        eight-entry FIFO and the bank port register.
+Response crossbar    ``igu_rsp_xbar``   At each bank response port, two skid entries and one entry kept for a
+                                        head response, all eligible. For each slice, an 8:1 arbiter and mux on
+                                        the tag's slice field that takes one response a cycle, the one for the
+                                        slice's head slot first and the rest in the order they were accepted.
+Index port arbiter   ``igu_idx_arb``    Issues at most one single-beat read a cycle (ARID is the slice number),
+                                        round robin over the slices' fetch requests, and routes each beat to its
+                                        slice on a shared 256-bit bus. It holds ``idx_rready`` low while the
+                                        beat's slice has no beat credit.
+Descriptor registers ``igu_csr``        The AXI4-Lite slave on the register clock, each slice's descriptor and
+                                        status, and the start logic that sends ``cfg_start``.
+Clock divider        ``igu_clk_div``    Divides ``core_clk`` by two to make the register clock, which also
+                                        leaves the north edge as ``csr_clk``.
+Test controller      ``igu_tap``,       The IEEE 1149.1 TAP and the March sequencer that drives all 24 collars
+                     ``igu_mbist_ctrl`` in parallel at core speed.
+==================== ================== ========================================================================
+
+With equal bank latency each slice receives at most one response a cycle,
+because it was granted at most one bank a cycle. Responses bunch only when
+banks stall, and the response arbiters then hold the losing ports with
+``bank_rsp_ready``.
+
+3.2 Port stage
+--------------
+
+The port stage is the logic at the bank and index interfaces that outlives a
+core reset: the bank request port registers, the bank response skid and kept
+entries, the index read address register, the read-data skid buffer, and the
+counts of responses owed on each bank port and of beats owed on the index
+port. A count rises when a request enters its port register and falls when
+its response or beat is accepted. The port stage is reset only while both
+``core_rst_n`` and ``csr_rst_n`` are asserted.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+The clocks are given below. Their names are the ones that the constraints and
+the locked limits use.
+
+========= ============================================== ======================== ====================
+Clock     Source                                         Period                   Domain
+========= ============================================== ======================== ====================
+core_clk  port ``core_clk``                              909 ps (10 ns in scan)   both levels
+reg_clk   ``core_clk`` divided by two in ``igu_clk_div`` 1818 ps (10 ns in scan)  ``igu_csr``
+csr_clk   ``reg_clk`` forwarded on port ``csr_clk``      as ``reg_clk``           the AXI4-Lite master
+tck       port ``tap_tck``                               20 ns, asynchronous      ``igu_tap``
+========= ============================================== ======================== ====================
+
+The register clock is generated at the divider wrapper's output and is
+synchronous to the core clock, so its crossings are timed as single-cycle
+paths at 909 ps and need no synchronizer. It leaves the north edge as the
+forwarded clock ``csr_clk``, on which the AXI4-Lite master runs, and the
+register port's budgets count from that pin. The descriptor reaches each slice
+as static wires. START crosses to the core domain as a pulse one register
+cycle long, whose rising edge the core domain detects, with both sides reset
+to 0. Crossings from the TAP to the core domain pass two-flop synchronizers
+behind the wrapper ``igu_sync``.
+
+4.2 Resets
+----------
+
+Each clock domain has its own reset, asserted asynchronously. The core and
+register resets are released through two-stage synchronizers
+(``igu_rst_sync``) on their own clocks, and datapath flops use synchronous
+resets, because no ASAP7 scan flop has an asynchronous reset. The TAP's flops
+are off the scan chains and reset asynchronously with ``tap_trst_n``. The core reset's synchronizer resets the top's logic directly, and
+reaches each slice through one register at the top and one input register in
+the slice. The register reset's synchronizer drives the small register domain
+directly. ``csr_rst_n`` also passes a synchronizer on ``core_clk``, so that
+the core domain knows when the register domain is in reset.
+
+A reset of one domain alone has the following effects.
+
+- ``core_rst_n`` alone resets the slices, the allocator, the request FIFOs,
+  the start logic and the BIST controller. Running streams end without DONE,
+  a START pulse in flight is dropped, and a BIST run ends. The register clock
+  keeps running. The port stage completes each request that it presents and
+  withdraws no valid, drops the responses and beats held in its skid entries,
+  and accepts and discards each response and beat still owed. The slices
+  stay idle until all owed counts are zero. A START written during the reset
+  is refused and STATUS reads 0. A START written after the release while the
+  port stage drains is held, BUSY reads 1 at once, the descriptor stays
+  locked, and the stream starts when the drain ends.
+- ``csr_rst_n`` alone resets the descriptor registers and the AXI4-Lite port,
+  and running streams continue with the descriptor that they loaded at start.
+  The port's valid and ready outputs fall asynchronously with the reset and
+  stay low until two ``csr_clk`` edges after its release. A START pulse
+  already issued runs its full length, because the register flops reset only
+  at a register clock edge, and its stream starts.
+- ``tap_trst_n`` alone resets the TAP controller and its instruction
+  register, which selects IDCODE. A BIST run in progress continues.
+
+When both ``core_rst_n`` and ``csr_rst_n`` are asserted, the reset is joint.
+It resets the port stage as well, and the divider flop, which takes its
+reset from the two core-clock synchronizers, so ``reg_clk`` and ``csr_clk``
+stop low at the first core edge. The register clock restarts two core cycles
+after the first of the two resets is released, as its synchronizer lets go.
+Because the register clock has no edges during a joint reset, the register
+domain's flops take their synchronous reset only after it restarts, and its
+AXI4-Lite outputs are held low asynchronously until then. Integration must
+therefore release ``core_rst_n`` at least eight core cycles before
+``csr_rst_n`` at power-on and after each joint reset.
+
+The joint reset is the reset of the bank and index interfaces, so it must also
+reset the scratchpad banks and the index memory, as AXI4 requires both ends of
+an interface to share one reset. No response or beat is owed after it.
+
+4.3 Minimum reset lengths
+-------------------------
+
+The minimum lengths are those of the Mullet-IGU interface, section 5.1. The
+following table gives, for each reset, what it must clear and the time that
+takes, counted from the assertion with the reset held at the pin.
+
+========== ============= ================================================================== ==============
+Reset      Minimum       What it must clear                                                 Needed
+========== ============= ================================================================== ==============
+core_rst_n 8 core cycles The top's flops and the slice reset registers at the first core    3 core cycles
+                         edge, straight from the synchronizer. The slice input register at
+                         the second and the slice flops at the third. The register domain
+                         samples the core's in-reset flag at its next edge, by the third
+                         core edge, so that STATUS reads 0 and START is refused before the
+                         release.
+csr_rst_n  8 core cycles The register flops at the first ``reg_clk`` edge, at most two core 2 core cycles,
+                         cycles after assertion, and the core domain's copy at the first    4 master edges
+                         core edge. A master that resets synchronously on ``csr_clk`` needs
+                         four edges, which eight core cycles give.
+tap_trst_n 1 TCK cycle   The TAP flops, which are off the chains and reset asynchronously.  the flops'
+                         The TAP's crossing into the core is a level that two core flops    reset pulse
+                         sample within two core cycles, far inside one TCK cycle of 22 core width
+                         cycles.
+Joint      8 core cycles The divider and the port stage at the first core edge, through the 3 core cycles
+                         two core-clock synchronizers, and the slices at the third. The
+                         register domain after the core release, in the four ``csr_clk``
+                         edges that the release order gives, of which it needs one.
+========== ============= ================================================================== ==============
+
+Each figure in the last column is within its minimum length. Release needs
+no margin at the pin, because each synchronizer holds its output for two
+edges after the release and each port's ready stays low until the logic
+behind it is out of reset. In the scan modes the reset synchronizers are held
+released, so that scan controls all flops.
+
+4.4 Modes
+---------
+
+The four modes are given in the following table.
+
+======== ========= ======================== ========= ======== ===========================
+Mode     core_clk  reg_clk                  scan_mode scan_en  Macro inputs
+======== ========= ======================== ========= ======== ===========================
+func     909 ps    1818 ps, divided         0         0        functional
+shift    10 ns     10 ns, divider bypassed  1         1        functional
+capture  10 ns     10 ns, divider bypassed  1         0        functional
+mbist    909 ps    1818 ps, divided         0         0        collars, under TAP control
+======== ========= ======================== ========= ======== ===========================
+
+TCK runs at 20 ns in all modes. Setup and hold are met in all four modes,
+with 27 ps of setup and 8 ps of hold uncertainty on all clocks.
+
+5 Response latency
+==================
+
+A response that completes its slice's head slot must be taken at the east
+edge within 9 core cycles. The bound counts from edge 0, the first core edge
+at which its ``bank_rsp_valid`` is high, to the edge at which the execution
+array takes the element. It applies to a response whose slot is the oldest of
+its slice not yet delivered at edge 0, while ``elem_ready`` stays high. A
+response that waits at the pins with ``bank_rsp_ready`` low is sampled at
+edge 0, and if it answers its slice's head slot, ``bank_rsp_ready`` rises in
+the next cycle and the response enters the kept entry. Both paths are given
+in the following table.
+
+==== ============================================ ============================================
+Edge Response taken at once                       Response waiting with ready low
+==== ============================================ ============================================
+0    Taken into a skid entry at the west pins     Tag sampled for the head-slot compare
+1    Tag decode, head-first arbitration and 8:1   ``bank_rsp_ready`` register set
+     mux into the per-slice output register
+2    Trunk to the slice, slice input register     Taken into the kept entry
+3    Reorder macro write, valid bit set           Per-slice output register, the kept entry
+                                                  first
+4    Head seen valid, macro read                  Trunk to the slice, slice input register
+5    Head mux into the east output register       Reorder macro write, valid bit set
+6    Element taken at the east edge               Head seen valid, macro read
+7    Spare                                        Head mux into the east output register
+8    Spare                                        Element taken at the east edge
+9    Spare                                        Spare
+==== ============================================ ============================================
+
+The waiting path leaves one spare cycle, which is kept for a repeater stage on
+the trunk if the trunks to the end slices need one. A stage across the slice
+or a second output stage would take the waiting path to 10 cycles, so neither
+may be added unless another stage is removed.
+
+The top compares against its registered copy of each slice's head slot, which
+lags the slice's head pointer by at most two edges. The head pointer moves
+when the previous element is read from the macro, at least two edges before
+that element can be taken at the east edge, so the copy is current whenever
+the bound applies.
+
+6 Derived depths
+================
+
+The buffer depths and credits follow from the loops that they cover, and are
+derived below.
+
+6.1 Bank request FIFO
+---------------------
+
+A bank can be granted every cycle only if its FIFO credits cover all grants
+still in flight. The grant loop is given in the following table, with the
+grant decided in cycle 0.
+
+==== ========================================
+Edge Step
+==== ========================================
+1    top grant register
+2    slice grant register, entry picked
+3    slice request register
+4    top input register
+5    FIFO write
+6    FIFO pop, entry and credit freed
+==== ========================================
+
+The credit is held for five edges until the request reaches the FIFO, plus
+one for the pop, so the FIFO must hold six entries. A repeater stage on the
+trunk adds one edge to the grant and one to the request, which makes eight.
+The FIFO is built with eight entries, so that the trunk stage kept spare in
+section 5 can be added without a change. The depth is counted again whenever
+a stage is added to this loop.
+
+6.2 Response skid entries
+-------------------------
+
+``bank_rsp_ready`` leaves a register, so it can still be high at the edge
+after the last free entry was filled. Two skid entries let a port take one
+response a cycle without loss. Both are eligible, so that a head response is
+not held behind an entry whose slice is busy. The kept entry takes only a
+response that answers its slice's head slot while the skid entries are full.
+It is emptied at the next edge, because the slice's arbiter serves it first
+and a slice has only one head slot.
+
+6.3 Index reads and the index-port latency bound
+------------------------------------------------
+
+A slice consumes one index a cycle at full rate, which is one eight-index
+beat every 8 cycles. The eight slices together need one beat a cycle, the
+index port's whole rate. With 16 reads outstanding, a slice covers 16 x 8 =
+128 cycles of round trip. The pipeline takes the following from that: the
+fetch register and top input register (2), the wait at the arbiter behind
+the other slices (up to 7), the read address register (1), the wait on the
+shared read-data channel (up to 7), the read-data skid, top beat register and
+slice input register (3), four staging writes (4) and the queue's
+write-to-read delay (2). That is 26 cycles, which leaves 102 for the index
+memory, and the bound is stated as 100 cycles. The throughput goals of
+section 11 must hold at every index-port latency up to this bound. The 16
+reads reserve 128 indices of queue space, within the queue's 256. The bound
+that the reference model measures for the built window depth is in the run
+records.
+
+6.4 Reorder slots
+-----------------
+
+At one element a cycle, a slot stays allocated from address generation until
+it drains, and the slots in flight equal that time in cycles. It is made of
+the address generator to the window (2), the stay in a full window (up to
+32), the grant to the bank port register (4), the wait in a full request FIFO
+(up to 8), the bank latency L, the response to its valid bit (3), and the
+drain and the credit's return (2). That is 51 + L slots. The 256 slots
+sustain full rate at a fixed bank latency up to about 200 cycles, and below
+that the rest of them hold completed slots behind a late head response, which
+random indices need.
+
+6.5 Drain skid
+--------------
+
+``elem_ready`` drives the enable of the east output register directly, and
+the read of the next element is decided from a registered count of free skid
+entries. The drain's read loop is three cycles: the read is issued to the
+macro, its data is taken into the skid or the output register, and the count
+is updated. Three entries let the drain run at one element a cycle and hold
+each element already read when ``elem_ready`` falls.
+
+6.6 Fetch and beat credits
+--------------------------
+
+A fetch credit leaves the slice with a read request and returns when the top
+issues the read. Its loop is five cycles (slice register, top input register,
+issue, credit register, slice input register), and up to twelve when the
+arbiter serves the seven other slices first. Two credits give at least two
+reads in twelve cycles, above the one in eight that a slice needs.
+
+A beat credit is held by the top for each entry of the slice's staging buffer
+and returns when the entry's fourth word is written. Its loop is ten cycles
+(three registers to the slice, four word writes, three registers back). Two
+credits give two beats in ten cycles, again above one in eight. After a
+core reset each slice holds two fetch credits and the top holds two beat
+credits for each slice.
+
+7 Floorplan
+===========
+
+7.1 Slice
+---------
+
+The slice is a 2:1 rectangle, wide, with its crossbar and index pins on the
+west edge and the element stream on the east edge, routed on M1 to M6. The
+first outline is derived from the cell estimate at 54% utilization, as the
+following table gives.
+
+============ ======= =============== ==========
+Item         Count   Area each (um2) Area (um2)
+============ ======= =============== ==========
+Scan flops   4,400   0.36            1,584
+Other cells  16,600  about 0.12      1,992
+Macros       3       281             843
+Total                                4,420
+============ ======= =============== ==========
+
+At 54%, 4,420 um2 needs 8,190 um2, which is a core of 128 x 64 um. The outline
+is derived again from the first synthesis, and the synthesized figure is in
+the run records.
+
+All three macros sit against the slice's north edge. The index-queue macro is
+in the west third with its pins facing west, towards the fetcher. The two
+reorder macros are in the east third, mirrored so that their pins face each
+other across a logic channel that holds the write, read and head-mux logic,
+with the output register at the east edge. The issue window and the address
+generator fill the centre, and requests leave from the west edge. The
+crossbar, index, descriptor, BIST and scan pins are on the west edge on M4 and
+M6, and the element stream pins on the east edge.
+
+7.2 Top
+-------
+
+The top is a rectangle routed on M1 to M7. The eight slices are stacked in
+one column, slice 0 at the north, with channels of at most 12 um between
+them. Eight slices of 64 um and seven channels of 12 um make the column about
+600 um tall. The slices' east edges lie a few micrometres inside the die's
+east edge, which leaves rows for the element port buffers.
+
+A west column about 40 um wide holds the crossbars, the allocator and the
+index arbiter at mid-height, where the bank and index pins and ``core_clk``
+enter, so that no trunk is longer than half the column. A north band holds the
+descriptor registers, the clock divider, the TAP, the BIST controller and the
+scan ports. Long vertical buses to the slices run on M5 and M7, and may cross
+the slices on M7. The die's outline follows from the first synthesis, and the
+figure is in the run records.
+
+8 Port budgets
+==============
+
+8.1 Top port budgets
+--------------------
+
+The outside delays at the top's ports are given in the following table. They
+are the specification's and stand in the locked limits.
+
+================================ ===== ======== ==============================
+Ports                            Edge  Clock    Outside delay, in and out
+================================ ===== ======== ==============================
+``bank_req_*``, ``bank_rsp_*``   west  core_clk 500 ps
+``idx_*``                        west  core_clk 410 ps
+``elem_*``                       east  core_clk 320 ps
+``csr_*``                        north csr_clk  50% of its period
+``tap_*``                        north tck      40% of its period
+``scan_*``                       north core_clk 40% of its period, scan modes
+================================ ===== ======== ==============================
+
+Every port is driven from or captured by a register near its pins, and each
+valid/ready output register holds its data on the incoming ready directly.
+The bank ports' 500 ps leave 382 ps of the period after uncertainty, so each
+west input goes straight into a register at the pins, and the head-slot
+compare of a waiting response works on the sampled tag.
+
+8.2 Slice port budgets
+----------------------
+
+Every slice port but ``elem_ready`` leaves a register on one side of the
+boundary and enters one on the other, so each is one wire span with no logic.
+The 882 ps left of the period after uncertainty are split between the top's
+side and the slice's side of each span, in proportion to the span's length on
+each side in the top's floorplan. ``elem_ready`` passes from the east pin
+through a top buffer to the enable of the slice's output register, and
+909 - 320 - 27 = 562 ps are left for that path. The budgets are given in the
+following table.
+
+.. table:: Slice port budgets
+
+   ============ ============================== ======================================== =========================
+   Group        Ports                          Path                                     Budget
+   ============ ============================== ======================================== =========================
+   West inputs  all west inputs but the scan   top register to slice register           See the slice constraints
+                ports, ``core_rst_n`` included
+   West outputs all west outputs but           slice register to top register           See the slice constraints
+                ``scan_out``
+   Scan         ``scan_*``                     register to register, scan modes         See the slice constraints
+   East outputs ``elem_valid``, ``elem_data``  slice register to the east pin           See the slice constraints
+   East input   ``elem_ready``                 east pin to the output register's enable See the slice constraints
+   ============ ============================== ======================================== =========================
+
+9 Power
+=======
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
+are its M6 straps. The top's grid has M7 straps over the whole die, which join
+the slices' M6 straps and the top's own rails, and M8 and M9 straps fed at
+bump pads on a 50 um pitch over the whole block, VDD and VSS alternating.
+Sign-off is given the bumps as the power sources.
+
+The heaviest load is sustained random gather with all macros reading and
+writing, and each macro counts 2.0 mW. The limit is 3% static drop on each
+rail at 1.25 times that peak gather power. Static drop scales with current,
+so the limit is 3% / 1.25 = 2.4% at the workload's power, which the analysis
+uses. Because the drops of the two levels add, it is shared as 0.8% inside
+the slice and 1.6% at the top. The workload's power comes from the activity
+of the testbench's sustained workload, and the figure is in the run records.
+
+10 Test
+=======
+
+10.1 Scan
+---------
+
+Scan is full, with four chains in each slice and four at the top, each within
+5% of its level's mean length. Chains are ordered by placement after the
+first global placement and numbered as the Mullet-IGU interface, section 2.7,
+gives. They are listed in the following table.
+
+======= ================ ======================== ====================
+Level   Chains           Scan ports               Length
+======= ================ ======================== ====================
+Top     0 to 3           ``scan_in[3:0]``         in the run records
+Slice s 4s + 4 to 4s + 7 ``scan_in[4s+7:4s+4]``   about 1,100 flops
+======= ================ ======================== ====================
+
+A lockup latch (``DLLx1``) follows each point at which a top chain passes
+between ``core_clk`` and ``reg_clk`` flops. The following logic stays off the
+chains:
+
+- the TAP controller and its registers, on TCK,
+- the reset synchronizers, held released in the scan modes,
+- the clock divider, bypassed in the scan modes.
+
+Clock gates are the kit's integrated clock gate behind the wrapper
+``igu_clk_gate``, with the test enable driven by ``scan_en``. In shift all
+gates are open, and in capture each gate follows its functional enable. With
+``scan_mode`` as the test enable the gates would be open in every capture
+cycle, and a stuck enable would escape test.
+
+10.2 Memory BIST
+----------------
+
+The BIST controller runs March C- on all 24 macros in parallel at core speed,
+once with a solid and once with a checkerboard background. It broadcasts a
+registered command bus (the ``mbist_*`` slice ports), which each slice retimes
+once before its collars. The elements are given in the following table, in
+which 0 and 1 are the background value.
+
+======= ============= ================
+Element Address order Operations
+======= ============= ================
+M0      either        write 0
+M1      up            read 0, write 1
+M2      up            read 1, write 0
+M3      down          read 0, write 1
+M4      down          read 1, write 0
+M5      either        read 0
+======= ============= ================
+
+The collar writes, and compares each read against, the word
+
+    ``data(addr) = checker ? ({32{2'b01}} ^ {64{addr[0] ^ value}}) : {64{value}}``
+
+in which ``checker`` and ``value`` are the command's background fields. A
+compare that fails sets the macro's sticky fail flag, which ``mbist_clear``
+clears at the start of a run. Macro ``m = 3s + k`` is macro ``k`` of slice
+``s`` (0 the index queue, 1 the even reorder macro, 2 the odd one). Runs are
+started and read through the TAP with the instructions of the Mullet-IGU
+interface, section 6, and MBIST_STATUS reports done and one fail bit per
+macro.
+
+11 Throughput goals
+===================
+
+The throughput goals are given in the following table.
+
+==================================== ============================================ ====
+Figure                               Stream                                       Goal
+==================================== ============================================ ====
+``conflict_free_elements_per_cycle`` the smaller of a unit-stride stream and a    8.0
+                                     stream that keeps each slice on its own bank
+``random_elements_per_cycle``        uniformly random indices                     6.0
+==================================== ============================================ ====
+
+Both are measured by the testbench on all eight slices in steady state, with
+the banks always ready and a fixed bank latency, and are printed as FIGURE
+lines. The reference model measures both for the chosen window depth before
+the RTL is frozen.
+
+12 Protocol model results
+=========================
+
+The findings of the Murphi models follow.
+
+The findings are pending.
+
+13 RTL freeze
+=============
+
+The RTL is not yet frozen.
