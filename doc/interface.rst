@@ -310,7 +310,9 @@ which its ``bank_rsp_valid`` is high, while ``elem_ready`` is high.
 
 Through a core reset alone the port stage completes every request that it
 presents, withdraws no valid, and then accepts and discards every response
-and index beat still owed. START is held, and the slices stay idle, until all
+and index beat still owed. A request is owed from the first cycle in which
+the port presents it. The responses and beats that already wait in the skid
+and kept entries are discarded when the core reset is asserted. START is held, and the slices stay idle, until all
 counts of owed responses are zero. The execution array shares ``core_rst_n``,
 since an element stream loses its valid in a core reset.
 
