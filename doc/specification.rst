@@ -634,9 +634,43 @@ the RTL is frozen.
 12 Protocol model results
 =========================
 
-The findings of the Murphi models follow.
+Two Murphi models check the tag, slot, credit and grant protocol, and
+``make model`` runs them. The message model covers two slices, two banks, a
+window of two and two slots a slice, with banks that answer out of order, a
+core reset alone and the joint reset (569,321 states, 46 s). The pipeline
+model runs one slice cycle by cycle with the counted grant loop of section 6
+and the drain with ``elem_ready`` backpressure (116,724 states, 47 s). Both
+check slot ownership, data, order, the entry counts, the FIFO credits, stale
+responses after a reset, deadlock, and that every outstanding request can
+still complete.
 
-The findings are pending.
+The counterexamples that the models found set the rules in the following
+table. Each stays in its model as a fault switch that ``make model`` must see
+fail.
+
+==== ====================================================================
+Id   Rule
+==== ====================================================================
+M1   The allocator keeps one credit per bank, set to the FIFO depth. A
+     grant takes a credit in the cycle in which it is decided, and the
+     FIFO pop returns it.
+M2   A request is owed from the first cycle in which the port presents it.
+M3   A core reset empties the skid entries and the kept entry of every
+     bank response port.
+M4   The banks reset with the joint reset. A response on a port that owes
+     none is a protocol error, which the testbench asserts on.
+P1   An entry count falls in the cycle in which its grant is decided.
+P2   A head read issues only while the output register, the drain skid
+     and the read in flight hold fewer than the skid depth plus one,
+     counted from registers, never from ``elem_ready``.
+P3   ``elem_ready`` drives the enable of the output register directly.
+==== ====================================================================
+
+The message model leaves out the index port and its owed beats, the 9-cycle
+bound, throughput, fairness, and the start and end of a stream. The pipeline
+model has one slice, no reset, and a response path of one register. Three
+slots a slice in the message model did not finish within five minutes, so
+two are used.
 
 13 RTL freeze
 =============
