@@ -135,7 +135,9 @@ Response crossbar    ``igu_rsp_xbar``   At each bank response port, two skid ent
 Index port arbiter   ``igu_idx_arb``    Issues at most one single-beat read a cycle (ARID is the slice number),
                                         round robin over the slices' fetch requests, and routes each beat to its
                                         slice on a shared 256-bit bus. It holds ``idx_rready`` low while the
-                                        beat's slice has no beat credit.
+                                        beat's slice has no beat credit. A slice gets at most one read every
+                                        four cycles, the rate at which its staging buffer empties, so that the
+                                        beats of one slice never hold the shared channel for the others.
 Descriptor registers ``igu_csr``        The AXI4-Lite slave on the register clock, each slice's descriptor and
                                         status, and the start logic that sends ``cfg_start``.
 Clock divider        ``igu_clk_div``    Divides ``core_clk`` by two to make the register clock, which also
