@@ -13,7 +13,7 @@ package igu_pkg;
   localparam int BEAT_W         = 256;
 
   // Slice
-  localparam int WINDOW_DEPTH   = 32;
+  localparam int WINDOW_DEPTH   = 48;
   localparam int REORDER_SLOTS  = 256;
   localparam int QUEUE_INDICES  = 256;
   localparam int FETCH_MAX_OUT  = 16;
