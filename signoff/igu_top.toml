@@ -1,0 +1,103 @@
+# ============================================================================
+# igu_top.toml : sign-off of the top level
+# ============================================================================
+
+include = "signoff/igu_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/igu_top/synth.v"
+def   = "build/igu_top/final.def"
+gds   = "build/igu_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/igu_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/igu_top.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/igu_top.sdc"]
+vars = { SDC_MODE = "capture" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/igu_top.sdc"]
+vars = { SDC_MODE = "mbist" }
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The scan pins keep the budget of the scan modes in the functional modes,
+# where the specification gives none.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func", "mbist"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "igu_slice"
+lef  = "build/igu_slice/igu_slice.lef"
+gds  = "build/igu_slice/final.gds"
+lib  = { slow = "build/igu_slice/igu_slice_slow.lib", typical = "build/igu_slice/igu_slice_typical.lib", fast = "build/igu_slice/igu_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the layout swaps in scan flops and stitches the chains, whose outputs the RTL ties low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes between core_clk and reg_clk flops"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "csr_rst_n"]
+modes  = ["func", "mbist"]
+reason = "asserted asynchronously and released through the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "csr_rst_n", "tap_trst_n"]
+modes  = ["shift", "capture"]
+reason = "scan_mode holds every reset synchronizer released, so the raw resets reach only first stages that scan leaves alone"
+
+[[crossing]]
+scheme = "other"
+from   = ["tap_trst_n"]
+reason = "IEEE 1149.1 TRST clears the TAP asynchronously, and TMS is held high at its release, so the controller stays in Test-Logic-Reset whichever edge it sees first"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_start_level*"]
+gated_by = ["u_core_rst_sync.stage2*"]
+reason = "BIST start level from the TAP, two-flop synchronizer in the BIST controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist_ctrl.done_q*", "u_mbist_ctrl.running_q*", "u_mbist_ctrl.fail_q*"]
+reason = "BIST status into the TAP, one two-flop synchronizer a bit, whose bits hold still while the status is read"
