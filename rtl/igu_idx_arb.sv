@@ -100,7 +100,31 @@ module igu_idx_arb
   logic                  ar_load;
   logic                  ar_present;
 
-  assign request      = head_valid_q & {NUM_SLICES{core_rst_n}};
+  // Read spacing
+  // A slice gets one read every four cycles, the rate at which its staging
+  // buffer empties, so that its beats never hold the shared channel.
+  logic [1:0]            spacing_q [NUM_SLICES];
+  logic [NUM_SLICES-1:0] spaced;
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (!core_rst_n) begin
+        spacing_q[s] <= 2'd0;
+      end else if (pop[s]) begin
+        spacing_q[s] <= 2'd3;
+      end else if (spacing_q[s] != 2'd0) begin
+        spacing_q[s] <= spacing_q[s] - 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      spaced[s] = (spacing_q[s] == 2'd0);
+    end
+  end
+
+  assign request      = head_valid_q & spaced & {NUM_SLICES{core_rst_n}};
   assign request_high = request & after_last_q;
 
   always_comb begin
