@@ -26,21 +26,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "tap_tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "tap_tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "csr_rst_n", "active": "low", "sync": false},
-    {"port": "tap_trst_n", "active": "low", "sync": false}
+    {
+      "port": "csr_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "tap_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "igu_tb",
     "files": [
       "tb/igu_tb_pkg.sv",
       "tb/igu_axil_master.sv",
-      "tb/igu_bank_slaves.sv",
       "tb/igu_idx_slave.sv",
+      "tb/igu_bank_slaves.sv",
       "tb/igu_elem_sinks.sv",
       "tb/igu_tap_driver.sv",
       "tb/igu_tb.sv"
@@ -58,13 +78,29 @@
       "+test=reset_min",
       "+test=joint_reset",
       "+test=bist"
-    ]
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 25
   },
   "spec": "doc/specification.rst",
   "model": "model/igu_ref.py",
-  "macros": ["fakeregfile_128x64", "igu_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "igu_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/igu_top.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/igu_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -15,9 +15,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "igu_tb",
     "instance": "dut.u_slice_0",
@@ -35,8 +43,8 @@
       "rtl/igu_top.sv",
       "tb/igu_tb_pkg.sv",
       "tb/igu_axil_master.sv",
-      "tb/igu_bank_slaves.sv",
       "tb/igu_idx_slave.sv",
+      "tb/igu_bank_slaves.sv",
       "tb/igu_elem_sinks.sv",
       "tb/igu_tap_driver.sv",
       "tb/igu_tb.sv"
@@ -54,13 +62,28 @@
       "+test=reset_min",
       "+test=joint_reset",
       "+test=bist"
-    ]
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 25
   },
   "spec": "doc/specification.rst",
   "model": "model/igu_ref.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/igu_slice.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/igu_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -185,14 +185,14 @@ module igu_bank_alloc
     for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_column
       assign column[s] = grant[s][b];
     end
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) $onehot0(column))
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) $onehot0(column))
       else $error("bank %0d granted to two slices", b);
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) !(fifo_pop[b] && !bank_granted[b] && credit_q[b] == 4'(REQ_FIFO_DEPTH)))
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(fifo_pop[b] && !bank_granted[b] && credit_q[b] == 4'(REQ_FIFO_DEPTH)))
       else $error("bank %0d credit above the FIFO depth", b);
   end
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_check_slice
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) $onehot0(grant[s]))
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) $onehot0(grant[s]))
       else $error("slice %0d granted two banks", s);
   end
 

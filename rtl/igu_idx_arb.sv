@@ -378,7 +378,7 @@ module igu_idx_arb
 
   assign port_idle = (owed_q == 8'd0) & ~ar_present_q;
 
-  assert property (@(posedge core_clk) disable iff (!port_rst_n) !(r_fire_q && owed_q == 8'd0 && !ar_present_q))
+  assert property (@(posedge core_clk) disable iff (port_rst_n !== 1'b1) !(r_fire_q && owed_q == 8'd0 && !ar_present_q))
     else $error("index beat with no read owed");
 
 endmodule

@@ -237,10 +237,10 @@ module igu_idx_fetch
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  beat_has_room : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_valid |-> !stage_valid[stage_write_ptr]);
 
-  beat_was_requested : assert property (@(posedge clk) disable iff (!rst_n)
+  beat_was_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_valid |-> (outstanding != '0));
 
 endmodule

@@ -135,10 +135,10 @@ module igu_idx_queue
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  buffer_never_overflows : assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (buffer_count + inflight_count) <= COUNT_W'(BUFFER));
 
-  write_keeps_space : assert property (@(posedge clk) disable iff (!rst_n)
+  write_keeps_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_valid |-> ((write_pointer - read_pointer) <= POINTER_W'(QUEUE_INDICES - 2)));
 
 endmodule

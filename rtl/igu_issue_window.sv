@@ -149,10 +149,10 @@ module igu_issue_window
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  grant_finds_an_entry : assert property (@(posedge clk) disable iff (!rst_n)
+  grant_finds_an_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     grant_valid |-> (|match));
 
-  valid_is_thermometer : assert property (@(posedge clk) disable iff (!rst_n)
+  valid_is_thermometer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((valid + 1'b1) & valid) == '0);
 
 endmodule

@@ -201,10 +201,10 @@ module igu_reorder
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  response_slot_is_free : assert property (@(posedge clk) disable iff (!rst_n)
+  response_slot_is_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rsp_valid |-> !slot_valid[rsp_slot]);
 
-  skid_has_room : assert property (@(posedge clk) disable iff (!rst_n)
+  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_inflight |-> (skid_count < SKID_CNT_W'(DRAIN_SKID)));
 
 endmodule

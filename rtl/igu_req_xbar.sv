@@ -192,11 +192,11 @@ module igu_req_xbar
   // Assertions
   // --------------------------------------------------------------------------
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_check
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) $onehot0(select[b]))
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) $onehot0(select[b]))
       else $error("two requests for bank %0d in one cycle", b);
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) !(write[b] && !pop[b] && fill_q[b] == (PTR_W+1)'(DEPTH)))
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) !(write[b] && !pop[b] && fill_q[b] == (PTR_W+1)'(DEPTH)))
       else $error("request FIFO %0d overflow", b);
-    assert property (@(posedge core_clk) disable iff (!port_rst_n) !(accept_q[b] && owed_q[b] == '0 && !pop_q[b]))
+    assert property (@(posedge core_clk) disable iff (port_rst_n !== 1'b1) !(accept_q[b] && owed_q[b] == '0 && !pop_q[b]))
       else $error("response on bank port %0d, which owes none", b);
   end
 

@@ -332,16 +332,16 @@ module igu_rsp_xbar
   // Assertions
   // --------------------------------------------------------------------------
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_check_port
-    assert property (@(posedge core_clk) disable iff (!port_rst_n)
+    assert property (@(posedge core_clk) disable iff (port_rst_n !== 1'b1)
                      !(store_skid[b] && skid_valid_q[b] == 2'b11))
       else $error("skid entries of bank port %0d overflow", b);
-    assert property (@(posedge core_clk) disable iff (!port_rst_n)
+    assert property (@(posedge core_clk) disable iff (port_rst_n !== 1'b1)
                      !(store_kept[b] && kept_valid_q[b]))
       else $error("kept entry of bank port %0d overflows", b);
   end
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_check_slice
-    assert property (@(posedge core_clk) disable iff (!core_rst_n) $onehot0(head_candidate[s]))
+    assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) $onehot0(head_candidate[s]))
       else $error("two head responses for slice %0d", s);
   end
 

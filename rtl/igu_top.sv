@@ -282,6 +282,9 @@ module igu_top
   // The start pulse of the register domain is sampled directly, a
   // single-cycle path at the core period, and its rising edge starts the
   // slice. A start is held while the port stage drains or BIST runs.
+  // A register reset clears the descriptor that the slice is about to load,
+  // so a start is dropped, and its status left alone, once that reset is
+  // asserted before the start leaves for the slice.
   logic [NUM_SLICES-1:0] start_in_q;
   logic [NUM_SLICES-1:0] start_prev_q;
   logic [NUM_SLICES-1:0] start_edge;
@@ -303,8 +306,8 @@ module igu_top
     end else begin
       start_in_q   <= csr_start;
       start_prev_q <= start_in_q;
-      start_held_q <= start_wanted & {NUM_SLICES{~start_allowed}};
-      cfg_start_q  <= start_wanted & {NUM_SLICES{start_allowed}};
+      start_held_q <= start_wanted & {NUM_SLICES{~start_allowed & csr_reset_core_n}};
+      cfg_start_q  <= start_wanted & {NUM_SLICES{start_allowed & csr_reset_core_n}};
     end
   end
 
@@ -314,10 +317,12 @@ module igu_top
         busy_q[s]  <= 1'b0;
         done_q[s]  <= 1'b0;
         error_q[s] <= 1'b0;
-      end else if (start_edge[s]) begin
+      end else if (start_edge[s] && csr_reset_core_n) begin
         busy_q[s]  <= 1'b1;
         done_q[s]  <= 1'b0;
         error_q[s] <= 1'b0;
+      end else if (start_held_q[s] && !csr_reset_core_n) begin
+        busy_q[s]  <= 1'b0;
       end else if (stat_done_q[s]) begin
         busy_q[s]  <= 1'b0;
         done_q[s]  <= 1'b1;
