@@ -1,0 +1,89 @@
+# =============================================================================
+# common.tcl : kit paths, libraries and stage hand-over
+# =============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set design       $::env(DESIGN_NAME)
+set results      $::env(RESULTS_DIR)
+file mkdir $results
+
+set_thread_count 4
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+set vt_tags {R L SL}
+
+set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs  [lmap vt $vt_tags {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef]
+
+set slow_libs {}
+foreach vt $vt_tags {
+  lappend slow_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
+
+# A hardened slice joins the top as its abstract and its placed timing view.
+set block_lefs {}
+set block_libs {}
+if {[info exists ::env(SLICE_VIEWS)]} {
+  lappend block_lefs $::env(SLICE_VIEWS)/igu_slice.lef
+  lappend block_libs $::env(SLICE_VIEWS)/igu_slice_slow.lib
+}
+
+# Thin cells crowd the pins, and scan flops and clock gates are placed by the
+# scan stages and synthesis only.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+set tap_master TAPCELL_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Stage hand-over
+# -----------------------------------------------------------------------------
+proc read_libraries {} {
+  foreach lib [concat $::slow_libs $::macro_libs $::block_libs] {
+    read_liberty $lib
+  }
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs $::block_lefs] {
+    read_lef $lef
+  }
+}
+
+proc set_parasitic_model {} {
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::min_signal_layer-$::max_signal_layer \
+                     -clock  $::min_clock_layer-$::max_signal_layer
+}
+
+proc load_stage {stage} {
+  read_libraries
+  read_db $::results/$stage.odb
+  read_sdc $::env(SDC_FILE)
+  set_parasitic_model
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {stage} {
+  write_db      $::results/$stage.odb
+  write_def     $::results/$stage.def
+  write_verilog $::results/$stage.v
+}
+
+proc report_stage {stage} {
+  set report $::results/$stage.rpt
+  report_worst_slack -max -digits 1 > $report
+  report_tns -max -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+  report_design_area >> $report
+}

@@ -1,0 +1,23 @@
+# =============================================================================
+# picture.tcl : layout picture of a placed level
+# =============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+
+read_physical
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros, pins and, in the slice, its straps; rails, cell pins and the
+# top's straps would hide the rest at this scale.
+set hidden {Layers/M1 Layers/M2 Layers/M3 Layers/V1 Layers/V2 Layers/V3 Layers/V4
+            Layers/V5 Layers/V6 Layers/V7 Layers/V8 Misc/Instances/Names}
+if {$design eq "igu_top"} {
+  lappend hidden Layers/M5 Layers/M6 Layers/M7 Layers/M8 Layers/M9
+}
+set options {}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,85 @@
+# =============================================================================
+# settings.tcl : slice floorplan, grid, scan and placement settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Cells (counted as their scan twins) and macros over the core.
+set core_utilization       0.54
+set core_aspect            2.0
+set die_margin             1.08
+
+# Taps, port buffers and repair add up to six points by detailed placement.
+set utilization_limits     {0.52 0.60}
+
+set macro_halo             2.0
+set min_row_width          14.0
+set index_macro            *u_collar_idx*
+set even_macro             *u_collar_even*
+set odd_macro              *u_collar_odd*
+
+# The reorder channel holds rows of at least min_row_width between the halos.
+set reorder_channel        19.44
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set east_pins              {elem_*}
+set pin_layers             {M4 M6}
+
+# -----------------------------------------------------------------------------
+# Layers and grid
+# -----------------------------------------------------------------------------
+set min_signal_layer       M2
+set max_signal_layer       M6
+set min_clock_layer        M4
+set supply_pin_layer       M6
+set tap_distance           25
+
+# -----------------------------------------------------------------------------
+# Scan and placement
+# -----------------------------------------------------------------------------
+set scan_chains            4
+set scan_exclude           {}
+set chain_tolerance        0.05
+set place_density          0.62
+
+# -----------------------------------------------------------------------------
+# Pin placement
+# -----------------------------------------------------------------------------
+proc place_slice_pins {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  # Element pins stay below the east reorder macro and its halo.
+  set east_top [expr {[$core yMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $::odd_macro [$inst getName]]} {
+      set east_top [expr {[[$inst getBBox] yMin] / double($dbu) - $::macro_halo}]
+    }
+  }
+  set east_bottom [expr {[$core yMin] / double($dbu)}]
+
+  set east {}
+  set west {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set side west
+    foreach pattern $::east_pins {
+      if {[string match $pattern $name]} {
+        set side east
+      }
+    }
+    lappend $side $name
+  }
+
+  clear_io_pin_constraints
+  set_io_pin_constraint -pin_names $east -region right:$east_bottom-$east_top
+  set_io_pin_constraint -pin_names $west -region left:*
+  place_pins -hor_layers $::pin_layers -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}

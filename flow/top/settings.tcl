@@ -1,0 +1,123 @@
+# =============================================================================
+# settings.tcl : top floorplan, grid, scan and placement settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set die_margin             1.08
+set min_west_column        40.0
+set column_utilization     0.20
+set north_band             24.3
+set slice_channel          10.8
+set max_channel            12.0
+set east_gap               3.24
+set max_east_gap           6.0
+set slice_halo             1.08
+set slice_master           igu_slice
+
+# The descriptor registers, the TAP and the BIST controller are held to the
+# north band beside their ports.
+set north_band_cells       {u_csr.* u_csr_rst_sync.* u_tap.* u_mbist_ctrl.*}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+# West pins enter the column within west_pin_span of its mid-height.
+set west_pins              {bank_* idx_* core_clk core_rst_n}
+set north_pins             {csr_* tap_* scan_*}
+set east_pins              {elem_*}
+set west_pin_span          300.0
+set horizontal_pin_layers  {M4 M6}
+set vertical_pin_layers    {M5 M7}
+
+# -----------------------------------------------------------------------------
+# Layers and grid
+# -----------------------------------------------------------------------------
+set min_signal_layer       M2
+set max_signal_layer       M7
+set min_clock_layer        M4
+set supply_pin_layer       M9
+set tap_distance           25
+set bump_pitch             50.0
+
+# -----------------------------------------------------------------------------
+# Scan and placement
+# -----------------------------------------------------------------------------
+# The TAP, the reset synchronizers and the clock divider stay off the chains.
+set scan_chains            4
+set scan_exclude           {*u_tap* *rst_sync* *u_clk_div*}
+set chain_tolerance        0.05
+set place_density          0.55
+
+# -----------------------------------------------------------------------------
+# Slices and pins
+# -----------------------------------------------------------------------------
+# Slices are returned north to south, slice 0 first, by the number in the
+# instance name.
+proc find_slices {} {
+  set slices {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::slice_master} {
+      regexp {([0-9]+)[^0-9]*$} [$inst getName] -> number
+      lappend slices [list $number $inst]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+}
+
+proc pins_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+proc place_top_pins {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+
+  clear_io_pin_constraints
+
+  set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set low    [expr {$middle - $::west_pin_span / 2.0}]
+  set high   [expr {$middle + $::west_pin_span / 2.0}]
+  set_io_pin_constraint -pin_names [pins_matching $::west_pins] -region left:$low-$high
+  set_io_pin_constraint -pin_names [pins_matching $::north_pins] -region top:*
+
+  # Each element stream leaves beside its own slice: bit b of a bus of width w
+  # belongs to stream b * slices / w.
+  set buses [dict create]
+  foreach name [pins_matching $::east_pins] {
+    regexp {^(.*?)(\[([0-9]+)\])?$} $name -> bus - bit
+    dict lappend buses $bus [list $name [expr {$bit eq "" ? 0 : $bit}]]
+  }
+  set slices [find_slices]
+  set streams [dict create]
+  dict for {bus bits} $buses {
+    set width [llength $bits]
+    foreach entry $bits {
+      lassign $entry name bit
+      dict lappend streams [expr {$bit * [llength $slices] / $width}] $name
+    }
+  }
+  foreach slice $slices index [lsort -integer [dict keys $streams]] {
+    set box  [$slice getBBox]
+    set low  [expr {[$box yMin] / double($dbu)}]
+    set high [expr {[$box yMax] / double($dbu)}]
+    set_io_pin_constraint -pin_names [dict get $streams $index] -region right:$low-$high
+  }
+
+  place_pins -hor_layers $::horizontal_pin_layers -ver_layers $::vertical_pin_layers \
+    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
