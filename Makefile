@@ -1,0 +1,43 @@
+# ============================================================================
+# Makefile : build, check and sign off Mullet-IGU
+# ============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+.PHONY: all bench pictures signoff ci clean
+
+all: flow-place
+
+include tools/tools.mk
+include flow/flow.mk
+include model/murphi/model.mk
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+bench:
+	tb/run.sh
+
+# ----------------------------------------------------------------------------
+# Pictures for the documents
+# ----------------------------------------------------------------------------
+# The placed slice and top side by side, drawn from the placed databases.
+pictures: doc/pictures/placed.png
+
+doc/pictures/placed.png: flow-pictures
+	convert $(PICTURES)/igu_slice_placed.png -resize 400x $(PICTURES)/slice_small.png
+	convert $(PICTURES)/igu_top_placed.png -resize x600 $(PICTURES)/top_small.png
+	convert $(PICTURES)/slice_small.png $(PICTURES)/top_small.png -background white -gravity center +append $@
+
+# ----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# ----------------------------------------------------------------------------
+ci:
+	checks/ci.sh
+
+signoff:
+	checks/signoff.sh
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,38 @@
+..
+   ===========================================================================
+   README.rst : table of the runs of Mullet-IGU
+   ===========================================================================
+
+==========================
+Mullet-IGU runs
+==========================
+
+Each run that decided something has a record in ``records/``. The figures
+are at the slow corner (SS, 0.63 V, 100 C) with ideal clocks unless a record
+says otherwise, and timing through the macros rests on their typical-only
+Liberty, so it is an estimate.
+
+The runs are given in the following table. Area is the standard-cell area
+without macros, and hold, overflow and DRC are empty until the clock tree,
+global routing and detailed routing exist.
+
+====== ========= ================= ========== ========== ==== ============ ===== ============
+Run    Level     Stage reached     WNS (ps)   TNS (ps)   Hold Overflow     DRC   Area (um2)
+====== ========= ================= ========== ========== ==== ============ ===== ============
+R01    igu_slice synthesis         met        0                                    3,146
+R01    igu_top   synthesis         -494 [1]                                         n/a
+R04    igu_slice detailed place    +35.1      0                26 tracks [2]
+R04    igu_top   detailed place    -86.6      -708             262 tracks [2]
+====== ========= ================= ========== ========== ==== ============ ===== ============
+
+[1] Synthesis timed the register-clock logic at the core period, since it
+cannot follow the divider's clock mux; every core-clock path met.
+
+[2] The global-route estimate of the placement stage, not a global route.
+
+The records are the following, one a section of its own.
+
+- R01, First synthesis and window depth
+- R02, Throughput model and read spacing
+- R03, First testbench runs
+- R04, First placement
