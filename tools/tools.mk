@@ -18,12 +18,13 @@ RTL_FILES := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 LEVELS    := igu_slice igu_top
 
 SYNTH_DIR := $(BUILD)/synth
+PLACE_DIR := $(BUILD)/flow
 EQ_DIR    := $(BUILD)/eq
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-.PHONY: synth equiv
+.PHONY: synth equiv equiv-place $(foreach level,$(LEVELS),equiv-place-$(level))
 
 synth: $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/synth.v)
 
@@ -38,4 +39,21 @@ $(SYNTH_DIR)/%/synth.v: tools/synth.tcl constraints/%.sdc $(RTL_FILES)
 equiv: $(foreach level,$(LEVELS),$(EQ_DIR)/$(level)/passed)
 
 $(EQ_DIR)/%/passed: $(SYNTH_DIR)/%/synth.v tools/equiv.sh
-	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $* $(SYNTH_DIR)/$* $(EQ_DIR)/$* $(RTL_FILES)
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $* $< $(SYNTH_DIR)/$*/stages $(EQ_DIR)/$* $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Equivalence of each placed level with its RTL
+# ----------------------------------------------------------------------------
+# The netlist is the last of the placement flow, with scan flops and chains.
+# The proof holds scan_en low and leaves scan_out out.
+PLACE_STAGE  ?= 6_detail_place
+PLACE_EQ_DIR := $(EQ_DIR)/place/$(PLACE_STAGE)
+
+equiv-place: $(foreach level,$(LEVELS),equiv-place-$(level))
+
+$(foreach level,$(LEVELS),equiv-place-$(level)): equiv-place-%: $(PLACE_EQ_DIR)/%/passed
+
+# Synthesis only lends its stages as hints, so it is neither run again nor
+# a reason to prove the placed netlist again.
+$(PLACE_EQ_DIR)/%/passed: $(PLACE_DIR)/%/$(PLACE_STAGE).v tools/equiv.sh
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $* $< $(SYNTH_DIR)/$*/stages $(@D) $(RTL_FILES)
