@@ -127,6 +127,17 @@ set_input_delay  {*}$outside -min 0           $scan_inputs
 set_output_delay {*}$outside -max $scan_delay [get_ports scan_out*]
 set_output_delay {*}$outside -min 0           [get_ports scan_out*]
 
+if {!$scan_test} {
+  # Outside the scan modes scan_en is 0 and no flop takes SI, so no value on
+  # scan_in reaches a register. It is analysed at 0 because the kit's scan flops
+  # and the slice views time SI whatever scan_en is.
+  set_case_analysis 0 [get_ports scan_in*]
+
+  # scan_out carries the last flop of each chain, which no tester samples
+  # outside the scan modes.
+  set_false_path -to [get_ports scan_out*]
+}
+
 # ----------------------------------------------------------------------------
 # csr_clk ports
 # ----------------------------------------------------------------------------
@@ -171,6 +182,19 @@ set resets [get_ports {core_rst_n csr_rst_n tap_trst_n}]
 # stages is bounded, to one core period, and it has no hold check.
 set_max_delay -ignore_clock_latency -from $resets $core_period
 set_false_path -hold -from $resets
+
+# ----------------------------------------------------------------------------
+# Descriptor to the slices
+# ----------------------------------------------------------------------------
+# The descriptor registers change only while their slice is idle, because
+# writes are refused while it is busy, and a start reaches the slice at least
+# three core cycles after the last write. The slice samples its descriptor
+# one cycle after cfg_start, so the descriptor has two core cycles to reach
+# it. An assertion in the RTL (descriptor_stable_while_busy) checks that the
+# descriptor holds from the cycle in which the slice becomes busy.
+set cfg_pins [get_pins -quiet {u_slice_*/cfg_idx_base* u_slice_*/cfg_idx_count* u_slice_*/cfg_elem_base* u_slice_*/cfg_elem_shift*}]
+set_multicycle_path -setup 2 -end -from [get_clocks reg_clk] -to $cfg_pins
+set_multicycle_path -hold 1 -end -from [get_clocks reg_clk] -to $cfg_pins
 
 # ----------------------------------------------------------------------------
 # TAP crossings

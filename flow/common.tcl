@@ -18,14 +18,26 @@ set tech_lef   $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs  [lmap vt $vt_tags {string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef}]
 set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef]
 
-set slow_libs {}
+# Stages run at the slow corner. The slice's timing views are written once a
+# corner, each in a session of its own.
+set corner slow
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner $::env(FLOW_CORNER)
+}
+set corner_tags {slow SS typical TT fast FF}
+if {![dict exists $corner_tags $corner]} {
+  error "common.tcl: unknown corner $corner"
+}
+set corner_tag [dict get $corner_tags $corner]
+
+set cell_libs {}
 foreach vt $vt_tags {
-  lappend slow_libs \
-    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz \
-    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  lappend cell_libs \
+    $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
+    $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner_tag}_nldm_220123.lib
 }
 set macro_libs [list $platform_dir/lib/NLDM/fakeregfile_128x64.lib]
 
@@ -34,7 +46,7 @@ set block_lefs {}
 set block_libs {}
 if {[info exists ::env(SLICE_VIEWS)]} {
   lappend block_lefs $::env(SLICE_VIEWS)/igu_slice.lef
-  lappend block_libs $::env(SLICE_VIEWS)/igu_slice_slow.lib
+  lappend block_libs $::env(SLICE_VIEWS)/igu_slice_${corner}.lib
 }
 
 # Thin cells crowd the pins, and scan flops and clock gates are placed by the
@@ -47,7 +59,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 # Stage hand-over
 # -----------------------------------------------------------------------------
 proc read_libraries {} {
-  foreach lib [concat $::slow_libs $::macro_libs $::block_libs] {
+  foreach lib [concat $::cell_libs $::macro_libs $::block_libs] {
     read_liberty $lib
   }
 }
@@ -68,7 +80,9 @@ proc set_parasitic_model {} {
 proc load_stage {stage} {
   read_libraries
   read_db $::results/$stage.odb
+  log_begin $::results/sdc_read.log
   read_sdc $::env(SDC_FILE)
+  log_end
   set_parasitic_model
   set_dont_use $::dont_use_cells
 }

@@ -18,6 +18,8 @@ TOP_SDC       ?= constraints/igu_top.sdc
 
 SLICE_RESULTS := $(FLOW_BUILD)/igu_slice
 TOP_RESULTS   := $(FLOW_BUILD)/igu_top
+SLICE_VIEW_FILES := $(SLICE_RESULTS)/igu_slice.lef \
+                    $(foreach corner,slow typical fast,$(SLICE_RESULTS)/igu_slice_$(corner).lib)
 PICTURES      := $(FLOW_BUILD)/pictures
 
 FLOW_COMMON   := flow/common.tcl flow/scan.tcl
@@ -55,17 +57,20 @@ $(SLICE_RESULTS)/5_scan_stitch.odb: flow/slice/5_scan_stitch.tcl $(SLICE_RESULTS
 $(SLICE_RESULTS)/6_detail_place.odb: flow/slice/6_detail_place.tcl $(SLICE_RESULTS)/5_scan_stitch.odb
 	$(SLICE_ENV) $(PNR) $< > $(@D)/6_detail_place.log 2>&1
 
-$(SLICE_RESULTS)/igu_slice.lef: flow/slice/7_views.tcl $(SLICE_RESULTS)/6_detail_place.odb
-	$(SLICE_ENV) $(PNR) $< > $(@D)/7_views.log 2>&1
+# One session a corner. The slow one also writes the abstract.
+$(SLICE_RESULTS)/igu_slice_%.lib: flow/slice/7_views.tcl $(SLICE_RESULTS)/6_detail_place.odb
+	$(SLICE_ENV) FLOW_CORNER=$* $(PNR) $< > $(@D)/7_views_$*.log 2>&1
+
+$(SLICE_RESULTS)/igu_slice.lef: $(SLICE_RESULTS)/igu_slice_slow.lib
 
 slice-floorplan: $(SLICE_RESULTS)/2_pdn.odb
 slice-place:     $(SLICE_RESULTS)/6_detail_place.odb
-slice-views:     $(SLICE_RESULTS)/igu_slice.lef
+slice-views:     $(SLICE_VIEW_FILES)
 
 # -----------------------------------------------------------------------------
 # Top
 # -----------------------------------------------------------------------------
-$(TOP_RESULTS)/1_floorplan.odb: flow/top/1_floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_RESULTS)/igu_slice.lef
+$(TOP_RESULTS)/1_floorplan.odb: flow/top/1_floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(SLICE_VIEW_FILES)
 	@mkdir -p $(@D)
 	$(TOP_ENV) $(PNR) $< > $(@D)/1_floorplan.log 2>&1
 

@@ -34,17 +34,6 @@ sdc  = ["constraints/igu_top.sdc"]
 vars = { SDC_MODE = "mbist" }
 
 # ----------------------------------------------------------------------------
-# Port budgets
-# ----------------------------------------------------------------------------
-# The scan pins keep the budget of the scan modes in the functional modes,
-# where the specification gives none.
-[[timing.port]]
-name       = "scan_*"
-modes      = ["func", "mbist"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-
-# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -53,9 +42,9 @@ model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "igu_slice"
-lef  = "build/igu_slice/igu_slice.lef"
+lef  = "build/flow/igu_slice/igu_slice.lef"
 gds  = "build/igu_slice/final.gds"
-lib  = { slow = "build/igu_slice/igu_slice_slow.lib", typical = "build/igu_slice/igu_slice_typical.lib", fast = "build/igu_slice/igu_slice_fast.lib" }
+lib  = { slow = "build/flow/igu_slice/igu_slice_slow.lib", typical = "build/flow/igu_slice/igu_slice_typical.lib", fast = "build/flow/igu_slice/igu_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -94,9 +94,8 @@ proc find_macro {pattern} {
   error "no macro matches $pattern"
 }
 
-# Macro origins go on the 48 nm pitch of M4 and M5 so that the pins meet tracks.
 proc on_pitch {value} {
-  return [expr {floor($value / 0.048 + 1e-6) * 0.048}]
+  return [expr {floor($value / $::macro_grid + 1e-6) * $::macro_grid}]
 }
 
 set index_inst [find_macro $index_macro]

@@ -21,4 +21,10 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 report_stage 4_place
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+set chains_stitched 0
+source $flow_dir/checks/place_check.tcl
+
 save_stage 4_place

@@ -22,6 +22,9 @@ set odd_macro              *u_collar_odd*
 # The reorder channel holds rows of at least min_row_width between the halos.
 set reorder_channel        19.44
 
+# Macro origins go on the 48 nm pitch of M4 and M5 so that the pins meet tracks.
+set macro_grid             0.048
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------

@@ -75,10 +75,8 @@ puts [format "Floorplan: cells %.1f um2, west column %.3f um, core %.3f x %.3f u
 # -----------------------------------------------------------------------------
 # Slice column
 # -----------------------------------------------------------------------------
-# Slice origins go on the 192 nm grid common to the M4 to M7 tracks, so the
-# slices' pins and straps meet the top's tracks.
 proc on_track_grid {value} {
-  return [expr {round($value / 0.192) * 0.192}]
+  return [expr {round($value / $::macro_grid) * $::macro_grid}]
 }
 
 set slice_x [on_track_grid [expr {$core_x1 - $east_gap - $slice_width}]]
@@ -109,6 +107,21 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "North band: %d cells above %.3f um" $band_count $band_y0]
+
+set test_corner [odb::dbRegion_create $block test_corner]
+$test_corner setRegionType INCLUSIVE
+odb::dbBox_create $test_corner [expr {round($core_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $west_column) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set test_group [odb::dbGroup_create $test_corner test_corner]
+set test_count 0
+foreach inst [$band_group getInsts] {
+  if {[matches_any [$inst getName] $test_corner_cells]} {
+    $band_group removeInst $inst
+    $test_group addInst $inst
+    incr test_count
+  }
+}
+puts [format "Test corner: %d cells west of %.3f um" $test_count [expr {$core_x0 + $west_column}]]
 
 # -----------------------------------------------------------------------------
 # Taps and rows

@@ -16,6 +16,23 @@ buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 
+# Repair cells join the group of the cell that they were inserted beside, and
+# legal placement would then pull a trunk buffer back into the north band, up
+# to 340 um from its net. Only the band's own units are kept in their groups.
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    set own 0
+    foreach pattern $north_band_cells {
+      if {[string match $pattern [$inst getName]]} {
+        set own 1
+      }
+    }
+    if {!$own} {
+      $group removeInst $inst
+    }
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Legal placement
 # -----------------------------------------------------------------------------

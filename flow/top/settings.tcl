@@ -16,9 +16,18 @@ set max_east_gap           6.0
 set slice_halo             1.08
 set slice_master           igu_slice
 
+# Slice origins go on the 192 nm grid common to the M4 to M7 tracks, so the
+# slices' pins and straps meet the top's tracks.
+set macro_grid             0.192
+
 # The descriptor registers, the TAP and the BIST controller are held to the
 # north band beside their ports.
 set north_band_cells       {u_csr.* u_csr_rst_sync.* u_tap.* u_mbist_ctrl.*}
+
+# The TAP and the BIST controller are held to the band's west end, above the
+# west column, beside the TAP pins and where the command bus leaves for the
+# slices' collars.
+set test_corner_cells      {u_tap.* u_mbist_ctrl.*}
 
 # -----------------------------------------------------------------------------
 # Pins
