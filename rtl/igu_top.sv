@@ -856,4 +856,22 @@ module igu_top
     .elem_data         (elem_data[511:448])
   );
 
+  // --------------------------------------------------------------------------
+  // Descriptor stability
+  // --------------------------------------------------------------------------
+  // The constraints give the descriptor two core cycles to reach the slices.
+  // That holds because writes are refused while a slice is busy, and the
+  // slice samples the descriptor that it loads one cycle after cfg_start,
+  // which is also the first cycle in which busy_q is set. A register reset
+  // may clear the descriptor of a running stream, which has loaded its own
+  // copy by then.
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_cfg_check
+    logic [106:0] cfg_slice;
+
+    assign cfg_slice = {cfg_idx_base[s*35 +: 35], cfg_idx_count[s*32 +: 32], cfg_elem_base[s*37 +: 37], cfg_elem_shift[s*3 +: 3]};
+
+    descriptor_stable_while_busy : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || csr_reset_core_n !== 1'b1)
+      busy_q[s] |-> $stable(cfg_slice));
+  end
+
 endmodule
