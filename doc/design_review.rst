@@ -20,34 +20,34 @@ run record named. The findings are given in the following table.
 === ======== ======================================== ======================================== ====================== =====
 Id  Severity Failing case                             Fix                                      Covered by             State
 === ======== ======================================== ======================================== ====================== =====
-R1  high     A four-entry bank request FIFO against a The FIFO depth is the counted grant loop ``conflict_free``      open
+R1  high     A four-entry bank request FIFO against a The FIFO depth is the counted grant loop ``conflict_free``      closed
              grant loop of six cycles lets a bank be  plus one, and is built with eight
              granted at most four cycles in six, so   entries so that a trunk stage fits.
              conflict-free throughput falls to 5.3 to
              6.4 elements a cycle.
-R2  high     Bank demand sent as a level over a loop  Each slice reports the bank of every new ``workload`` (every    open
+R2  high     Bank demand sent as a level over a loop  Each slice reports the bank of every new ``workload`` (every    closed
              of several cycles lets the allocator     window entry, and the allocator grants   grant finds an entry),
              grant a bank up to three more times for  only against 64 counts of reported       protocol model
              one window entry, wasting bank cycles,   entries, one for each slice and bank.
              and deadlocks if grants in flight retire
              only on a request.
-R3  high     With one index beat outstanding per      Up to 16 single-beat reads are           ``idx_latency``        open
+R3  high     With one index beat outstanding per      Up to 16 single-beat reads are           ``idx_latency``        closed
              slice, the round trip for eight indices  outstanding per slice, each against
              is the memory latency plus six cycles,   reserved queue space, ``idx_rready`` is
              so a latency of 10 cycles gives 4.0      held while a slice has no staging room,
              elements a cycle.                        and the index-port latency bound is 100
                                                       cycles.
-R4  high     After staggered bank stalls, round-robin Each slice sends its head slot to the    ``stalls``             open
+R4  high     After staggered bank stalls, round-robin Each slice sends its head slot to the    ``stalls``             closed
              response arbitration can serve a slice's top. The response arbiter serves the
              head response last, 10 to 13 cycles to   head response first and the rest in the
              the east edge, and more behind a blocked order they were accepted, and both skid
              skid entry.                              entries are eligible.
-R5  high     After a core reset alone in mid-traffic, The port stage is reset only in a joint  ``core_reset``         open
+R5  high     After a core reset alone in mid-traffic, The port stage is reset only in a joint  ``core_reset``         closed
              owed responses and beats set valid bits  reset. Through a core reset it completes
              of the new stream, and the reset         presented requests, discards every owed
              withdraws a presented request from a     response and beat, and keeps the slices
              slave that is not in reset.              idle until nothing is owed.
-R6  medium   START sent as a toggle fires by itself   START is a pulse one register cycle long ``core_reset``,        open
+R6  medium   START sent as a toggle fires by itself   START is a pulse one register cycle long ``core_reset``,        closed
              after a reset of either domain alone,    whose rising edge the core domain        ``csr_reset``
              rerunning an old descriptor or starting  detects, both sides reset to 0, and it
              from reset values.                       is ignored while either domain is in
@@ -57,33 +57,33 @@ R7  medium   The register clock is made inside the    The register clock leaves 
              AXI4-Lite master can run on the other    budgets count from that pin.             timing record
              phase of the divider and its 909 ps
              budget then falls on the capture edge.
-R8  medium   With ``elem_ready`` registered at the    ``elem_ready`` drives the output         ``backpressure``       open
+R8  medium   With ``elem_ready`` registered at the    ``elem_ready`` drives the output         ``backpressure``       closed
              slice boundary, the east output register register's enable directly, with 562 ps
              overwrites an element that was not       of budget, and the drain skid has three
              taken, or the drain throttles to 5.3     entries, sized from its read loop.
              elements a cycle.
-R9  medium   The outline assumed 0.14 um2 a cell, but The slice is first 128 x 64 um and the   floorplan run record   open
+R9  medium   The outline assumed 0.14 um2 a cell, but The slice is first 128 x 64 um and the   floorplan run record   closed
              4,400 scan flops alone take 1,584 um2,   column about 600 um tall, both derived
              so a slice of 118 x 59 um would be 56%   again from the first synthesis.
              to 71% utilized instead of 54%.
-R10 low      The plan did not say which cell count    The locked ceilings are 42,000 and       first synthesis run    open
+R10 low      The plan did not say which cell count    The locked ceilings are 42,000 and       first synthesis run    closed
              the ceiling holds or where the window    34,000 cells, twice each estimate, and   record
              depth aims, which reads as a ceiling of  the window depth aims the synthesized
              21,000 cells that the clock tree and     slice at 21,000.
              hold buffers would break.
-S1  high     A head response that waits at the bank   Each bank port samples a waiting         ``stalls``             open
+S1  high     A head response that waits at the bank   Each bank port samples a waiting         ``stalls``             closed
              pins while ``bank_rsp_ready`` is low is  response and, if it answers its slice's
              not counted until it is accepted, and    head slot, raises ready in the next
              can reach the east edge later than 9     cycle into a kept third entry that is
              cycles after it arrived.                 served first. The 9 cycles count from
                                                       the first edge at which
                                                       ``bank_rsp_valid`` is high.
-S2  high     A joint reset clears the port stage's    The joint reset is the reset of the bank ``joint_reset``        open
+S2  high     A joint reset clears the port stage's    The joint reset is the reset of the bank ``joint_reset``        closed
              owed counts while index reads and bank   and index interfaces, and must also
              requests are still outstanding, and      reset the scratchpad banks and the index
              their data can enter the next stream.    memory, as AXI4 requires both ends of an
                                                       interface to share one reset.
-S3  medium   The register clock stops during a joint  The AXI4-Lite valid and ready outputs    ``reset_min``,         open
+S3  medium   The register clock stops during a joint  The AXI4-Lite valid and ready outputs    ``reset_min``,         closed
              reset, so the register domain's          are gated asynchronously by the register ``joint_reset``
              synchronous resets get no edges, and a   reset and stay low until two ``csr_clk``
              ready output can stay high while the     edges after its release. Integration
@@ -91,7 +91,7 @@ S3  medium   The register clock stops during a joint  The AXI4-Lite valid and re
                                                       core cycles before ``csr_rst_n``, so
                                                       that a master with a synchronous reset
                                                       gets four ``csr_clk`` edges in reset.
-S4  medium   A START written while the port stage     The START is held, BUSY reads 1, the     ``core_reset``         open
+S4  medium   A START written while the port stage     The START is held, BUSY reads 1, the     ``core_reset``         closed
              drains after a core reset can be lost.   descriptor stays locked, and the stream
                                                       starts when the drain ends.
 S5  medium   With ``scan_mode`` as the test enable of The test enable is ``scan_en``, so each  scan shift simulation  open
@@ -101,3 +101,7 @@ S5  medium   With ``scan_mode`` as the test enable of The test enable is ``scan_
 === ======== ======================================== ======================================== ====================== =====
 
 The state of a finding becomes closed when the run that covers it passes.
+The bench runs passed on the RTL of the commit that closed them, both in
+Verilator and in the four-state simulator. R7 stays open until sign-off times
+the register port against ``csr_clk`` on a routed layout, and S5 until the
+scan shift simulation runs on the final netlists.

@@ -185,7 +185,12 @@ synchronous to the core clock, so its crossings are timed as single-cycle
 paths at 909 ps and need no synchronizer. It leaves the north edge as the
 forwarded clock ``csr_clk``, on which the AXI4-Lite master runs, and the
 register port's budgets count from that pin. The descriptor reaches each slice
-as static wires. START crosses to the core domain as a pulse one register
+as static wires, which change only while the slice is idle, because writes are
+refused while it is busy. The slice samples the copy that it loads one cycle
+after ``cfg_start``, so the descriptor has two core cycles to reach the slice,
+and the constraints give it a multicycle path of two. The RTL assertion
+``descriptor_stable_while_busy`` checks that the descriptor holds from the
+cycle in which the slice becomes busy. START crosses to the core domain as a pulse one register
 cycle long, whose rising edge the core domain detects, with both sides reset
 to 0. Crossings from the TAP to the core domain pass two-flop synchronizers
 behind the wrapper ``igu_sync``.
@@ -453,8 +458,10 @@ Total                                4,420
 ============ ======= =============== ==========
 
 At 54%, 4,420 um2 needs 8,190 um2, which is a core of 128 x 64 um. The outline
-is derived again from the first synthesis, and the synthesized figure is in
-the run records.
+is derived again from the synthesized slice: 2,640 um2 of cells, with flops
+counted as their scan twins, and 843 um2 of macros need 6,450 um2 at 54%,
+and the floorplan takes a core of 115.56 x 56.70 um at 53.2%. The slice has
+fewer cells than estimated (record R01 of the run records).
 
 All three macros sit against the slice's north edge. The index-queue macro is
 in the west third with its pins facing west, towards the fetcher. The two
@@ -470,17 +477,20 @@ M6, and the element stream pins on the east edge.
 
 The top is a rectangle routed on M1 to M7. The eight slices are stacked in
 one column, slice 0 at the north, with channels of at most 12 um between
-them. Eight slices of 64 um and seven channels of 12 um make the column about
-600 um tall. The slices' east edges lie a few micrometres inside the die's
+them. Eight slices of 58.86 um and seven channels of 10.8 um make the column
+546 um tall. The slices' east edges lie a few micrometres inside the die's
 east edge, which leaves rows for the element port buffers.
 
-A west column about 40 um wide holds the crossbars, the allocator and the
-index arbiter at mid-height, where the bank and index pins and ``core_clk``
+A west column holds the crossbars, the allocator and the index arbiter at
+mid-height, where the bank and index pins and ``core_clk``
 enter, so that no trunk is longer than half the column. A north band holds the
 descriptor registers, the clock divider, the TAP, the BIST controller and the
 scan ports. Long vertical buses to the slices run on M5 and M7, and may cross
-the slices on M7. The die's outline follows from the first synthesis, and the
-figure is in the run records.
+the slices on M7. The plan gave the west column about 40 um for 17,000
+cells. The synthesized top has about 30,000, and at 40 um global routing
+overflowed by 38,800 tracks, so the column's width is derived from the top's
+cell area at 20% utilization, never below 40 um, which gives 63 um. The die
+is 186.3 x 572.9 um.
 
 8 Port budgets
 ==============
@@ -514,24 +524,27 @@ compare of a waiting response works on the sampled tag.
 Every slice port but ``elem_ready`` leaves a register on one side of the
 boundary and enters one on the other, so each is one wire span with no logic.
 The 882 ps left of the period after uncertainty are split between the top's
-side and the slice's side of each span, in proportion to the span's length on
-each side in the top's floorplan. ``elem_ready`` passes from the east pin
+side and the slice's side of each span. The top's side is the longer, a trunk
+of up to about 580 um from the north band to slice 7 on M7 (about 454 ps with
+repeaters), so it takes 60% of the period as the slice's outside delay, and
+the slice keeps 337 ps. ``elem_ready`` passes from the east pin
 through a top buffer to the enable of the slice's output register, and
-909 - 320 - 27 = 562 ps are left for that path. The budgets are given in the
+909 - 320 - 27 = 562 ps are left for that path. The top's port buffer takes
+60 ps of it, so the slice's outside delay on the element stream is 380 ps. The budgets are given in the
 following table.
 
 .. table:: Slice port budgets
 
    ============ ============================== ======================================== =========================
-   Group        Ports                          Path                                     Budget
+   Group        Ports                          Path                                     Outside delay
    ============ ============================== ======================================== =========================
-   West inputs  all west inputs but the scan   top register to slice register           See the slice constraints
+   West inputs  all west inputs but the scan   top register to slice register           545 ps, 6,000 ps in scan 
                 ports, ``core_rst_n`` included
-   West outputs all west outputs but           slice register to top register           See the slice constraints
+   West outputs all west outputs but           slice register to top register           545 ps, 6,000 ps in scan 
                 ``scan_out``
-   Scan         ``scan_*``                     register to register, scan modes         See the slice constraints
-   East outputs ``elem_valid``, ``elem_data``  slice register to the east pin           See the slice constraints
-   East input   ``elem_ready``                 east pin to the output register's enable See the slice constraints
+   Scan         ``scan_*``                     register to register, scan modes         6,000 ps                 
+   East outputs ``elem_valid``, ``elem_data``  slice register to the east pin           380 ps                   
+   East input   ``elem_ready``                 east pin to the output register's enable 380 ps                   
    ============ ============================== ======================================== =========================
 
 9 Power
