@@ -23,6 +23,8 @@ R01    igu_slice synthesis         met        0                                 
 R01    igu_top   synthesis         -494 [1]                                         n/a
 R04    igu_slice detailed place    +35.1      0                26 tracks [2]
 R04    igu_top   detailed place    -86.6      -708             262 tracks [2]
+R05    igu_top   synthesis         n/a [1]                                          n/a
+R05    igu_top   detailed place    +15.6      0                33,501 tracks [2]
 ====== ========= ================= ========== ========== ==== ============ ===== ============
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -36,3 +38,4 @@ The records are the following, one a section of its own.
 - R02, Throughput model and read spacing
 - R03, First testbench runs
 - R04, First placement
+- R05, Top placement timing
