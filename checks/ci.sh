@@ -32,16 +32,18 @@ step() {
 step slice_function signoff run signoff/igu_slice.toml --only lock,design,bench,mutants --out "$log_dir/slice_function" -j 4
 step top_function   signoff run signoff/igu_top.toml   --only lock,design,bench,mutants --out "$log_dir/top_function" -j 4
 
-# Slice flow through global placement, then equivalence of its netlist
-step slice_place    make place-igu_slice
-step slice_equiv    make equiv-igu_slice
+# Slice flow through placement, its views, and equivalence of its netlist
+step slice_place    make slice-place slice-views
+step slice_equiv    make equiv-place-igu_slice
 
 # Constraints and taps before routing
-step slice_early    signoff run signoff/igu_slice.toml --early build/flow/igu_slice/4_place.def --out "$log_dir/slice_early"
-step top_early      signoff run signoff/igu_top.toml   --early build/synth/igu_top/synth.v --out "$log_dir/top_early"
+step slice_early    signoff run signoff/igu_slice.toml --early build/flow/igu_slice/6_detail_place.def --out "$log_dir/slice_early"
+step top_synth      make build/synth/igu_top/synth.v
+step top_early      signoff run signoff/igu_top.toml --early build/synth/igu_top/synth.v --out "$log_dir/top_early"
 
-# Floorplan and scan targets
-step floorplan      make check-floorplan-igu_slice
+# Floorplan and scan targets, and the check itself on a bad case
+step floorplan      make floorplan-check-slice
+step floorplan_bad  make floorplan-check-bad
 
 echo "ci: ${missed[*]:-nothing} missed"
 echo "$passed passed, $failed failed"

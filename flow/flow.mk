@@ -32,7 +32,7 @@ TOP_ENV   = FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_top RESULTS_DIR=$(TOP_RESULTS
             SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_RESULTS)
 
 .PHONY: slice-floorplan slice-place slice-views top-floorplan top-place \
-        flow-place floorplan-check floorplan-check-slice floorplan-check-top \
+        flow-place floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad \
         flow-pictures
 
 # -----------------------------------------------------------------------------
@@ -104,6 +104,14 @@ floorplan-check-slice: $(SLICE_RESULTS)/6_detail_place.odb
 
 floorplan-check-top: $(TOP_RESULTS)/6_detail_place.odb
 	$(TOP_ENV) CHECK_DEF=$(TOP_RESULTS)/6_detail_place.def $(PNR) flow/checks/floorplan_check.tcl
+
+# The check must fail on a slice whose floorplan breaks its targets.
+floorplan-check-bad:
+	@if $(SLICE_ENV) CHECK_DEF=tests/cases/floorplan_bad/igu_slice.def $(PNR) flow/checks/floorplan_check.tcl; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "floorplan check failed the bad floorplan, as it must"; \
+	fi
 
 # The pictures come from the open tool, which reads the DEF.
 flow-pictures: $(SLICE_RESULTS)/6_detail_place.odb $(TOP_RESULTS)/6_detail_place.odb
