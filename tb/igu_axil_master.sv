@@ -34,6 +34,7 @@ module igu_axil_master (
   int          bready_delay = 0;
   int          rready_delay = 0;
   int          w_delay      = 0;
+  int          aw_delay     = 0;
   bit          checks_on    = 0;
 
   int unsigned edge_count = 0;
@@ -125,7 +126,7 @@ module igu_axil_master (
     awaddr  = addr;
     wdata   = data;
     wstrb   = strb;
-    awvalid = 1;
+    awvalid = (aw_delay == 0);
     wvalid  = (w_delay == 0);
     bready  = (bready_delay == 0);
     aw_done = 0;
@@ -163,6 +164,8 @@ module igu_axil_master (
       end
       if (!w_done && !wvalid && wait_count >= w_delay)
         wvalid = 1;
+      if (!aw_done && !awvalid && wait_count >= aw_delay)
+        awvalid = 1;
     end
     wait_count = 0;
     forever begin
@@ -370,6 +373,8 @@ module igu_axil_master (
           fail($sformatf("csr_awready %b and csr_wready %b differ", awready, wready));
         if (awvalid && !wvalid && awready)
           fail("csr_awready high while csr_wvalid is low");
+        if (wvalid && !awvalid && wready)
+          fail("csr_wready high while csr_awvalid is low");
         if (bvalid && aw_handshakes == b_handshakes)
           fail("csr_bvalid with no write accepted");
         if (rvalid && ar_handshakes == r_handshakes)

@@ -36,6 +36,7 @@ module igu_bank_slaves (
   int unsigned stagger_period = 160;
   int unsigned stagger_length = 40;
   bit          checks_on      = 0;
+  int unsigned wait_limit     = 0;
 
   initial begin
     for (int b = 0; b < BANKS; b++) begin
@@ -90,11 +91,14 @@ module igu_bank_slaves (
   logic [7:0]  last_ready = 0;
   logic [319:0] last_addr = 0;
   logic [87:0] last_tag = 0;
+  int unsigned waited [BANKS] = '{default: 0};
+  int unsigned wait_longest = 0;
 
   function automatic void clear();
     for (int b = 0; b < BANKS; b++) begin
       pending[b].delete();
       presenting[b] = 0;
+      waited[b] = 0;
       stale_request[b] = 0;
     end
     for (int t = 0; t < 2048; t++)
@@ -197,8 +201,19 @@ module igu_bank_slaves (
             first_offered[key] = cycle;
         end
 
+        // Wait at the pins, with wait_limit set
+        if (presenting[b] && bank_rsp_valid[b] && !bank_rsp_ready[b] && !presented[b].stale && core_rst_n) begin
+          waited[b]++;
+          if (waited[b] > wait_longest)
+            wait_longest = waited[b];
+          if (wait_limit != 0 && waited[b] == wait_limit + 1)
+            fail($sformatf("response on bank port %0d (tag %h) offered for more than %0d cycles",
+                           b, presented[b].tag, wait_limit));
+        end
+
         // Response taken
         if (presenting[b] && bank_rsp_ready[b]) begin
+          waited[b] = 0;
           presenting[b] = 0;
           tag_owed[presented[b].tag] = 0;
           owed_total--;

@@ -127,4 +127,27 @@ module igu_tap_driver (
     clock(0, 0, tdo);
   endtask
 
+  // As shift_dr, but leaving Shift-DR through Exit1-DR and Pause-DR after
+  // split bits and returning through Exit2-DR.
+  task automatic shift_dr_paused(input int length, input int split, input int pause_cycles,
+                                 input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = 0;
+    clock(1, 0, tdo);
+    clock(0, 0, tdo);
+    clock(0, 0, tdo);
+    for (int k = 0; k < length; k++) begin
+      clock(k == split - 1 || k == length - 1, data_in[k], tdo);
+      data_out[k] = tdo;
+      if (k == split - 1) begin
+        repeat (pause_cycles + 1)
+          clock(0, 0, tdo);
+        clock(1, 0, tdo);
+        clock(0, 0, tdo);
+      end
+    end
+    clock(1, 0, tdo);
+    clock(0, 0, tdo);
+  endtask
+
 endmodule

@@ -35,6 +35,12 @@ module igu_tb;
   localparam int  MIN_RESET_CYCLES = 8;
   localparam real DRIVE_DELAY      = 0.1;
 
+  // A response offered at the pins waits for one of its port's two skid
+  // entries. Each entry is taken within one rotation over the eight ports of
+  // its slice, and head responses, which go first, can take as many cycles
+  // again, so no response waits more than 2 x 2 x 8 cycles.
+  localparam int  RESPONSE_WAIT_LIMIT = 32;
+
   function automatic logic [11:0] reg_addr(input int s, input logic [11:0] offset);
     return 12'(32 * s) + offset;
   endfunction
@@ -453,6 +459,7 @@ module igu_tb;
     checks_on = 1;
     u_idx.checks_on = 1;
     u_banks.checks_on = 1;
+    u_banks.wait_limit = RESPONSE_WAIT_LIMIT;
     u_sinks.checks_on = 1;
     u_tap.checks_on = 1;
   endtask
@@ -770,6 +777,54 @@ module igu_tb;
     finish_streams(8'h03, 4000);
   endtask
 
+  // Slice 7's responses pile up in every bank, and the bank holding its head
+  // response stays held while the other seven return theirs at once, so that
+  // only the rotation of the slice's arbiter decides who waits.
+  task automatic directed_rotation_case();
+    int head_bank;
+    logic [31:0] earliest;
+    int piled [BANKS];
+    for (int b = 0; b < BANKS; b++)
+      u_banks.hold[b] = 1;
+    u_banks.random_order = 0;
+    u_banks.stagger_req  = 0;
+    u_banks.stagger_rsp  = 0;
+    u_banks.set_latency(4, 4);
+    u_banks.set_ready_percent(100);
+    u_sinks.set_ready_percent(100);
+    launch(7, make_desc(PATTERN_UNIT, 7, 256, 3'd3, 8));
+    repeat (400)
+      @(posedge core_clk);
+
+    @(negedge core_clk);
+    head_bank = -1;
+    earliest = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      piled[b] = 0;
+      foreach (u_banks.pending[b][k])
+        if (u_banks.pending[b][k].tag[10:8] == 7) begin
+          piled[b]++;
+          if (head_bank < 0 || u_banks.pending[b][k].due < earliest) begin
+            head_bank = b;
+            earliest = u_banks.pending[b][k].due;
+          end
+        end
+    end
+    $display("RESULT directed rotation case: responses held %0d %0d %0d %0d %0d %0d %0d %0d, head on bank %0d",
+             piled[0], piled[1], piled[2], piled[3], piled[4], piled[5], piled[6], piled[7], head_bank);
+    for (int b = 0; b < BANKS; b++)
+      if (b != head_bank && piled[b] < 16)
+        fail($sformatf("directed rotation case: bank %0d holds only %0d responses of slice 7", b, piled[b]));
+    for (int b = 0; b < BANKS; b++)
+      if (b != head_bank)
+        u_banks.hold[b] = 0;
+    repeat (300)
+      @(posedge core_clk);
+    for (int b = 0; b < BANKS; b++)
+      u_banks.hold[b] = 0;
+    finish_streams(8'h80, 4000);
+  endtask
+
   task automatic run_stalls();
     u_idx.latency_min = 10;
     u_idx.latency_max = 60;
@@ -788,6 +843,7 @@ module igu_tb;
     if (u_sinks.head_checks < 100)
       fail($sformatf("only %0d head-completing responses were seen", u_sinks.head_checks));
     directed_head_case();
+    directed_rotation_case();
   endtask
 
   task automatic run_backpressure();
@@ -892,6 +948,12 @@ module igu_tb;
     u_csr.w_delay = 0;
     read_expect(reg_addr(s, REG_IDX_COUNT), 32'h0000_0123, RESP_OKAY, "IDX_COUNT after late data");
 
+    // Write data ahead of write address
+    u_csr.aw_delay = 4;
+    write_expect(reg_addr(s, REG_IDX_COUNT), 32'h0000_0456, 4'hF, RESP_OKAY, "write with a late address");
+    u_csr.aw_delay = 0;
+    read_expect(reg_addr(s, REG_IDX_COUNT), 32'h0000_0456, RESP_OKAY, "IDX_COUNT after a late address");
+
     // A second write waits for the first write's response
     u_csr.write_while_response_waits(reg_addr(6, REG_IDX_COUNT), 32'h66, reg_addr(7, REG_IDX_COUNT), 32'h77,
                                      6, first_resp, second_resp);
@@ -989,6 +1051,37 @@ module igu_tb;
     if (status[2:0] != 3'b001)
       fail($sformatf("STATUS right after START reads %b, expected BUSY 1 DONE 0 ERROR 0", status[2:0]));
     finish_streams(8'h01, 4000);
+
+    // Counts with one high bit, each cut short by an error in beat 5, and an
+    // index array whose reads carry into address bit 31
+    error_beats.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      desc = make_desc(PATTERN_RANDOM, s, (64'd1 << (s == 7 ? 24 : 25 + s)) + 16, 3'd3, 13);
+      error_beats[longint'(desc.idx_base + 40'(5 * 32))] = 2'd2;
+      configure(s, desc);
+    end
+    for (int s = 0; s < SLICES; s++)
+      start(s, RESP_OKAY, resp);
+    finish_streams(8'hFF, 4000);
+    error_beats.delete();
+    desc = make_desc(PATTERN_RANDOM, 0, 200, 3'd3, 14);
+    desc.idx_base = index_address(PATTERN_RANDOM, 3'd5, 34'h1_7FFF_FF40);
+    launch(0, desc);
+    finish_streams(8'h01, 4000);
+
+    // Repeated STARTs on one slice, each right after the last stream ended,
+    // with a second START while busy refused
+    configure(4, make_desc(PATTERN_RANDOM, 4, 300, 3'd3, 12));
+    for (int k = 0; k < 3; k++) begin
+      start(4, RESP_OKAY, resp);
+      read_value(reg_addr(4, REG_STATUS), status);
+      if (status[2:0] != 3'b001)
+        fail($sformatf("STATUS right after START %0d of slice 4 reads %b, expected BUSY 1 DONE 0 ERROR 0",
+                       k, status[2:0]));
+      start(4, RESP_SLVERR, resp);
+      finish_streams(8'h10, 4000);
+    end
+    expect_quiet(100);
   endtask
 
   task automatic run_core_reset();
@@ -1293,6 +1386,51 @@ module igu_tb;
     status = out[25:0];
   endtask
 
+  // March C- makes ten passes over 128 words for each of two backgrounds, at
+  // one command a core cycle, so a run takes 2560 core cycles. DONE must show
+  // within 200 more (start synchronizer, command pipeline, flush and status
+  // synchronizer). Every element visits every word, so no run ends before
+  // 2 x 6 x 128 cycles. Polls shift only DONE and RUNNING.
+  localparam int BIST_CYCLES      = 2 * 10 * 128;
+  localparam int BIST_MIN_CYCLES  = 2 * 6 * 128;
+  localparam int BIST_SLACK       = 200;
+
+  task automatic timed_bist();
+    logic [63:0] out;
+    logic [3:0]  captured;
+    int unsigned start_cycle;
+    int unsigned poll_cycle;
+    int unsigned done_cycle;
+    bit          done_seen;
+    u_tap.shift_ir(IR_MBIST_START, captured);
+    u_tap.shift_dr(1, 64'h1, out);
+    start_cycle = cycle;
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    done_seen = 0;
+    done_cycle = 0;
+    while (!done_seen && cycle < start_cycle + BIST_CYCLES + 4 * BIST_SLACK) begin
+      poll_cycle = cycle;
+      u_tap.shift_dr(2, 64'h0, out);
+      if (out[1:0] == 2'b01) begin
+        done_seen = 1;
+        done_cycle = poll_cycle;
+        if (poll_cycle < start_cycle + BIST_MIN_CYCLES)
+          fail($sformatf("BIST reported DONE %0d core cycles after its start, expected %0d",
+                         poll_cycle - start_cycle, BIST_CYCLES));
+      end else if (out[1:0] != 2'b10) begin
+        fail($sformatf("MBIST_STATUS DONE RUNNING %b during a run, %0d core cycles after its start",
+                       {out[0], out[1]}, poll_cycle - start_cycle));
+      end else if (poll_cycle > start_cycle + BIST_CYCLES + BIST_SLACK) begin
+        fail($sformatf("BIST still RUNNING %0d core cycles after its start, expected %0d",
+                       poll_cycle - start_cycle, BIST_CYCLES));
+        break;
+      end
+    end
+    $display("RESULT BIST DONE seen by the poll %0d core cycles after MBIST_START", done_cycle - start_cycle);
+    if (!done_seen)
+      fail("timed BIST run did not finish");
+  endtask
+
   task automatic run_bist();
     logic [63:0] out;
     logic [3:0]  captured;
@@ -1320,6 +1458,9 @@ module igu_tb;
     u_tap.shift_dr(32, 64'h0, out);
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE after a TMS reset reads %h", out[31:0]));
+    u_tap.shift_dr_paused(32, 11, 3, 64'h0, out);
+    if (out[31:0] != IDCODE_VALUE)
+      fail($sformatf("IDCODE shifted through Pause-DR reads %h", out[31:0]));
 
     // MBIST_START is ignored while a slice is busy
     launch(2, make_desc(PATTERN_RANDOM, 2, 3000, 3'd3, 90));
@@ -1358,6 +1499,7 @@ module igu_tb;
       fail($sformatf("BIST FAIL bits %b", status[25:2]));
     expect_quiet(50);
     check_function(92);
+    timed_bist();
   endtask
 
   // ==========================================================================
@@ -1403,6 +1545,7 @@ module igu_tb;
     $display("RESULT bank requests %0d responses %0d, index reads %0d beats %0d, elements %0d",
              u_banks.requests_accepted, u_banks.responses_returned, u_idx.reads_accepted,
              u_idx.beats_returned, u_sinks.elements_total);
+    $display("RESULT longest response wait at the bank pins %0d cycles", u_banks.wait_longest);
     $display("FIGURE cycles %0d", cycle);
     if (error_count != 0) begin
       $display("%0d checks failed", error_count);
