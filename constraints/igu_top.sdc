@@ -184,19 +184,6 @@ set_max_delay -ignore_clock_latency -from $resets $core_period
 set_false_path -hold -from $resets
 
 # ----------------------------------------------------------------------------
-# Descriptor to the slices
-# ----------------------------------------------------------------------------
-# The descriptor registers change only while their slice is idle, because
-# writes are refused while it is busy, and a start reaches the slice at least
-# three core cycles after the last write. The slice samples its descriptor
-# one cycle after cfg_start, so the descriptor has two core cycles to reach
-# it. An assertion in the RTL (descriptor_stable_while_busy) checks that the
-# descriptor holds from the cycle in which the slice becomes busy.
-set cfg_pins [get_pins -quiet {u_slice_*/cfg_idx_base* u_slice_*/cfg_idx_count* u_slice_*/cfg_elem_base* u_slice_*/cfg_elem_shift*}]
-set_multicycle_path -setup 2 -end -from [get_clocks reg_clk] -to $cfg_pins
-set_multicycle_path -hold 1 -end -from [get_clocks reg_clk] -to $cfg_pins
-
-# ----------------------------------------------------------------------------
 # TAP crossings
 # ----------------------------------------------------------------------------
 # TCK and the core clock are asynchronous. The BIST start level enters the

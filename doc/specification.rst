@@ -186,11 +186,9 @@ paths at 909 ps and need no synchronizer. It leaves the north edge as the
 forwarded clock ``csr_clk``, on which the AXI4-Lite master runs, and the
 register port's budgets count from that pin. The descriptor reaches each slice
 as static wires, which change only while the slice is idle, because writes are
-refused while it is busy. The slice samples the copy that it loads one cycle
-after ``cfg_start``, so the descriptor has two core cycles to reach the slice,
-and the constraints give it a multicycle path of two. The RTL assertion
-``descriptor_stable_while_busy`` checks that the descriptor holds from the
-cycle in which the slice becomes busy. START crosses to the core domain as a pulse one register
+refused while it is busy. They pass one register stage in the top, which
+halves their 500 um run to the far slices and costs no cycle, since the slice
+samples the copy that it loads one cycle after ``cfg_start``. START crosses to the core domain as a pulse one register
 cycle long, whose rising edge the core domain detects, with both sides reset
 to 0. Crossings from the TAP to the core domain pass two-flop synchronizers
 behind the wrapper ``igu_sync``.

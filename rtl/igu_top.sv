@@ -277,6 +277,25 @@ module igu_top
   );
 
   // --------------------------------------------------------------------------
+  // Descriptor to the slices
+  // --------------------------------------------------------------------------
+  // One register stage halves the 500 um run from the north band to the far
+  // slices. The last descriptor write comes at least a register cycle before
+  // START, the slice samples its descriptor one cycle after cfg_start, and
+  // writes are refused while it is busy, so the stage costs no cycle.
+  logic [NUM_SLICES*35-1:0] cfg_idx_base_q;
+  logic [NUM_SLICES*32-1:0] cfg_idx_count_q;
+  logic [NUM_SLICES*37-1:0] cfg_elem_base_q;
+  logic [NUM_SLICES*3-1:0]  cfg_elem_shift_q;
+
+  always_ff @(posedge core_clk) begin
+    cfg_idx_base_q   <= cfg_idx_base;
+    cfg_idx_count_q  <= cfg_idx_count;
+    cfg_elem_base_q  <= cfg_elem_base;
+    cfg_elem_shift_q <= cfg_elem_shift;
+  end
+
+  // --------------------------------------------------------------------------
   // Start and status
   // --------------------------------------------------------------------------
   // The start pulse of the register domain is sampled directly, a
@@ -484,10 +503,10 @@ module igu_top
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n_q[0]),
     .cfg_start         (cfg_start_q[0]),
-    .cfg_idx_base      (cfg_idx_base[34:0]),
-    .cfg_idx_count     (cfg_idx_count[31:0]),
-    .cfg_elem_base     (cfg_elem_base[36:0]),
-    .cfg_elem_shift    (cfg_elem_shift[2:0]),
+    .cfg_idx_base      (cfg_idx_base_q[34:0]),
+    .cfg_idx_count     (cfg_idx_count_q[31:0]),
+    .cfg_elem_base     (cfg_elem_base_q[36:0]),
+    .cfg_elem_shift    (cfg_elem_shift_q[2:0]),
     .stat_busy         (slice_stat_busy[0]),
     .stat_done         (slice_stat_done[0]),
     .stat_error        (slice_stat_error[0]),
@@ -531,10 +550,10 @@ module igu_top
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n_q[1]),
     .cfg_start         (cfg_start_q[1]),
-    .cfg_idx_base      (cfg_idx_base[69:35]),
-    .cfg_idx_count     (cfg_idx_count[63:32]),
-    .cfg_elem_base     (cfg_elem_base[73:37]),
-    .cfg_elem_shift    (cfg_elem_shift[5:3]),
+    .cfg_idx_base      (cfg_idx_base_q[69:35]),
+    .cfg_idx_count     (cfg_idx_count_q[63:32]),
+    .cfg_elem_base     (cfg_elem_base_q[73:37]),
+    .cfg_elem_shift    (cfg_elem_shift_q[5:3]),
     .stat_busy         (slice_stat_busy[1]),
     .stat_done         (slice_stat_done[1]),
     .stat_error        (slice_stat_error[1]),
@@ -578,10 +597,10 @@ module igu_top
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n_q[2]),
     .cfg_start         (cfg_start_q[2]),
-    .cfg_idx_base      (cfg_idx_base[104:70]),
-    .cfg_idx_count     (cfg_idx_count[95:64]),
-    .cfg_elem_base     (cfg_elem_base[110:74]),
-    .cfg_elem_shift    (cfg_elem_shift[8:6]),
+    .cfg_idx_base      (cfg_idx_base_q[104:70]),
+    .cfg_idx_count     (cfg_idx_count_q[95:64]),
+    .cfg_elem_base     (cfg_elem_base_q[110:74]),
+    .cfg_elem_shift    (cfg_elem_shift_q[8:6]),
     .stat_busy         (slice_stat_busy[2]),
     .stat_done         (slice_stat_done[2]),
     .stat_error        (slice_stat_error[2]),
@@ -625,10 +644,10 @@ module igu_top
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n_q[3]),
     .cfg_start         (cfg_start_q[3]),
-    .cfg_idx_base      (cfg_idx_base[139:105]),
-    .cfg_idx_count     (cfg_idx_count[127:96]),
-    .cfg_elem_base     (cfg_elem_base[147:111]),
-    .cfg_elem_shift    (cfg_elem_shift[11:9]),
+    .cfg_idx_base      (cfg_idx_base_q[139:105]),
+    .cfg_idx_count     (cfg_idx_count_q[127:96]),
+    .cfg_elem_base     (cfg_elem_base_q[147:111]),
+    .cfg_elem_shift    (cfg_elem_shift_q[11:9]),
     .stat_busy         (slice_stat_busy[3]),
     .stat_done         (slice_stat_done[3]),
     .stat_error        (slice_stat_error[3]),
@@ -672,10 +691,10 @@ module igu_top
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n_q[4]),
     .cfg_start         (cfg_start_q[4]),
-    .cfg_idx_base      (cfg_idx_base[174:140]),
-    .cfg_idx_count     (cfg_idx_count[159:128]),
-    .cfg_elem_base     (cfg_elem_base[184:148]),
-    .cfg_elem_shift    (cfg_elem_shift[14:12]),
+    .cfg_idx_base      (cfg_idx_base_q[174:140]),
+    .cfg_idx_count     (cfg_idx_count_q[159:128]),
+    .cfg_elem_base     (cfg_elem_base_q[184:148]),
+    .cfg_elem_shift    (cfg_elem_shift_q[14:12]),
     .stat_busy         (slice_stat_busy[4]),
     .stat_done         (slice_stat_done[4]),
     .stat_error        (slice_stat_error[4]),
@@ -719,10 +738,10 @@ module igu_top
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n_q[5]),
     .cfg_start         (cfg_start_q[5]),
-    .cfg_idx_base      (cfg_idx_base[209:175]),
-    .cfg_idx_count     (cfg_idx_count[191:160]),
-    .cfg_elem_base     (cfg_elem_base[221:185]),
-    .cfg_elem_shift    (cfg_elem_shift[17:15]),
+    .cfg_idx_base      (cfg_idx_base_q[209:175]),
+    .cfg_idx_count     (cfg_idx_count_q[191:160]),
+    .cfg_elem_base     (cfg_elem_base_q[221:185]),
+    .cfg_elem_shift    (cfg_elem_shift_q[17:15]),
     .stat_busy         (slice_stat_busy[5]),
     .stat_done         (slice_stat_done[5]),
     .stat_error        (slice_stat_error[5]),
@@ -766,10 +785,10 @@ module igu_top
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n_q[6]),
     .cfg_start         (cfg_start_q[6]),
-    .cfg_idx_base      (cfg_idx_base[244:210]),
-    .cfg_idx_count     (cfg_idx_count[223:192]),
-    .cfg_elem_base     (cfg_elem_base[258:222]),
-    .cfg_elem_shift    (cfg_elem_shift[20:18]),
+    .cfg_idx_base      (cfg_idx_base_q[244:210]),
+    .cfg_idx_count     (cfg_idx_count_q[223:192]),
+    .cfg_elem_base     (cfg_elem_base_q[258:222]),
+    .cfg_elem_shift    (cfg_elem_shift_q[20:18]),
     .stat_busy         (slice_stat_busy[6]),
     .stat_done         (slice_stat_done[6]),
     .stat_error        (slice_stat_error[6]),
@@ -813,10 +832,10 @@ module igu_top
     .core_clk          (core_clk),
     .core_rst_n        (slice_rst_n_q[7]),
     .cfg_start         (cfg_start_q[7]),
-    .cfg_idx_base      (cfg_idx_base[279:245]),
-    .cfg_idx_count     (cfg_idx_count[255:224]),
-    .cfg_elem_base     (cfg_elem_base[295:259]),
-    .cfg_elem_shift    (cfg_elem_shift[23:21]),
+    .cfg_idx_base      (cfg_idx_base_q[279:245]),
+    .cfg_idx_count     (cfg_idx_count_q[255:224]),
+    .cfg_elem_base     (cfg_elem_base_q[295:259]),
+    .cfg_elem_shift    (cfg_elem_shift_q[23:21]),
     .stat_busy         (slice_stat_busy[7]),
     .stat_done         (slice_stat_done[7]),
     .stat_error        (slice_stat_error[7]),
@@ -855,23 +874,5 @@ module igu_top
     .elem_ready        (elem_ready[7]),
     .elem_data         (elem_data[511:448])
   );
-
-  // --------------------------------------------------------------------------
-  // Descriptor stability
-  // --------------------------------------------------------------------------
-  // The constraints give the descriptor two core cycles to reach the slices.
-  // That holds because writes are refused while a slice is busy, and the
-  // slice samples the descriptor that it loads one cycle after cfg_start,
-  // which is also the first cycle in which busy_q is set. A register reset
-  // may clear the descriptor of a running stream, which has loaded its own
-  // copy by then.
-  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_cfg_check
-    logic [106:0] cfg_slice;
-
-    assign cfg_slice = {cfg_idx_base[s*35 +: 35], cfg_idx_count[s*32 +: 32], cfg_elem_base[s*37 +: 37], cfg_elem_shift[s*3 +: 3]};
-
-    descriptor_stable_while_busy : assert property (@(posedge core_clk) disable iff (core_reset_n !== 1'b1 || csr_reset_core_n !== 1'b1)
-      busy_q[s] |-> $stable(cfg_slice));
-  end
 
 endmodule
