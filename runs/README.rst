@@ -24,7 +24,7 @@ R01    igu_top   synthesis         -494 [1]                                     
 R04    igu_slice detailed place    +35.1      0                26 tracks [2]
 R04    igu_top   detailed place    -86.6      -708             262 tracks [2]
 R05    igu_top   synthesis         n/a [1]                                          n/a
-R05    igu_top   detailed place    +15.6      0                33,501 tracks [2]
+R05    igu_top   detailed place    +29.3      0                23,080 tracks [2]
 ====== ========= ================= ========== ========== ==== ============ ===== ============
 
 [1] Synthesis timed the register-clock logic at the core period, since it

@@ -25,15 +25,15 @@ trees, routing, GDS and the full sign-off run are the next work.
 ## Targets and results
 
 The targets of the specification against the measured results are given
-below. The figures come from the RTL and scripts of commit `cfc6da8` and
+below. The figures come from the RTL and scripts of commit `281b0b9` and
 the run records named; placed timing is at the slow corner with ideal clocks
 and rests on the macros' typical-only Liberty, so it is an estimate.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup, all four modes | met | +35.1 ps placed, func | +15.6 ps placed, func | R04, R05 |
+| Setup, all four modes | met | +35.1 ps placed, func | +29.3 ps placed, func | R04, R05 |
 | Hold, all four modes | met | not yet measured | not yet measured | |
-| SLVT share | at most 32% | 4.3% at synthesis | 8.7% at synthesis | R01, R05 |
+| SLVT share | at most 32% | 4.3% at synthesis | 8.1% at synthesis | R01, R05 |
 | Slice utilization | 54% | 53.2% at floorplan, 55.8% placed | | R04 |
 | Static IR drop at 1.25 x peak gather power | 3% (0.8% slice, 1.6% top at the workload) | not yet measured | not yet measured | |
 | Longest scan chain against the mean | within 5% | 4 x 1,097, 0% | 2,452 / 2,452 / 2,452 / 2,451, 0.03% | R04 |
@@ -41,7 +41,7 @@ and rests on the macros' typical-only Liberty, so it is an estimate.
 | Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R03 |
 | Random throughput | at least 6.0 | | 7.39 | R03 |
 | Head response, west pins to east edge | at most 9 cycles | | 8 cycles, longest | R03 |
-| Cells | about 21,000 and 17,000 | 14,887 synthesized | 29,952 synthesized | R01, R05 |
+| Cells | about 21,000 and 17,000 | 14,887 synthesized | 31,834 synthesized | R01, R05 |
 
 Runs are recorded in [runs/](runs/README.rst).
 
@@ -62,18 +62,18 @@ Closed:
 - Floorplan, power grid, scan insertion and stitching, and placement of both
   levels from committed scripts, with placed setup slack positive at both
   levels, and the early sign-off of both placed levels.
-- Mutants at the slice level (both draws pass).
+- Mutants at both levels: the top catches 26 of 30 and 17 of 20 in control
+  logic, the slice 27 of 30 and 18 of 20.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Mutants at the top: 21 of 30 caught, where 26 are needed.
-- The top's global-route estimate overflows by 33,501 tracks where the north
+- The top's global-route estimate overflows by 23,080 tracks where the north
   band meets the west column; the band needs more room before routing.
 - Coverage, clock trees, hold, routing, GDS, the full sign-off in every mode,
   flat timing across the levels, and the scan, BIST and four-state
   simulations on the final netlists.
 - The slice is 14,887 cells against an estimate of 21,000 at the largest
-  accepted window depth, and the top 29,952 against 17,000, so the top's west
+  accepted window depth, and the top 31,834 against 17,000, so the top's west
   column is 63 um wide, not the planned 40 um.
 
 ## Building and testing
