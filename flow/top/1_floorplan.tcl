@@ -41,18 +41,25 @@ set column_height [expr {$slice_count * $slice_height + ($slice_count - 1) * $sl
 # The west column carries the crossbar trunks and every slice's west pins, so
 # its width follows the top's cell area at a low utilization, and is never
 # under min_west_column. Flops count as their scan twins.
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
+proc cell_area {insts} {
+  set db  [ord::get_db]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [$db findMaster $twin]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
-  set twin [scan_twin [$master getName]]
-  if {$twin ne ""} {
-    set master [$db findMaster $twin]
-  }
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  return $area
 }
+
+set cell_area [cell_area [$block getInsts]]
 set west_column [expr {max($min_west_column, $cell_area / ($column_height * $column_utilization))}]
 set west_column [expr {ceil($west_column / $site_width) * $site_width}]
 set core_height   [expr {ceil(($column_height + $north_band) / $row_height) * $row_height}]
@@ -108,20 +115,26 @@ foreach inst [$block getInsts] {
 }
 puts [format "North band: %d cells above %.3f um" $band_count $band_y0]
 
+# The placer keeps every other group out of a region. The test corner is
+# therefore sized from its own cells at test_corner_density, so that the rest
+# of the band over the west column stays free for the descriptor registers and
+# their buses can turn straight down the column.
 set test_corner [odb::dbRegion_create $block test_corner]
 $test_corner setRegionType INCLUSIVE
-odb::dbBox_create $test_corner [expr {round($core_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
-  [expr {round(($core_x0 + $west_column) * $dbu)}] [expr {round($core_y1 * $dbu)}]
 set test_group [odb::dbGroup_create $test_corner test_corner]
-set test_count 0
+set test_cells {}
 foreach inst [$band_group getInsts] {
   if {[matches_any [$inst getName] $test_corner_cells]} {
     $band_group removeInst $inst
     $test_group addInst $inst
-    incr test_count
+    lappend test_cells $inst
   }
 }
-puts [format "Test corner: %d cells west of %.3f um" $test_count [expr {$core_x0 + $west_column}]]
+set test_width [expr {[cell_area $test_cells] / (($core_y1 - $band_y0) * $test_corner_density)}]
+set test_width [expr {min($west_column, ceil($test_width / $site_width) * $site_width)}]
+odb::dbBox_create $test_corner [expr {round($core_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+  [expr {round(($core_x0 + $test_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+puts [format "Test corner: %d cells west of %.3f um" [llength $test_cells] [expr {$core_x0 + $test_width}]]
 
 # -----------------------------------------------------------------------------
 # Taps and rows

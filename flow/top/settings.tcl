@@ -28,6 +28,7 @@ set north_band_cells       {u_csr.* u_csr_rst_sync.* u_tap.* u_mbist_ctrl.*}
 # west column, beside the TAP pins and where the command bus leaves for the
 # slices' collars.
 set test_corner_cells      {u_tap.* u_mbist_ctrl.*}
+set test_corner_density    0.25
 
 # -----------------------------------------------------------------------------
 # Pins
