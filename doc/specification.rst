@@ -487,8 +487,8 @@ scan ports. Long vertical buses to the slices run on M5 and M7, and may cross
 the slices on M7. The plan gave the west column about 40 um for 17,000
 cells. The synthesized top has about 30,000, and at 40 um global routing
 overflowed by 38,800 tracks, so the column's width is derived from the top's
-cell area at 20% utilization, never below 40 um, which gives 63 um. The die
-is 186.3 x 572.9 um.
+cell area at 20% utilization, never below 40 um, which gives 56.2 um. The die
+is 179.3 x 572.9 um.
 
 8 Port budgets
 ==============

@@ -25,6 +25,7 @@ R04    igu_slice detailed place    +35.1      0                26 tracks [2]
 R04    igu_top   detailed place    -86.6      -708             262 tracks [2]
 R05    igu_top   synthesis         n/a [1]                                          n/a
 R05    igu_top   detailed place    +29.3      0                23,080 tracks [2]
+R06    igu_top   detailed place    +15.4      0                280 tracks [2]
 ====== ========= ================= ========== ========== ==== ============ ===== ============
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -39,3 +40,4 @@ The records are the following, one a section of its own.
 - R03, First testbench runs
 - R04, First placement
 - R05, Top placement timing
+- R06, Top congestion at the north band

@@ -25,13 +25,13 @@ trees, routing, GDS and the full sign-off run are the next work.
 ## Targets and results
 
 The targets of the specification against the measured results are given
-below. The figures come from the RTL and scripts of commit `281b0b9` and
+below. The figures come from the RTL and scripts of commit `cf6eb67` and
 the run records named; placed timing is at the slow corner with ideal clocks
 and rests on the macros' typical-only Liberty, so it is an estimate.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup, all four modes | met | +35.1 ps placed, func | +29.3 ps placed, func | R04, R05 |
+| Setup, all four modes | met | +35.1 ps placed, func | +15.4 ps placed, func | R04, R05 |
 | Hold, all four modes | met | not yet measured | not yet measured | |
 | SLVT share | at most 32% | 4.3% at synthesis | 8.1% at synthesis | R01, R05 |
 | Slice utilization | 54% | 53.2% at floorplan, 55.8% placed | | R04 |
@@ -67,14 +67,12 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's global-route estimate overflows by 23,080 tracks where the north
-  band meets the west column; the band needs more room before routing.
 - Coverage, clock trees, hold, routing, GDS, the full sign-off in every mode,
   flat timing across the levels, and the scan, BIST and four-state
   simulations on the final netlists.
 - The slice is 14,887 cells against an estimate of 21,000 at the largest
   accepted window depth, and the top 31,834 against 17,000, so the top's west
-  column is 63 um wide, not the planned 40 um.
+  column is 56.2 um wide, not the planned 40 um.
 
 ## Building and testing
 
