@@ -57,3 +57,11 @@ $(foreach level,$(LEVELS),equiv-place-$(level)): equiv-place-%: $(PLACE_EQ_DIR)/
 # a reason to prove the placed netlist again.
 $(PLACE_EQ_DIR)/%/passed: $(PLACE_DIR)/%/$(PLACE_STAGE).v tools/equiv.sh
 	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh $* $< $(SYNTH_DIR)/$*/stages $(@D) $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Testbench in the four-state simulator
+# ----------------------------------------------------------------------------
+.PHONY: bench-four-state
+
+bench-four-state:
+	tb/run.sh --sim tools/four_state_run.sh
