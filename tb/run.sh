@@ -6,8 +6,9 @@
 # Usage: tb/run.sh [--sim COMMAND] [--seed N] [--no-build] [TEST ...]
 #
 # Without --sim the bench is built with Verilator into build/tb/ and every
-# test runs, or the tests named. With --sim, COMMAND is the four-state
-# simulator named in tools/, which compiles and runs each test at once.
+# test runs, or the tests named. With --sim, COMMAND is the four-state run
+# script in tools/, which compiles and runs one test at once from the file
+# list, the test, the seed and the period.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -66,13 +67,12 @@ for test in "${tests[@]}"; do
   if [ -z "$simulator" ]; then
     "$out/obj/igu_tb" +test="$test" +seed="$seed" +period_ns=$period_ns > "$log" 2>&1
   else
-    "$simulator" sim -f "$out/files.f" --timescale 1ns/1ps --top igu_tb --seed "$seed" --threads 4 \
-      +test="$test" +seed="$seed" +period_ns=$period_ns > "$log" 2>&1
+    "$simulator" "$out/files.f" "$test" "$seed" "$period_ns" > "$log" 2>&1
   fi
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # The simulator's own closing lines are left out of the last-line rule.
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)
-  last=$(grep -v -E "^- |^$|^${simulator:-verilator}:" "$log" | tail -n 1)
+  last=$(grep -v -E "^- |^$|^[A-Za-z0-9_.-]+: (warning|note)" "$log" | tail -n 1)
   assertion=$(grep -m 1 -E "^%Error|^ERROR|Assertion failed|assertion failed" "$log")
   note=$(grep -h "^FIGURE [a-z_]*elements_per_cycle" "$log" | tr '\n' ' ')
   if [ "$verdict" != "BENCH PASS" ] || [ "$last" != "BENCH PASS" ] || [ -n "$assertion" ] ||
