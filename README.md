@@ -85,6 +85,7 @@ Everything is built by `make` from the committed files into `build/`:
 | `make slice-place`, `make top-place` | floorplan to detailed placement, `build/flow/` |
 | `make floorplan-check` | floorplan and scan targets of both placed levels |
 | `make bench` | the eleven testbench runs |
+| `make bench-four-state` | the same runs in the four-state simulator |
 | `make model` | the Murphi models (outside CI) |
 | `make ci` | the landing checks |
 
