@@ -41,3 +41,4 @@ The records are the following, one a section of its own.
 - R04, First placement
 - R05, Top placement timing
 - R06, Top congestion at the north band
+- R07, Coverage and the landing checks

@@ -41,6 +41,7 @@ and rests on the macros' typical-only Liberty, so it is an estimate.
 | Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R03 |
 | Random throughput | at least 6.0 | | 7.39 | R03 |
 | Head response, west pins to east edge | at most 9 cycles | | 8 cycles, longest | R03 |
+| Coverage, lines and branches | 90% each | 98.8% lines, 98.6% branches | 99.2% lines, 96.9% branches | R07 |
 | Cells | about 21,000 and 17,000 | 14,887 synthesized | 31,834 synthesized | R01, R05 |
 
 Runs are recorded in [runs/](runs/README.rst).
@@ -62,12 +63,13 @@ Closed:
 - Floorplan, power grid, scan insertion and stitching, and placement of both
   levels from committed scripts, with placed setup slack positive at both
   levels, and the early sign-off of both placed levels.
+- Coverage at both levels, measured by the sign-off command (record R07).
 - Mutants at both levels: the top catches 26 of 30 and 17 of 20 in control
   logic, the slice 27 of 30 and 18 of 20.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Coverage, clock trees, hold, routing, GDS, the full sign-off in every mode,
+- Clock trees, hold, routing, GDS, the full sign-off in every mode,
   flat timing across the levels, and the scan, BIST and four-state
   simulations on the final netlists.
 - The slice is 14,887 cells against an estimate of 21,000 at the largest
