@@ -39,3 +39,7 @@ The remaining 280 tracks are vertical, at y = 540 to 560 um and x = 20 to
 60 um, where the descriptor crosses from the band into the column. The
 floorplan check passes. No detailed routing was run, so routability rests
 on the estimate.
+
+The top's four scan chains hold 2,729, 2,730, 2,730 and 2,730 flops, with one
+lockup latch, since the descriptor's register stage (record R05) added 856
+flops.

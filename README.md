@@ -31,12 +31,12 @@ and rests on the macros' typical-only Liberty, so it is an estimate.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup, all four modes | met | +35.1 ps placed, func | +15.4 ps placed, func | R04, R05 |
+| Setup, all four modes | met | +35.1 ps placed, func | +15.4 ps placed, func | R04, R06 |
 | Hold, all four modes | met | not yet measured | not yet measured | |
 | SLVT share | at most 32% | 4.3% at synthesis | 8.1% at synthesis | R01, R05 |
 | Slice utilization | 54% | 53.2% at floorplan, 55.8% placed | | R04 |
 | Static IR drop at 1.25 x peak gather power | 3% (0.8% slice, 1.6% top at the workload) | not yet measured | not yet measured | |
-| Longest scan chain against the mean | within 5% | 4 x 1,097, 0% | 2,452 / 2,452 / 2,452 / 2,451, 0.03% | R04 |
+| Longest scan chain against the mean | within 5% | 4 x 1,097, 0% | 2,729 / 2,730 / 2,730 / 2,730, 0.03% | R04, R06 |
 | Chains shift, BIST passes and reports per macro, on final netlists | pass | not yet run | not yet run | |
 | Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R03 |
 | Random throughput | at least 6.0 | | 7.39 | R03 |
