@@ -18,6 +18,7 @@ module igu_elem_sinks (
   // ==========================================================================
 
   int unsigned ready_percent [SLICES] = '{default: 0};
+  bit          ready_toggle [SLICES] = '{default: 0};
   bit          checks_on = 0;
 
   longint      delivered [SLICES] = '{default: 0};
@@ -139,7 +140,10 @@ module igu_elem_sinks (
         take_element(s, data);
       end
 
-      ready_q[s] <= core_rst_n && (ready_percent[s] >= 100 || chance(ready_percent[s]));
+      if (ready_toggle[s])
+        ready_q[s] <= core_rst_n && !ready_q[s];
+      else
+        ready_q[s] <= core_rst_n && (ready_percent[s] >= 100 || chance(ready_percent[s]));
     end
     last_valid = elem_valid;
     last_ready = elem_ready;

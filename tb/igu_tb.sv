@@ -351,6 +351,37 @@ module igu_tb;
   end
 
   // ==========================================================================
+  // Pin monitors
+  // ==========================================================================
+
+  longint     bank_handshakes [BANKS] = '{default: 0};
+  longint     slice_handshakes [SLICES] = '{default: 0};
+  int         tracked_port = -1;
+  int         tracked_seen [longint];
+  bit         old_watch = 0;
+  int         old_slice = 0;
+  bit         old_elements [logic [63:0]];
+
+  always @(posedge core_clk) begin
+    for (int b = 0; b < BANKS; b++)
+      if (bank_req_valid[b] === 1'b1 && bank_req_ready[b] === 1'b1) begin
+        logic [2:0] slice;
+        longint key;
+        slice = bank_req_tag[11 * b + 8 +: 3];
+        bank_handshakes[b]++;
+        slice_handshakes[slice]++;
+        if (b == tracked_port) begin
+          key = offer_key(slice, bank_req_addr[40 * b +: 40]);
+          tracked_seen[key] = tracked_seen.exists(key) ? tracked_seen[key] + 1 : 1;
+        end
+      end
+    if (old_watch && elem_valid[old_slice] === 1'b1 && elem_ready[old_slice] === 1'b1 &&
+        old_elements.exists(elem_data[64 * old_slice +: 64]))
+      fail($sformatf("protocol case M3: element %h of the stream ended by the core reset reached slice %0d",
+                     elem_data[64 * old_slice +: 64], old_slice));
+  end
+
+  // ==========================================================================
   // Resets
   // ==========================================================================
 
@@ -690,7 +721,29 @@ module igu_tb;
     measure(300 + idx_latency, 1800, unit_rate);
     finish_streams(8'hFF, 6000);
     launch_all(PATTERN_BANK, 2400 + 2 * idx_latency, 3);
-    measure(300 + idx_latency, 1800, bank_rate);
+
+    // Protocol case P1: every stream keeps to one bank, which is always
+    // ready, so each bank takes a request in every cycle of the window.
+    fork
+      begin
+        longint first [BANKS];
+        real request_rate;
+        repeat (300 + idx_latency)
+          @(negedge core_clk);
+        first = bank_handshakes;
+        repeat (1800)
+          @(negedge core_clk);
+        for (int b = 0; b < BANKS; b++) begin
+          request_rate = real'(bank_handshakes[b] - first[b]) / 1800.0;
+          if (b == 0)
+            $display("RESULT protocol case P1: bank 0 took %.3f requests a cycle", request_rate);
+          if (request_rate < 0.995)
+            fail($sformatf("protocol case P1: bank %0d took only %.3f requests a cycle on a one-bank stream",
+                           b, request_rate));
+        end
+      end
+      measure(300 + idx_latency, 1800, bank_rate);
+    join
     finish_streams(8'hFF, 6000);
     $display("RESULT index_latency %0d unit_stride %.2f own_bank %.2f", idx_latency, unit_rate, bank_rate);
     if (print_figure)
@@ -825,6 +878,57 @@ module igu_tb;
     finish_streams(8'h80, 4000);
   endtask
 
+  // Protocol case M1: bank 0 holds bank_req_ready low while slices 2 and 3
+  // fill their windows with elements of bank 0 alone. Every element must then
+  // be requested exactly once on bank 0.
+  task automatic protocol_case_m1();
+    descriptor_t desc [2];
+    longint held_requests;
+    int missing;
+    int repeated;
+    u_banks.set_latency(4, 30);
+    u_banks.random_order = 1;
+    u_banks.set_ready_percent(100);
+    u_banks.ready_percent[0] = 0;
+    u_sinks.set_ready_percent(100);
+    tracked_seen.delete();
+    tracked_port = 0;
+    held_requests = slice_handshakes[2] + slice_handshakes[3];
+    for (int k = 0; k < 2; k++) begin
+      desc[k] = make_desc(PATTERN_BANK, 2 + k, 300, 3'd3, 24);
+      desc[k].idx_base = index_address(PATTERN_BANK, 3'd0, {3'(2 + k), 8'd24, 23'h12_3400});
+      launch(2 + k, desc[k]);
+    end
+    repeat (200)
+      @(posedge core_clk);
+
+    @(negedge core_clk);
+    if (slice_handshakes[2] + slice_handshakes[3] != held_requests)
+      fail("protocol case M1: a bank took a request while bank 0 held bank_req_ready low");
+    if (bank_req_valid[0] !== 1'b1)
+      fail("protocol case M1: no request presented on bank 0 while its windows are full");
+    u_banks.ready_percent[0] = 100;
+    finish_streams(8'h0C, 4000);
+    tracked_port = -1;
+
+    missing = 0;
+    repeated = 0;
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 300; p++) begin
+        longint key;
+        key = offer_key(3'(2 + k), element_address(desc[k], p));
+        if (!tracked_seen.exists(key))
+          missing++;
+        else if (tracked_seen[key] != 1)
+          repeated++;
+      end
+    $display("RESULT protocol case M1: %0d requests on bank 0, %0d elements missing, %0d requested twice",
+             tracked_seen.size(), missing, repeated);
+    if (missing != 0 || repeated != 0 || tracked_seen.size() != 600)
+      fail($sformatf("protocol case M1: %0d distinct requests on bank 0 for 600 elements, %0d missing, %0d repeated",
+                     tracked_seen.size(), missing, repeated));
+  endtask
+
   task automatic run_stalls();
     u_idx.latency_min = 10;
     u_idx.latency_max = 60;
@@ -844,10 +948,42 @@ module igu_tb;
       fail($sformatf("only %0d head-completing responses were seen", u_sinks.head_checks));
     directed_head_case();
     directed_rotation_case();
+    protocol_case_m1();
+  endtask
+
+  // Protocol case P2: elem_ready of slice 2 stays low while the banks return
+  // the newest responses first, so the whole window completes out of order.
+  // When elem_ready rises the head is read in consecutive cycles.
+  task automatic protocol_case_p2();
+    longint burst;
+    u_banks.set_latency(4, 40);
+    u_banks.random_order = 0;
+    for (int b = 0; b < BANKS; b++)
+      u_banks.newest_first[b] = 1;
+    u_sinks.ready_percent[2] = 0;
+    launch(2, make_desc(PATTERN_RANDOM, 2, 600, 3'd3, 30));
+    repeat (300)
+      @(posedge core_clk);
+    if (u_sinks.delivered[2] != 0)
+      fail("protocol case P2: elements left while elem_ready was low");
+
+    u_sinks.ready_percent[2] = 100;
+    while (u_sinks.delivered[2] == 0)
+      @(negedge core_clk);
+    repeat (16)
+      @(negedge core_clk);
+    burst = u_sinks.delivered[2];
+    $display("RESULT protocol case P2: %0d elements in the first 17 cycles after elem_ready rose", burst);
+    if (burst < 17)
+      fail($sformatf("protocol case P2: only %0d elements left in the 17 cycles after the first, with the window complete",
+                     burst));
+    finish_streams(8'h04, 4000);
+    for (int b = 0; b < BANKS; b++)
+      u_banks.newest_first[b] = 0;
   endtask
 
   task automatic run_backpressure();
-    int percents [3] = '{50, 90, 25};
+    int percents [4] = '{50, 90, 25, 0};
     u_idx.latency_min = 20;
     u_idx.latency_max = 20;
     u_banks.set_latency(20, 20);
@@ -855,7 +991,10 @@ module igu_tb;
       longint ready_edges;
       longint first;
       real rate;
+      // Protocol case P3: random patterns, then elem_ready toggled every cycle
       u_sinks.set_ready_percent(percents[k]);
+      for (int s = 0; s < SLICES; s++)
+        u_sinks.ready_toggle[s] = (percents[k] == 0);
       launch_all(PATTERN_UNIT, 1400, 5 + k);
       repeat (400)
         @(negedge core_clk);
@@ -867,12 +1006,17 @@ module igu_tb;
           ready_edges += elem_ready[s];
       end
       rate = real'(u_sinks.elements_total - first) / real'(ready_edges);
-      $display("RESULT elem_ready %0d%%: %.3f elements taken per ready cycle", percents[k], rate);
+      $display("RESULT elem_ready %0s: %.3f elements taken per ready cycle",
+               percents[k] == 0 ? "toggled" : $sformatf("%0d%%", percents[k]), rate);
       if (rate < 0.98)
-        fail($sformatf("with elem_ready at %0d%% only %.3f of the ready cycles took an element", percents[k], rate));
+        fail($sformatf("protocol case P3: with elem_ready %0s only %.3f of the ready cycles took an element",
+                       percents[k] == 0 ? "toggled" : $sformatf("at %0d%%", percents[k]), rate));
       finish_streams(8'hFF, 12000);
     end
+    for (int s = 0; s < SLICES; s++)
+      u_sinks.ready_toggle[s] = 0;
     u_sinks.set_ready_percent(100);
+    protocol_case_p2();
   endtask
 
   task automatic run_idx_latency();
@@ -1084,8 +1228,53 @@ module igu_tb;
     expect_quiet(100);
   endtask
 
+  // Protocol case M3: slice 3 holds elem_ready low while every bank returns
+  // a pile of its responses at once, so skid and kept entries are full when
+  // the core reset comes. No element of that stream may leave afterwards.
+  task automatic protocol_case_m3();
+    descriptor_t old_desc;
+    int waiting;
+    u_banks.set_latency(4, 4);
+    u_banks.random_order = 0;
+    u_banks.set_ready_percent(100);
+    for (int b = 0; b < BANKS; b++)
+      u_banks.hold[b] = 1;
+    u_sinks.ready_percent[3] = 0;
+    old_desc = make_desc(PATTERN_UNIT, 3, 256, 3'd3, 17);
+    launch(3, old_desc);
+    old_elements.delete();
+    for (int p = 0; p < 256; p++)
+      old_elements[bank_data(element_address(old_desc, p))] = 1;
+    repeat (300)
+      @(posedge core_clk);
+    for (int b = 0; b < BANKS; b++)
+      u_banks.hold[b] = 0;
+    repeat (8)
+      @(posedge core_clk);
+
+    @(negedge core_clk);
+    waiting = 0;
+    for (int b = 0; b < BANKS; b++)
+      if (bank_rsp_valid[b] && !bank_rsp_ready[b] && bank_rsp_tag[11 * b + 8 +: 3] == 3)
+        waiting++;
+    $display("RESULT protocol case M3: %0d bank ports offering slice 3 responses with bank_rsp_ready low at the reset",
+             waiting);
+    if (waiting == 0)
+      fail("protocol case M3: no response of slice 3 waited at the bank pins, so its skid entries were not full");
+    core_reset(MIN_RESET_CYCLES);
+    old_slice = 3;
+    old_watch = 1;
+    u_sinks.ready_percent[3] = 100;
+    repeat (100)
+      @(posedge core_clk);
+    launch(3, make_desc(PATTERN_RANDOM, 3, 300, 3'd3, 18));
+    finish_streams(8'h08, 4000);
+    old_watch = 0;
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] status;
+    logic [7:0]  presented_at_reset;
     int resp;
     descriptor_t fresh;
 
@@ -1099,7 +1288,15 @@ module igu_tb;
       @(posedge core_clk);
 
     // Core reset alone with responses and beats owed; the slaves keep them
-    // until the START after the reset.
+    // until the START after the reset. Protocol case M2: the banks also hold
+    // bank_req_ready low, so requests stand at the pins when the reset comes.
+    u_banks.set_ready_percent(0);
+    repeat (4)
+      @(posedge core_clk);
+    @(negedge core_clk);
+    presented_at_reset = bank_req_valid;
+    if (presented_at_reset == 0)
+      fail("protocol case M2: no bank request presented with bank_req_ready low before the core reset");
     core_reset_assert();
     for (int b = 0; b < BANKS; b++)
       u_banks.hold[b] = 1;
@@ -1123,9 +1320,36 @@ module igu_tb;
       fail($sformatf("STATUS %b right after a START held behind the drain, expected BUSY 1", status[2:0]));
     repeat (20)
       @(posedge core_clk);
+
+    // Ready and index beats return while the old responses are still held,
+    // so the drain cannot end. The requests presented at the reset complete
+    // once each, and no new one may be issued.
+    begin
+      longint issued;
+      @(negedge core_clk);
+      if (bank_req_valid != presented_at_reset)
+        fail($sformatf("protocol case M2: bank_req_valid %b after the reset, %b when it was asserted",
+                       bank_req_valid, presented_at_reset));
+      issued = 0;
+      for (int b = 0; b < BANKS; b++)
+        issued -= bank_handshakes[b];
+      u_banks.set_ready_percent(100);
+      u_idx.hold = 0;
+      repeat (40)
+        @(posedge core_clk);
+      for (int b = 0; b < BANKS; b++)
+        issued += bank_handshakes[b];
+      $display("RESULT protocol case M2: %0d requests presented at the reset, %0d taken during the drain",
+               $countones(presented_at_reset), issued);
+      if (issued != $countones(presented_at_reset))
+        fail($sformatf("protocol case M2: %0d bank requests taken during the drain, %0d were presented at the reset",
+                       issued, $countones(presented_at_reset)));
+      read_value(reg_addr(0, REG_STATUS), status);
+      if (status[0] != 1)
+        fail($sformatf("protocol case M2: STATUS %b during the drain, expected BUSY 1", status[2:0]));
+    end
     for (int b = 0; b < BANKS; b++)
       u_banks.hold[b] = 0;
-    u_idx.hold = 0;
     finish_streams(8'h01, 8000);
     expect_quiet(100);
 
@@ -1141,6 +1365,7 @@ module igu_tb;
     core_reset(MIN_RESET_CYCLES);
     expect_quiet(300);
     check_function(16);
+    protocol_case_m3();
   endtask
 
   task automatic run_csr_reset();
@@ -1365,6 +1590,7 @@ module igu_tb;
     repeat (20)
       @(posedge core_clk);
 
+    // Protocol case M4
     joint_reset(MIN_RESET_CYCLES + 2);
     read_expect(REG_BUSY_ALL, 32'h0, RESP_OKAY, "BUSY_ALL after the joint reset");
     read_expect(reg_addr(4, REG_IDX_COUNT), 32'h0, RESP_OKAY, "IDX_COUNT after the joint reset");
