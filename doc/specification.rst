@@ -659,7 +659,10 @@ still complete.
 
 The counterexamples that the models found set the rules in the following
 table. Each stays in its model as a fault switch that ``make model`` must see
-fail.
+fail, and each is a directed case of the testbench, named after its Id in the
+run's messages (M1 in ``stalls``, M2 and M3 in ``core_reset``, M4 in
+``joint_reset``, P1 in ``conflict_free`` and ``idx_latency``, P2 and P3 in
+``backpressure``).
 
 ==== ====================================================================
 Id   Rule
