@@ -27,3 +27,7 @@ synthesized top (86 s), and the floorplan check on the slice and on its bad
 case. The first attempt at the top's function check failed only because an
 earlier run had left files in its output folder; run again into an empty
 folder it passed design, bench (15 of 15) and mutants (26 of 30 and 17 of 20).
+
+A second run of the whole ``make ci`` in a fresh clone passed all nine steps
+in 25 minutes: 322 s for the slice's function check, 902 s for the top's,
+and under five minutes for the rest.
