@@ -64,8 +64,8 @@ Closed:
   levels from committed scripts, with placed setup slack positive at both
   levels, and the early sign-off of both placed levels.
 - Coverage at both levels, measured by the sign-off command (record R07).
-- Mutants at both levels: the top catches 26 of 30 and 17 of 20 in control
-  logic, the slice 27 of 30 and 18 of 20.
+- Mutants at both levels: the top catches 26 of 30 and 18 of 20 in control
+  logic, the slice 28 of 30 and 18 of 20, with the bench of the last commit.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
