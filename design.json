@@ -14,6 +14,7 @@
     "rtl/igu_issue_window.sv",
     "rtl/igu_reorder.sv",
     "rtl/igu_slice.sv",
+    "rtl/igu_clk_mux.sv",
     "rtl/igu_clk_div.sv",
     "rtl/igu_csr.sv",
     "rtl/igu_tap.sv",

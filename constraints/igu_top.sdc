@@ -27,9 +27,9 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tck      -period $tck_period  [get_ports tap_tck]
 
 # The register clock is defined at the output of the divider's clock select,
-# whose input net keeps its name through synthesis. The scan modes bypass the
-# divider, so there it follows the core clock.
-set reg_clk_root [get_pins -of_objects [get_nets u_clk_div.reg_clk] -filter "direction == output"]
+# a kit gate instantiated in the RTL. The scan modes bypass the divider, so
+# there it follows the core clock.
+set reg_clk_root [get_pins u_clk_div.u_clk_mux.u_out/Y]
 if {$scan_test} {
   # Register clock in the scan modes: the select passes core_clk
   create_generated_clock -name reg_clk -source [get_ports core_clk] -divide_by 1 $reg_clk_root

@@ -32,6 +32,7 @@
     "files": [
       "rtl/igu_sync.sv",
       "rtl/igu_rst_sync.sv",
+      "rtl/igu_clk_mux.sv",
       "rtl/igu_clk_div.sv",
       "rtl/igu_csr.sv",
       "rtl/igu_tap.sv",

@@ -11,6 +11,7 @@ rtl/igu_addr_gen.sv
 rtl/igu_issue_window.sv
 rtl/igu_reorder.sv
 rtl/igu_slice.sv
+rtl/igu_clk_mux.sv
 rtl/igu_clk_div.sv
 rtl/igu_csr.sv
 rtl/igu_tap.sv
@@ -22,6 +23,8 @@ rtl/igu_rsp_xbar.sv
 rtl/igu_top.sv
 macros/fakeregfile_128x64.v
 ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 tb/igu_tb_pkg.sv
 tb/igu_axil_master.sv
 tb/igu_idx_slave.sv
