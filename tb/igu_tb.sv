@@ -100,9 +100,11 @@ module igu_tb;
   // Design
   // ==========================================================================
 
-  logic         core_rst_n = 0;
-  logic         csr_rst_n  = 0;
-  logic         tap_trst_n = 0;
+  // Resets start high so that power_on gives the asynchronous reset flops a
+  // falling edge. A simulator does not reset them on a level held from time 0.
+  logic         core_rst_n = 1;
+  logic         csr_rst_n  = 1;
+  logic         tap_trst_n = 1;
   logic         slave_rst_n;
   logic         csr_clk;
 
