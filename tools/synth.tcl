@@ -92,9 +92,10 @@ read_sdc -read_dir /opt/signoff constraints/$design.sdc
 # ideal clock gives here.
 set_clock_latency 0 [all_clocks]
 
-# The register clock's root net keeps its name for the constraints.
+# The register clock's select is made of kit gates instantiated in the RTL,
+# which synthesis keeps as they are.
 if {$design eq "igu_top"} {
-  set_dont_touch [get_nets u_clk_div.reg_clk]
+  set_dont_touch [get_cells u_clk_div.u_clk_mux.*]
 }
 
 # ----------------------------------------------------------------------------

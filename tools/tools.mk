@@ -7,6 +7,7 @@
 # ----------------------------------------------------------------------------
 SYNTH     ?= gatesyn
 ROUTER    ?= laypnr
+ROUTER_HOOKS ?= tools/router_hooks.tcl
 SIMULATOR ?= poppy
 EQUIV     ?= eqcheck
 
