@@ -7,6 +7,9 @@ THREADS ?= 4
 
 .PHONY: all bench pictures signoff ci clean
 
+# A stage that fails leaves no database for the next one to take.
+.DELETE_ON_ERROR:
+
 all: flow-place
 
 include tools/tools.mk

@@ -25,8 +25,8 @@ step() {
 # Layout of both levels, slice first
 step synth        make synth
 step equiv        make equiv
-step slice_layout make slice-place slice-views
-step top_layout   make top-place
+step slice_layout make slice-final slice-views
+step top_layout   make top-final
 step floorplan    make floorplan-check
 
 # Sign-off of each level, slice first
@@ -35,7 +35,7 @@ step top_signoff   signoff run signoff/igu_top.toml
 
 # Own checks that the sign-off command does not make. Each one is listed in
 # signoff/pending until it exists and passes.
-for check in scan_shift_sim mbist_netlist_sim four_state_sim slvt_share clock_skew_levels flat_timing; do
+for check in scan_shift_sim mbist_netlist_sim four_state_sim layout_figures clock_skew_levels flat_timing; do
   if [ -x "checks/$check.sh" ]; then
     step "$check" "checks/$check.sh"
   else

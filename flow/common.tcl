@@ -30,6 +30,11 @@ if {![dict exists $corner_tags $corner]} {
 }
 set corner_tag [dict get $corner_tags $corner]
 
+set stage_corners [list $corner]
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set stage_corners $::env(FLOW_CORNERS)
+}
+
 set cell_libs {}
 foreach vt $vt_tags {
   lappend cell_libs \
@@ -58,9 +63,32 @@ set tap_master TAPCELL_ASAP7_75t_R
 # -----------------------------------------------------------------------------
 # Stage hand-over
 # -----------------------------------------------------------------------------
+proc corner_libs {corner} {
+  set tag [dict get $::corner_tags $corner]
+  set libs {}
+  foreach lib $::cell_libs {
+    lappend libs [string map [list _${::corner_tag}_ _${tag}_] $lib]
+  }
+  foreach lib $::block_libs {
+    lappend libs [string map [list _${::corner}.lib _${corner}.lib] $lib]
+  }
+  return [concat $libs $::macro_libs]
+}
+
+# From the clock tree on, stages time setup at the slow corner and hold at
+# both. The macro has one view, read at each corner.
 proc read_libraries {} {
-  foreach lib [concat $::cell_libs $::macro_libs $::block_libs] {
-    read_liberty $lib
+  if {[llength $::stage_corners] == 1} {
+    foreach lib [concat $::cell_libs $::macro_libs $::block_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$::stage_corners
+  foreach stage_corner $::stage_corners {
+    foreach lib [corner_libs $stage_corner] {
+      read_liberty -corner $stage_corner $lib
+    }
   }
 }
 
@@ -87,6 +115,29 @@ proc load_stage {stage} {
   set_dont_use $::dont_use_cells
 }
 
+# Hold is repaired a second time with scan_en free, as capture mode leaves it,
+# so that the scan enable and the scan inputs of every flop get the margin
+# too. Its setup is left out for that pass only, since the functional period
+# does not apply to it.
+proc scan_enable_free {} {
+  set ports [get_ports -quiet scan_en]
+  unset_case_analysis $ports
+  set_false_path -setup -from $ports
+}
+
+proc scan_enable_held {} {
+  set ports [get_ports -quiet scan_en]
+  unset_path_exceptions -setup -from $ports
+  set_case_analysis 0 $ports
+}
+
+proc repair_hold_all_modes {margin} {
+  repair_timing -hold -hold_margin $margin
+  scan_enable_free
+  repair_timing -hold -hold_margin $margin
+  scan_enable_held
+}
+
 proc save_stage {stage} {
   write_db      $::results/$stage.odb
   write_def     $::results/$stage.def
@@ -99,5 +150,50 @@ proc report_stage {stage} {
   report_tns -max -digits 1 >> $report
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
   report_design_area >> $report
+}
+
+# -----------------------------------------------------------------------------
+# Macro pin keep-out
+# -----------------------------------------------------------------------------
+# The register file's M4 pins lie 24 nm from its M4 supply bars, and a via
+# dropped on a pin from M5 breaks spacing to them. A V4 keep-out over the pin
+# edge makes the router enter each pin along M4 from outside.
+proc macro_pin_keepout {depth} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer V4]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {MY R180}} {
+      set x0 [expr {[$box xMax] - round($depth * $dbu)}]
+      set x1 [$box xMax]
+    } else {
+      set x0 [$box xMin]
+      set x1 [expr {[$box xMin] + round($depth * $dbu)}]
+    }
+    odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Router hooks
+# -----------------------------------------------------------------------------
+# The router's own commands stand in a hook file named by ROUTER_HOOKS. A
+# stage that needs one of them stops when the file is not given.
+proc source_router_hooks {} {
+  if {[info exists ::env(ROUTER_HOOKS)]} {
+    uplevel #0 [list source $::env(ROUTER_HOOKS)]
+  }
+}
+
+proc router_hook {name args} {
+  if {[info commands ::hook_$name] eq ""} {
+    error "no router hook $name: set ROUTER_HOOKS"
+  }
+  ::hook_$name {*}$args
 }

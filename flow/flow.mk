@@ -26,12 +26,12 @@ FLOW_COMMON   := flow/common.tcl flow/scan.tcl
 SLICE_SCRIPTS := $(FLOW_COMMON) flow/slice/settings.tcl
 TOP_SCRIPTS   := $(FLOW_COMMON) flow/top/settings.tcl
 
-SLICE_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_slice RESULTS_DIR=$(SLICE_RESULTS) \
+SLICE_ENV = FLOW_HOME=$(FLOW_HOME) ROUTER_HOOKS=$(ROUTER_HOOKS) DESIGN_NAME=igu_slice RESULTS_DIR=$(SLICE_RESULTS) \
             SYNTH_NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC)
-TOP_ENV   = FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_top RESULTS_DIR=$(TOP_RESULTS) \
+TOP_ENV   = FLOW_HOME=$(FLOW_HOME) ROUTER_HOOKS=$(ROUTER_HOOKS) DESIGN_NAME=igu_top RESULTS_DIR=$(TOP_RESULTS) \
             SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_RESULTS)
 
-.PHONY: slice-floorplan slice-place slice-views top-floorplan top-place \
+.PHONY: slice-floorplan slice-place slice-final slice-views top-floorplan top-place top-final flow-final \
         flow-place floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad \
         flow-pictures
 
@@ -57,14 +57,29 @@ $(SLICE_RESULTS)/5_scan_stitch.odb: flow/slice/5_scan_stitch.tcl $(SLICE_RESULTS
 $(SLICE_RESULTS)/6_detail_place.odb: flow/slice/6_detail_place.tcl $(SLICE_RESULTS)/5_scan_stitch.odb
 	$(SLICE_ENV) $(PNR) $< > $(@D)/6_detail_place.log 2>&1
 
+$(SLICE_RESULTS)/7_cts.odb: flow/slice/7_cts.tcl $(SLICE_RESULTS)/6_detail_place.odb
+	$(SLICE_ENV) $(PNR) $< > $(@D)/7_cts.log 2>&1
+
+$(SLICE_RESULTS)/8_global_route.odb: flow/slice/8_global_route.tcl $(SLICE_RESULTS)/7_cts.odb
+	$(SLICE_ENV) $(PNR) $< > $(@D)/8_global_route.log 2>&1
+
+$(SLICE_RESULTS)/9_detail_route.odb: flow/slice/9_detail_route.tcl $(SLICE_RESULTS)/8_global_route.odb $(ROUTER_HOOKS)
+	$(SLICE_ENV) $(PNR) $< > $(@D)/9_detail_route.log 2>&1
+
+$(SLICE_RESULTS)/final.odb: flow/slice/10_final.tcl $(SLICE_RESULTS)/9_detail_route.odb $(ROUTER_HOOKS)
+	$(SLICE_ENV) $(PNR) $< > $(@D)/10_final.log 2>&1
+
+$(SLICE_RESULTS)/final.def $(SLICE_RESULTS)/final.gds $(SLICE_RESULTS)/final.v: $(SLICE_RESULTS)/final.odb
+
 # One session a corner. The slow one also writes the abstract.
-$(SLICE_RESULTS)/igu_slice_%.lib: flow/slice/7_views.tcl $(SLICE_RESULTS)/6_detail_place.odb
-	$(SLICE_ENV) FLOW_CORNER=$* $(PNR) $< > $(@D)/7_views_$*.log 2>&1
+$(SLICE_RESULTS)/igu_slice_%.lib: flow/slice/11_views.tcl $(SLICE_RESULTS)/final.odb
+	$(SLICE_ENV) FLOW_CORNER=$* $(PNR) $< > $(@D)/11_views_$*.log 2>&1
 
 $(SLICE_RESULTS)/igu_slice.lef: $(SLICE_RESULTS)/igu_slice_slow.lib
 
 slice-floorplan: $(SLICE_RESULTS)/2_pdn.odb
 slice-place:     $(SLICE_RESULTS)/6_detail_place.odb
+slice-final:     $(SLICE_RESULTS)/final.odb
 slice-views:     $(SLICE_VIEW_FILES)
 
 # -----------------------------------------------------------------------------
@@ -89,10 +104,26 @@ $(TOP_RESULTS)/5_scan_stitch.odb: flow/top/5_scan_stitch.tcl $(TOP_RESULTS)/4_pl
 $(TOP_RESULTS)/6_detail_place.odb: flow/top/6_detail_place.tcl $(TOP_RESULTS)/5_scan_stitch.odb
 	$(TOP_ENV) $(PNR) $< > $(@D)/6_detail_place.log 2>&1
 
+$(TOP_RESULTS)/7_cts.odb: flow/top/7_cts.tcl $(TOP_RESULTS)/6_detail_place.odb
+	$(TOP_ENV) $(PNR) $< > $(@D)/7_cts.log 2>&1
+
+$(TOP_RESULTS)/8_global_route.odb: flow/top/8_global_route.tcl $(TOP_RESULTS)/7_cts.odb
+	$(TOP_ENV) $(PNR) $< > $(@D)/8_global_route.log 2>&1
+
+$(TOP_RESULTS)/9_detail_route.odb: flow/top/9_detail_route.tcl $(TOP_RESULTS)/8_global_route.odb $(ROUTER_HOOKS)
+	$(TOP_ENV) $(PNR) $< > $(@D)/9_detail_route.log 2>&1
+
+$(TOP_RESULTS)/final.odb: flow/top/10_final.tcl $(TOP_RESULTS)/9_detail_route.odb $(ROUTER_HOOKS) $(SLICE_RESULTS)/final.gds
+	$(TOP_ENV) $(PNR) $< > $(@D)/10_final.log 2>&1
+
+$(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/final.v: $(TOP_RESULTS)/final.odb
+
 top-floorplan: $(TOP_RESULTS)/2_pdn.odb
 top-place:     $(TOP_RESULTS)/6_detail_place.odb
+top-final:     $(TOP_RESULTS)/final.odb
 
 flow-place: slice-place top-place
+flow-final: slice-final slice-views top-final
 
 # -----------------------------------------------------------------------------
 # Checks and pictures

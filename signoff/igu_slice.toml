@@ -7,8 +7,8 @@ design  = "designs/igu_slice.json"
 
 [files]
 synth = "build/synth/igu_slice/synth.v"
-def   = "build/igu_slice/final.def"
-gds   = "build/igu_slice/final.gds"
+def   = "build/flow/igu_slice/final.def"
+gds   = "build/flow/igu_slice/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -61,6 +61,14 @@ load_ff   = 4.0
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the slice has no reset synchronizer or clock select, so the scan mode port of its scan interface has no load inside it"
 
 # ----------------------------------------------------------------------------
 # Macros

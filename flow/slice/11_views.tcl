@@ -1,5 +1,5 @@
 # =============================================================================
-# 7_views.tcl : slice abstract and timing view of one corner
+# 11_views.tcl : slice abstract and timing view of one corner
 # =============================================================================
 
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -11,7 +11,13 @@ source $flow_dir/slice/settings.tcl
 # of its own, because with several loaded every view takes the slow
 # clock-to-output.
 set ::env(SDC_NO_DRIVERS) 1
-load_stage 6_detail_place
+load_stage final
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The view keeps the scan enable's arcs, which the top times in its scan modes.
+unset_case_analysis [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Abstract
@@ -25,6 +31,8 @@ if {$corner eq "slow"} {
 # -----------------------------------------------------------------------------
 # Timing view
 # -----------------------------------------------------------------------------
-# Placed timing on estimated wires and ideal clocks.
-estimate_parasitics -placement
+# Routed timing on extracted wires and the built tree.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/11_views_$corner.spef
+read_spef $results/11_views_$corner.spef
 write_timing_model -library_name igu_slice_$corner -cell_name igu_slice $results/igu_slice_$corner.lib

@@ -120,6 +120,8 @@ foreach inst $macros {
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
+macro_pin_keepout $macro_pin_keepout
+
 # -----------------------------------------------------------------------------
 # Taps and rows
 # -----------------------------------------------------------------------------

@@ -14,6 +14,7 @@ set die_margin             1.08
 set utilization_limits     {0.52 0.60}
 
 set macro_halo             2.0
+set macro_pin_keepout      0.12
 set min_row_width          14.0
 set index_macro            *u_collar_idx*
 set even_macro             *u_collar_even*
@@ -86,3 +87,25 @@ proc place_slice_pins {} {
   set_io_pin_constraint -pin_names $west -region left:*
   place_pins -hor_layers $::pin_layers -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+# The kit's clock-pin slew limit is 60 ps at the typical corner, so the tree
+# aims at 45 ps at the slow one.
+set clock_wire_layer       M5
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_max_slew         45
+set clock_max_skew         25
+set clock_cluster_size     24
+set setup_margin           10
+set hold_margin            10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment       0.25
+set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+                            FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+set cell_gds               [lmap vt $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]

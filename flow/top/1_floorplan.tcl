@@ -117,8 +117,7 @@ puts [format "North band: %d cells above %.3f um" $band_count $band_y0]
 
 # The placer keeps every other group out of a region. The test corner is
 # therefore sized from its own cells at test_corner_density, so that the rest
-# of the band over the west column stays free for the descriptor registers and
-# their buses can turn straight down the column.
+# of the band stays free for the register bus and its turn down the column.
 set test_corner [odb::dbRegion_create $block test_corner]
 $test_corner setRegionType INCLUSIVE
 set test_group [odb::dbGroup_create $test_corner test_corner]

@@ -11,6 +11,9 @@ load_stage 5_scan_stitch
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# The register clock select stays as the RTL built it.
+set_dont_touch [get_cells $clock_select_cells]
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

@@ -20,9 +20,11 @@ set slice_master           igu_slice
 # slices' pins and straps meet the top's tracks.
 set macro_grid             0.192
 
-# The descriptor registers, the TAP and the BIST controller are held to the
-# north band beside their ports.
-set north_band_cells       {u_csr.* u_csr_rst_sync.* u_tap.* u_mbist_ctrl.*}
+# The CSR's reset synchronizer, the TAP and the BIST controller are held to the
+# north band beside their ports. The descriptor registers are left to the
+# placer, which puts each slice's registers beside it in the west column, so
+# that only the register bus, not every descriptor bit, runs down the column.
+set north_band_cells       {u_csr.u_rst_sync.* u_tap.* u_mbist_ctrl.*}
 
 # The TAP and the BIST controller are held to the band's west end, above the
 # west column, beside the TAP pins and where the command bus leaves for the
@@ -57,6 +59,7 @@ set bump_pitch             50.0
 # The TAP, the reset synchronizers and the clock divider stay off the chains.
 set scan_chains            4
 set scan_exclude           {*u_tap* *rst_sync* *u_clk_div*}
+set clock_select_cells     {u_clk_div.u_clk_mux.*}
 set chain_tolerance        0.05
 set place_density          0.55
 
@@ -131,3 +134,28 @@ proc place_top_pins {} {
   place_pins -hor_layers $::horizontal_pin_layers -ver_layers $::vertical_pin_layers \
     -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 }
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+# The kit's clock-pin slew limit is 60 ps at the typical corner, so the tree
+# aims at 45 ps at the slow one. The slices' clock pins are balanced against
+# the top's registers by the insertion delay that their views give.
+set clock_wire_layer       M5
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer      BUFx12_ASAP7_75t_L
+set clock_max_slew         45
+set clock_max_skew         30
+set clock_cluster_size     24
+set setup_margin           10
+set hold_margin            15
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set route_adjustment       0.25
+set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+                            FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+set cell_gds               [concat \
+  [lmap vt $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}] \
+  [list $::env(SLICE_VIEWS)/final.gds]]

@@ -1,0 +1,44 @@
+# =============================================================================
+# 9_detail_route.tcl : slice detailed routing, routed repair and fill
+# =============================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/slice/settings.tcl
+
+set stage_corners {slow fast}
+load_stage 8_global_route
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source_router_hooks
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+read_guides $results/8_global_route.guide
+detailed_route \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer    $max_signal_layer \
+  -output_drc           $results/9_route_drc.rpt \
+  -verbose 1
+
+# -----------------------------------------------------------------------------
+# Routed repair
+# -----------------------------------------------------------------------------
+# Timing on extracted wires is repaired, rerouted and extracted again by the
+# router's own loop.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+router_hook routed_repair $setup_margin $hold_margin
+scan_enable_free
+router_hook routed_repair $setup_margin $hold_margin
+scan_enable_held
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 9_detail_route
