@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# ============================================================================
+# mbist_netlist_sim.sh : memory BIST through the TAP on the top netlist
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+. checks/netsim_common.sh
+
+name=mbist_netlist_sim
+out=${NETSIM_OUT:-${BUILD:-build}/netsim/$name}
+fault_macro=${FAULT_MACRO:-13}
+fault_inject=${MBIST_FAULT_INJECT:-1}
+mkdir -p "$out"
+rm -f "$out"/*.log "$out"/*.tsv "$out"/summary.txt
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+bench_files=(tb/igu_tb_pkg.sv tb/igu_tap_driver.sv tb/igu_mbist_tb.sv)
+need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" tb/igu_macro_fault.sv tb/igu_tb.f "${bench_files[@]}"
+[ -x "$SIMULATOR_RUN" ] || missing+=("$SIMULATOR_RUN")
+cell_model_list "$out/cells"
+stop_if_missing "$name" "$out"
+
+# The macro model under another name, behind the wrapper that can hold one
+# read-data bit
+sed 's/^module fakeregfile_128x64 (/module fakeregfile_128x64_core (/' "$MACRO_MODEL" > "$out/fakeregfile_128x64_core.v"
+if ! grep -q "^module fakeregfile_128x64_core (" "$out/fakeregfile_128x64_core.v"; then
+  echo "$name FAIL: no module fakeregfile_128x64 in $MACRO_MODEL" | tee "$out/summary.txt"
+  exit 1
+fi
+
+{
+  cat "$out/cells/cells.f"
+  echo "$out/fakeregfile_128x64_core.v"
+  echo tb/igu_macro_fault.sv
+  echo "$SLICE_NETLIST"
+  echo "$TOP_NETLIST"
+  printf '%s\n' "${bench_files[@]}"
+} > "$out/mbist.f"
+
+# The full testbench in place of the RTL, for its own BIST run
+{
+  cat "$out/cells/cells.f"
+  echo "$MACRO_MODEL"
+  echo "$SLICE_NETLIST"
+  echo "$TOP_NETLIST"
+  grep "^tb/" tb/igu_tb.f
+} > "$out/bench.f"
+
+failed=0
+figures=()
+
+# One run's per-macro report and its failing macros
+macro_report() {
+  local log=$1
+  local report=$2
+  printf 'macro\tname\tresult\n' > "$report"
+  grep "^MACRO " "$log" | sed 's/^MACRO //' >> "$report"
+  awk -F'\t' 'NR > 1 && $3 != "PASS" { printf "%s%s", separator, $1; separator = "," }' "$report"
+}
+
+# ----------------------------------------------------------------------------
+# Pass case: every macro passes
+# ----------------------------------------------------------------------------
+start=$SECONDS
+"$SIMULATOR_RUN" "$out/mbist.f" igu_mbist_tb 1 > "$out/pass.log" 2>&1
+status=$?
+failing=$(macro_report "$out/pass.log" "$out/report_pass.tsv")
+reported=$(($(wc -l < "$out/report_pass.tsv") - 1))
+done_after=$(sed -n 's/.*DONE seen \([0-9]*\) core cycles.*/\1/p' "$out/pass.log")
+figures+=("pass case ${reported}/24 macros reported, failing ${failing:-none}, DONE after ${done_after:-?} cycles, $((SECONDS - start)) s")
+if [ $status -ne 0 ] || [ "$reported" -ne 24 ] || [ -n "$failing" ] || ! grep -q "^MBIST PASS" "$out/pass.log"; then
+  failed=1
+  grep -m 5 "CHECK FAILED\|error" "$out/pass.log"
+fi
+
+# ----------------------------------------------------------------------------
+# Fault case: one stuck read-data bit, and the report must name that macro
+# ----------------------------------------------------------------------------
+start=$SECONDS
+fault_options=(+expect_fail="$fault_macro")
+[ "$fault_inject" = 1 ] && fault_options+=(+macro_fault="$fault_macro" +macro_fault_bit=17 +macro_fault_value=0)
+"$SIMULATOR_RUN" "$out/mbist.f" igu_mbist_tb 1 "${fault_options[@]}" > "$out/fault.log" 2>&1
+status=$?
+failing=$(macro_report "$out/fault.log" "$out/report_fault.tsv")
+reported=$(($(wc -l < "$out/report_fault.tsv") - 1))
+injected=$(grep -c "^FAULT macro $fault_macro " "$out/fault.log")
+named=$(awk -F'\t' -v macro="$failing" '$1 == macro { print " (" $2 ")" }' "$out/report_fault.tsv")
+figures+=("fault case macro $fault_macro bit 17 stuck at 0, injected $injected, failing ${failing:-none}$named, $((SECONDS - start)) s")
+if [ $status -ne 0 ] || [ "$reported" -ne 24 ] || [ "$failing" != "$fault_macro" ] ||
+   ! grep -q "^MBIST PASS" "$out/fault.log"; then
+  failed=1
+  grep -m 5 "CHECK FAILED\|error" "$out/fault.log"
+fi
+
+# ----------------------------------------------------------------------------
+# The testbench's own BIST run
+# ----------------------------------------------------------------------------
+start=$SECONDS
+"$SIMULATOR_RUN" "$out/bench.f" igu_tb 1 +test=bist +period_ns=0.909 > "$out/bench_bist.log" 2>&1
+status=$?
+verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/bench_bist.log" | tail -n 1)
+figures+=("bench run bist ${verdict:-no verdict}, $((SECONDS - start)) s")
+if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
+  failed=1
+  grep -m 5 "CHECK FAILED\|error" "$out/bench_bist.log"
+fi
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+result=PASS
+[ $failed -eq 0 ] || result=FAIL
+summary="$name $result: $(IFS=';'; echo "${figures[*]}" | sed 's/;/; /g') ($(netlist_label))"
+echo "$summary" | tee "$out/summary.txt"
+[ $failed -eq 0 ]

@@ -1,0 +1,87 @@
+# ============================================================================
+# netsim_common.sh : inputs shared by the netlist simulation checks
+# ============================================================================
+# Sourced from the repository root by scan_shift_sim.sh, mbist_netlist_sim.sh
+# and four_state_sim.sh.
+
+# ----------------------------------------------------------------------------
+# Netlists and chain maps
+# ----------------------------------------------------------------------------
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+NETLIST_STAGE=${NETLIST_STAGE:-final}
+FLOW_BUILD=${FLOW_BUILD:-build/flow}
+SLICE_NETLIST=${SLICE_NETLIST:-$FLOW_BUILD/igu_slice/$NETLIST_STAGE.v}
+TOP_NETLIST=${TOP_NETLIST:-$FLOW_BUILD/igu_top/$NETLIST_STAGE.v}
+SLICE_CHAIN_MAP=${SLICE_CHAIN_MAP:-$FLOW_BUILD/igu_slice/scan_chains.tsv}
+TOP_CHAIN_MAP=${TOP_CHAIN_MAP:-$FLOW_BUILD/igu_top/scan_chains.tsv}
+MACRO_MODEL=${MACRO_MODEL:-macros/fakeregfile_128x64.v}
+CELL_MODELS=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
+SIMULATOR_RUN=${SIMULATOR_RUN:-tools/netlist_sim_run.sh}
+
+# ----------------------------------------------------------------------------
+# Missing inputs
+# ----------------------------------------------------------------------------
+missing=()
+
+need_file() {
+  local file
+  for file in "$@"; do
+    [ -s "$file" ] || missing+=("$file")
+  done
+}
+
+need_command() {
+  local command
+  for command in "$@"; do
+    command -v "$command" > /dev/null 2>&1 || missing+=("command $command")
+  done
+}
+
+# Print the check's FAIL line and stop when an input is missing.
+stop_if_missing() {
+  if [ ${#missing[@]} -gt 0 ]; then
+    echo "$1 FAIL: missing ${missing[*]}" | tee "$2/summary.txt"
+    exit 1
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+# The kit models only its RVT cells. The LVT and SLVT cells have the same
+# functions, so each RVT model file is renamed for them into DIR at run time,
+# without the UDPs that the RVT files already define. The sequential file goes
+# first, because its UDPs must be defined before they are used.
+cell_model_list() {
+  local dir=$1
+  local sequential=$CELL_MODELS/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  local file
+  local threshold
+  mkdir -p "$dir"
+  need_file "$sequential" "$CELL_MODELS/empty.v"
+  [ -s "$sequential" ] || return 1
+  {
+    echo "$sequential"
+    for file in "$CELL_MODELS"/asap7sc7p5t_*_RVT_*.v "$CELL_MODELS/empty.v"; do
+      [ "$file" = "$sequential" ] || echo "$file"
+    done
+  } > "$dir/cells_rvt.f"
+  cp "$dir/cells_rvt.f" "$dir/cells.f"
+  for threshold in L SL; do
+    while read -r file; do
+      awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' "$file" |
+        sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$threshold/g" > "$dir/$(basename "$file" .v)_$threshold.v"
+      echo "$dir/$(basename "$file" .v)_$threshold.v" >> "$dir/cells.f"
+    done < "$dir/cells_rvt.f"
+  done
+}
+
+# The netlists named in the summary lines
+netlist_label() {
+  if [ "$SLICE_NETLIST" = "$FLOW_BUILD/igu_slice/$NETLIST_STAGE.v" ] &&
+     [ "$TOP_NETLIST" = "$FLOW_BUILD/igu_top/$NETLIST_STAGE.v" ]; then
+    echo "stage $NETLIST_STAGE"
+  else
+    echo "netlists $SLICE_NETLIST $TOP_NETLIST"
+  fi
+}
