@@ -25,12 +25,12 @@ bench:
 # ----------------------------------------------------------------------------
 # Pictures for the documents
 # ----------------------------------------------------------------------------
-# The placed slice and top side by side, drawn from the placed databases.
-pictures: doc/pictures/placed.png
+# The routed slice and top side by side, drawn from the final databases.
+pictures: doc/pictures/routed.png
 
-doc/pictures/placed.png: flow-pictures
-	convert $(PICTURES)/igu_slice_placed.png -resize 400x $(PICTURES)/slice_small.png
-	convert $(PICTURES)/igu_top_placed.png -resize x600 $(PICTURES)/top_small.png
+doc/pictures/routed.png: flow-pictures
+	convert $(PICTURES)/igu_slice_routed.png -resize 400x $(PICTURES)/slice_small.png
+	convert $(PICTURES)/igu_top_routed.png -resize x600 $(PICTURES)/top_small.png
 	convert $(PICTURES)/slice_small.png $(PICTURES)/top_small.png -background white -gravity center +append $@
 
 # ----------------------------------------------------------------------------

@@ -115,27 +115,24 @@ proc load_stage {stage} {
   set_dont_use $::dont_use_cells
 }
 
-# Hold is repaired a second time with scan_en free, as capture mode leaves it,
-# so that the scan enable and the scan inputs of every flop get the margin
-# too. Its setup is left out for that pass only, since the functional period
-# does not apply to it.
-proc scan_enable_free {} {
-  set ports [get_ports -quiet scan_en]
-  unset_case_analysis $ports
-  set_false_path -setup -from $ports
+# Constraints of one mode, read over those of another. The scan enable's case
+# analysis of the functional mode is cleared first, since capture leaves it
+# free and a later read does not undo it.
+proc read_mode {mode} {
+  set ::SDC_MODE $mode
+  catch {unset_case_analysis [get_ports scan_en]}
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
-proc scan_enable_held {} {
-  set ports [get_ports -quiet scan_en]
-  unset_path_exceptions -setup -from $ports
-  set_case_analysis 0 $ports
-}
-
+# Hold is repaired a second time in capture mode, where scan_en is free and
+# the register clock bypasses the divider, so that the scan enable and the
+# scan inputs of every flop get the margin too.
 proc repair_hold_all_modes {margin} {
   repair_timing -hold -hold_margin $margin
-  scan_enable_free
+  read_mode capture
   repair_timing -hold -hold_margin $margin
-  scan_enable_held
+  read_mode func
 }
 
 proc save_stage {stage} {

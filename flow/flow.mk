@@ -145,9 +145,9 @@ floorplan-check-bad:
 	fi
 
 # The pictures come from the open tool, which reads the DEF.
-flow-pictures: $(SLICE_RESULTS)/6_detail_place.odb $(TOP_RESULTS)/6_detail_place.odb
+flow-pictures: $(SLICE_RESULTS)/final.odb $(TOP_RESULTS)/final.odb
 	@mkdir -p $(PICTURES)
-	$(SLICE_ENV) PICTURE_DEF=$(SLICE_RESULTS)/6_detail_place.def PICTURE_PNG=$(PICTURES)/igu_slice_placed.png \
+	$(SLICE_ENV) PICTURE_DEF=$(SLICE_RESULTS)/final.def PICTURE_PNG=$(PICTURES)/igu_slice_routed.png PICTURE_ROUTED=1 \
 	  PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PICTURES)/igu_slice.log 2>&1
-	$(TOP_ENV) PICTURE_DEF=$(TOP_RESULTS)/6_detail_place.def PICTURE_PNG=$(PICTURES)/igu_top_placed.png \
+	$(TOP_ENV) PICTURE_DEF=$(TOP_RESULTS)/final.def PICTURE_PNG=$(PICTURES)/igu_top_routed.png PICTURE_ROUTED=1 \
 	  PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PICTURES)/igu_top.log 2>&1

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/igu_top/synth.v"
-def   = "build/igu_top/final.def"
-gds   = "build/igu_top/final.gds"
+def   = "build/flow/igu_top/final.def"
+gds   = "build/flow/igu_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -43,8 +43,41 @@ model = ["macros/fakeregfile_128x64.v"]
 [[macro]]
 name = "igu_slice"
 lef  = "build/flow/igu_slice/igu_slice.lef"
-gds  = "build/igu_slice/final.gds"
+gds  = "build/flow/igu_slice/final.gds"
 lib  = { slow = "build/flow/igu_slice/igu_slice_slow.lib", typical = "build/flow/igu_slice/igu_slice_typical.lib", fast = "build/flow/igu_slice/igu_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The bumps sit on a 50 um grid at the crossings of each rail's M8 and M9
+# straps, VDD and VSS bumps 25 um apart on the diagonal, and feed the grid
+# there.
+[power]
+sources.VDD = [
+  ["M9", 38.58, 38.58], ["M9", 38.58, 88.58], ["M9", 38.58, 138.58], ["M9", 38.58, 188.58],
+  ["M9", 38.58, 238.58], ["M9", 38.58, 288.58], ["M9", 38.58, 338.58], ["M9", 38.58, 388.58],
+  ["M9", 38.58, 438.58], ["M9", 38.58, 488.58], ["M9", 38.58, 538.58], ["M9", 88.58, 38.58],
+  ["M9", 88.58, 88.58], ["M9", 88.58, 138.58], ["M9", 88.58, 188.58], ["M9", 88.58, 238.58],
+  ["M9", 88.58, 288.58], ["M9", 88.58, 338.58], ["M9", 88.58, 388.58], ["M9", 88.58, 438.58],
+  ["M9", 88.58, 488.58], ["M9", 88.58, 538.58], ["M9", 138.58, 38.58], ["M9", 138.58, 88.58],
+  ["M9", 138.58, 138.58], ["M9", 138.58, 188.58], ["M9", 138.58, 238.58], ["M9", 138.58, 288.58],
+  ["M9", 138.58, 338.58], ["M9", 138.58, 388.58], ["M9", 138.58, 438.58], ["M9", 138.58, 488.58],
+  ["M9", 138.58, 538.58],
+]
+sources.VSS = [
+  ["M9", 13.58, 13.58], ["M9", 13.58, 63.58], ["M9", 13.58, 113.58], ["M9", 13.58, 163.58],
+  ["M9", 13.58, 213.58], ["M9", 13.58, 263.58], ["M9", 13.58, 313.58], ["M9", 13.58, 363.58],
+  ["M9", 13.58, 413.58], ["M9", 13.58, 463.58], ["M9", 13.58, 513.58], ["M9", 13.58, 563.58],
+  ["M9", 63.58, 13.58], ["M9", 63.58, 63.58], ["M9", 63.58, 113.58], ["M9", 63.58, 163.58],
+  ["M9", 63.58, 213.58], ["M9", 63.58, 263.58], ["M9", 63.58, 313.58], ["M9", 63.58, 363.58],
+  ["M9", 63.58, 413.58], ["M9", 63.58, 463.58], ["M9", 63.58, 513.58], ["M9", 63.58, 563.58],
+  ["M9", 113.58, 13.58], ["M9", 113.58, 63.58], ["M9", 113.58, 113.58], ["M9", 113.58, 163.58],
+  ["M9", 113.58, 213.58], ["M9", 113.58, 263.58], ["M9", 113.58, 313.58], ["M9", 113.58, 363.58],
+  ["M9", 113.58, 413.58], ["M9", 113.58, 463.58], ["M9", 113.58, 513.58], ["M9", 113.58, 563.58],
+  ["M9", 163.58, 13.58], ["M9", 163.58, 63.58], ["M9", 163.58, 113.58], ["M9", 163.58, 163.58],
+  ["M9", 163.58, 213.58], ["M9", 163.58, 263.58], ["M9", 163.58, 313.58], ["M9", 163.58, 363.58],
+  ["M9", 163.58, 413.58], ["M9", 163.58, 463.58], ["M9", 163.58, 513.58], ["M9", 163.58, 563.58],
+]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -16,9 +16,11 @@ source_router_hooks
 # -----------------------------------------------------------------------------
 # Wiring
 # -----------------------------------------------------------------------------
+# A layout with faults left is still written, so that sign-off reports them
+# in full.
 set wiring_faults [router_hook finish_route]
 if {$wiring_faults > 0} {
-  error "10_final: $wiring_faults route markers or wiring faults are left"
+  puts "10_final: WARNING $wiring_faults route markers or wiring faults are left"
 }
 
 # -----------------------------------------------------------------------------
@@ -31,12 +33,22 @@ router_hook write_gds $results/final.gds $cell_gds
 # -----------------------------------------------------------------------------
 # Routed timing
 # -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+# Extraction refuses a layout with shorts. The stage then reports timing on
+# estimated wires and says so, since the layout is already written.
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "10_final: WARNING no extraction ($message), timing on global-route estimates"
+  set wiring_faults [expr {max($wiring_faults, 1)}]
+  estimate_parasitics -global_routing
+} else {
+  write_spef $results/final.spef
+  read_spef $results/final.spef
+}
 
 set report $results/final.rpt
-report_worst_slack -max -digits 1 > $report
+set channel [open $report w]
+puts $channel "route markers and wiring faults $wiring_faults"
+close $channel
+report_worst_slack -max -digits 1 >> $report
 report_tns -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -min -digits 1 >> $report

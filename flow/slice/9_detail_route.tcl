@@ -21,6 +21,7 @@ detailed_route \
   -bottom_routing_layer $min_signal_layer \
   -top_routing_layer    $max_signal_layer \
   -output_drc           $results/9_route_drc.rpt \
+  -droute_time_limit    $route_time_limit \
   -verbose 1
 
 # -----------------------------------------------------------------------------
@@ -30,9 +31,9 @@ detailed_route \
 # router's own loop.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 router_hook routed_repair $setup_margin $hold_margin
-scan_enable_free
+read_mode capture
 router_hook routed_repair $setup_margin $hold_margin
-scan_enable_held
+read_mode func
 
 # -----------------------------------------------------------------------------
 # Fill

@@ -106,6 +106,10 @@ set hold_margin            10
 # Routing
 # -----------------------------------------------------------------------------
 set route_adjustment       0.25
+
+# Detailed routing stops after this many seconds with its violations left,
+# which the wiring check of the final stage then reports.
+set route_time_limit       1200
 set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                             FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set cell_gds               [lmap vt $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]

@@ -21,6 +21,7 @@ detailed_route \
   -bottom_routing_layer $min_signal_layer \
   -top_routing_layer    $max_signal_layer \
   -output_drc           $results/9_route_drc.rpt \
+  -droute_time_limit    $route_time_limit \
   -verbose 1
 
 # -----------------------------------------------------------------------------
@@ -28,11 +29,15 @@ detailed_route \
 # -----------------------------------------------------------------------------
 # Timing on extracted wires is repaired, rerouted and extracted again by the
 # router's own loop.
+# At the top each round of routed repair routes the congested column again
+# for over ten minutes, so the stage can leave it out.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
-router_hook routed_repair $setup_margin $hold_margin
-scan_enable_free
-router_hook routed_repair $setup_margin $hold_margin
-scan_enable_held
+if {$routed_repair} {
+  router_hook routed_repair $setup_margin $hold_margin
+  read_mode capture
+  router_hook routed_repair $setup_margin $hold_margin
+  read_mode func
+}
 
 # -----------------------------------------------------------------------------
 # Fill

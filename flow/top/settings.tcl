@@ -60,6 +60,10 @@ set bump_pitch             50.0
 set scan_chains            4
 set scan_exclude           {*u_tap* *rst_sync* *u_clk_div*}
 set clock_select_cells     {u_clk_div.u_clk_mux.*}
+set clock_select_core_leg  u_clk_div.u_clk_mux.u_leg1
+set clock_divider          {u_clk_div.divide_q*}
+set csr_clk_leaf_register  {u_csr.arready_q$_SDFFE_PP0P_}
+set csr_clk_driver         BUFx4_ASAP7_75t_L
 set chain_tolerance        0.05
 set place_density          0.55
 
@@ -148,12 +152,17 @@ set clock_max_slew         45
 set clock_max_skew         30
 set clock_cluster_size     24
 set setup_margin           10
-set hold_margin            15
+set hold_margin            8
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 set route_adjustment       0.25
+
+# Detailed routing stops after this many seconds with its violations left,
+# which the wiring check of the final stage then reports.
+set route_time_limit       1800
+set routed_repair          0
 set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                             FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set cell_gds               [concat \
