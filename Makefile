@@ -5,7 +5,7 @@
 BUILD   ?= build
 THREADS ?= 4
 
-.PHONY: all bench pictures signoff ci clean
+.PHONY: all bench pictures signoff bad-cases ci clean
 
 # A stage that fails leaves no database for the next one to take.
 .DELETE_ON_ERROR:
@@ -41,6 +41,13 @@ ci:
 
 signoff:
 	checks/signoff.sh
+
+# The project's own checks, each on its bad inputs, which it must fail
+bad-cases:
+	checks/bad_cases.sh
+	tests/cases/scan_shift_bad/run.sh
+	tests/cases/mbist_fault_missing/run.sh
+	tests/cases/four_state_x_output/run.sh
 
 clean:
 	rm -rf $(BUILD)/*

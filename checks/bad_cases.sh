@@ -1,0 +1,136 @@
+#!/usr/bin/env bash
+# ============================================================================
+# bad_cases.sh : every flat and layout check against a bad input
+# ============================================================================
+# Each bad input is made from the inputs that the checks read, so this runs
+# wherever the checks run. It passes only when every check fails, and for the
+# reason that its bad input plants.
+set -u
+cd "$(dirname "$0")/.."
+source checks/flat_common.sh
+
+FLOW_BUILD=${FLOW_BUILD:-$BUILD/flow}
+LAYOUT_STAGE=${LAYOUT_STAGE:-final}
+slice_def=${LAYOUT_SLICE_DEF:-$FLOW_BUILD/igu_slice/$LAYOUT_STAGE.def}
+slice_chains=${LAYOUT_SLICE_CHAINS:-$FLOW_BUILD/igu_slice/scan_chains.tsv}
+export FLOW_BUILD LAYOUT_STAGE
+only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance"}
+
+bad_dir=$BUILD/flatsta/bad
+mkdir -p "$bad_dir"
+missed=()
+
+# Run a check on a bad input. It must exit non-zero and print a line that
+# shows the planted fault.
+expect_fail() {
+  local name=$1 fault=$2
+  shift 2
+  local log=$bad_dir/$name.log
+  local start=$SECONDS
+  "$@" > "$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -Em1 "$fault" "$log")
+  if [ "$status" -ne 0 ] && [ -n "$verdict" ]; then
+    echo "$name: failed the bad input, as it must ($((SECONDS - start)) s): $verdict"
+  else
+    missed+=("$name")
+    echo "$name: did not fail the bad input for its fault (exit $status): $(tail -n 1 "$log")"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Flat timing: core clock tightened from 909 to 700 ps
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" flat_timing "* ]]; then
+  sed 's/10000\.0 : 909\.0/10000.0 : 700.0/' "$FLAT_TOP_SDC" > "$bad_dir/igu_top_700ps.sdc"
+  if cmp -s "$FLAT_TOP_SDC" "$bad_dir/igu_top_700ps.sdc"; then
+    missed+=(flat_timing)
+    echo "flat_timing: the core period was not found in $FLAT_TOP_SDC"
+  else
+    FLAT_TOP_SDC=$bad_dir/igu_top_700ps.sdc FLAT_REPORT=$bad_dir/flat_timing \
+      expect_fail flat_timing "^flat_timing: FAIL, worst setup -" checks/flat_timing.sh
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# Clock skew: the top's clock net into slice 3 two hundred times as resistive
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" clock_skew_levels "* ]]; then
+  mkdir -p "$bad_dir/top_parasitics"
+  python3 - "$FLAT_TOP_NETLIST" "$FLAT_TOP_SPEF_DIR" "$bad_dir/top_parasitics" <<'EOF'
+import re, sys
+from pathlib import Path
+
+netlist, spef_dir, out_dir = sys.argv[1:]
+text = Path(netlist).read_text()
+block = re.search(r"\bigu_slice\s+\\?u_slice_3\s*\((.*?)\);", text, re.S).group(1)
+net = re.search(r"\.core_clk\s*\(\s*\\?(\S+?)\s*\)", block).group(1)
+for corner in ("SS", "FF"):
+    lines = Path(spef_dir, f"{corner}.spef").read_text().splitlines(keepends=True)
+    names = {key: name for key, name in (line.split() for line in lines if re.match(r"\*\d+ \S+$", line.strip()))}
+    inside = scaled = False
+    for index, line in enumerate(lines):
+        if line.startswith("*D_NET"):
+            name = line.split()[1]
+            inside = names.get(name, name) == net
+        elif line.startswith("*END"):
+            inside = False
+        elif inside and line.startswith("*RES"):
+            scaled = True
+        elif inside and scaled and re.match(r"\d+ ", line):
+            words = line.split()
+            words[3] = f"{float(words[3]) * 200:g}"
+            lines[index] = " ".join(words) + "\n"
+    if not scaled:
+        sys.exit(f"no resistance on {net} in {corner}.spef")
+    Path(out_dir, f"{corner}.spef").write_text("".join(lines))
+print(f"slice 3 clock net {net} scaled")
+EOF
+  if [ $? -eq 0 ]; then
+    FLAT_TOP_SPEF_DIR=$bad_dir/top_parasitics SKEW_REPORT=$bad_dir/clock_skew_levels \
+      expect_fail clock_skew_levels "^clock_skew_levels: FAIL.* to \+[0-9]{3,}\.[0-9] ps from the top's" \
+      checks/clock_skew_levels.sh
+  else
+    missed+=(clock_skew_levels)
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# SLVT share: every RVT cell of the slice made SLVT
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" slvt_share "* ]]; then
+  sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' "$slice_def" > "$bad_dir/slice_slvt.def"
+  LAYOUT_SLICE_DEF=$bad_dir/slice_slvt.def FIGURES_REPORT=$bad_dir/slvt_share \
+    expect_fail slvt_share "^slvt_share: FAIL, SLVT" checks/layout_figures.sh
+fi
+
+# ----------------------------------------------------------------------------
+# Slice utilization: the upper half of the rows taken away
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" slice_utilization "* ]]; then
+  python3 - "$slice_def" "$bad_dir/slice_half_core.def" <<'EOF'
+import re, sys
+from pathlib import Path
+
+lines = Path(sys.argv[1]).read_text().splitlines(keepends=True)
+heights = sorted({int(line.split()[4]) for line in lines if line.startswith("ROW ")})
+cut = heights[len(heights) // 2]
+Path(sys.argv[2]).write_text("".join(line for line in lines if not (line.startswith("ROW ") and int(line.split()[4]) >= cut)))
+EOF
+  LAYOUT_SLICE_DEF=$bad_dir/slice_half_core.def FIGURES_REPORT=$bad_dir/slice_utilization \
+    expect_fail slice_utilization "^slice_utilization: FAIL, [0-9.]+% of the" checks/layout_figures.sh
+fi
+
+# ----------------------------------------------------------------------------
+# Chain balance: slice chain 2 cut to 90% of its flops
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" chain_balance "* ]]; then
+  awk -F'\t' '$1 != 2 { print; next } { chain[n++] = $0 } END { for (i = 0; i < int(n * 0.9); i++) print chain[i] }' \
+    "$slice_chains" > "$bad_dir/slice_chains_cut.tsv"
+  LAYOUT_SLICE_CHAINS=$bad_dir/slice_chains_cut.tsv FIGURES_REPORT=$bad_dir/chain_balance \
+    expect_fail chain_balance "^chain_balance: FAIL, flops a chain" checks/layout_figures.sh
+fi
+
+echo "bad_cases: ${#missed[@]} checks passed a bad input: ${missed[*]:-none}"
+[ "${#missed[@]}" -eq 0 ]
