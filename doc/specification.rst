@@ -141,7 +141,9 @@ Index port arbiter   ``igu_idx_arb``    Issues at most one single-beat read a cy
 Descriptor registers ``igu_csr``        The AXI4-Lite slave on the register clock, each slice's descriptor and
                                         status, and the start logic that sends ``cfg_start``.
 Clock divider        ``igu_clk_div``    Divides ``core_clk`` by two to make the register clock, which also
-                                        leaves the north edge as ``csr_clk``.
+                                        leaves the north edge as ``csr_clk``. The clock select
+                                        (``igu_clk_mux``) is built from kit NAND gates, and a copy of the
+                                        divider drives ``reg_phase``.
 Test controller      ``igu_tap``,       The IEEE 1149.1 TAP and the March sequencer that drives all 24 collars
                      ``igu_mbist_ctrl`` in parallel at core speed.
 ==================== ================== ========================================================================
@@ -192,6 +194,18 @@ samples the copy that it loads one cycle after ``cfg_start``. START crosses to t
 cycle long, whose rising edge the core domain detects, with both sides reset
 to 0. Crossings from the TAP to the core domain pass two-flop synchronizers
 behind the wrapper ``igu_sync``.
+
+The clock select is three NAND gates and an inverter of the kit, instantiated
+in ``igu_clk_mux``, so that case analysis on ``scan_mode`` stops the unused
+leg. A select made by synthesis from one complex gate let the core clock reach
+the register clock in the functional modes. The divider drives the select
+alone, and its copy drives ``reg_phase``, so that no data load sits on the
+clock path. In the layout the tree is built with the select passing the core
+clock, so that the register clock's registers are balanced as a gated branch
+of the one core clock tree. The divider is then clocked from the select's core
+clock input, and ``csr_clk`` is driven from a leaf of the register clock's
+tree, so that the register port's budgets count from the registers' own
+clock.
 
 4.2 Resets
 ----------
@@ -580,7 +594,7 @@ Top     0 to 3           ``scan_in[3:0]``         in the run records
 Slice s 4s + 4 to 4s + 7 ``scan_in[4s+7:4s+4]``   about 1,100 flops
 ======= ================ ======================== ====================
 
-A lockup latch (``DLLx1``) follows each point at which a top chain passes
+A lockup latch (``DLLx1``, which timing repair may size up) follows each point at which a top chain passes
 between ``core_clk`` and ``reg_clk`` flops. The following logic stays off the
 chains:
 
@@ -691,4 +705,7 @@ two are used.
 13 RTL freeze
 =============
 
-The RTL is not yet frozen.
+The RTL is frozen at commit 683465e, whose last change built the register
+clock's select from kit gates and gave ``reg_phase`` a register of its own
+(record R09). Later changes need a reason from a sign-off or layout report,
+a review or a failing test, and the commit that makes one names it.
