@@ -32,8 +32,8 @@ step() {
 step slice_function signoff run signoff/igu_slice.toml --only lock,design,bench,mutants --out "$log_dir/slice_function" -j 4
 step top_function   signoff run signoff/igu_top.toml   --only lock,design,bench,mutants --out "$log_dir/top_function" -j 4
 
-# Slice flow through placement, its views, and equivalence of its netlist
-step slice_place    make slice-place slice-views
+# Slice flow to GDS, its views, and equivalence of its placed netlist
+step slice_layout   make slice-final slice-views
 step slice_equiv    make equiv-place-igu_slice
 
 # Constraints and taps before routing
