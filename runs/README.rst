@@ -26,12 +26,16 @@ R04    igu_top   detailed place    -86.6      -708             262 tracks [2]
 R05    igu_top   synthesis         n/a [1]                                          n/a
 R05    igu_top   detailed place    +29.3      0                23,080 tracks [2]
 R06    igu_top   detailed place    +15.4      0                280 tracks [2]
+R08    igu_slice routed, sign-off  +40.8      0          met  0 [3]        0     2,969
+R09    igu_top   routed, sign-off  -48.5      -1,002     miss 10,109 [3]   458   n/a
 ====== ========= ================= ========== ========== ==== ============ ===== ============
 
 [1] Synthesis timed the register-clock logic at the core period, since it
 cannot follow the divider's clock mux; every core-clock path met.
 
 [2] The global-route estimate of the placement stage, not a global route.
+
+[3] Tracks over the adjusted capacity after the global-route stage's repair.
 
 The records are the following, one a section of its own.
 
@@ -42,3 +46,5 @@ The records are the following, one a section of its own.
 - R05, Top placement timing
 - R06, Top congestion at the north band
 - R07, Coverage and the landing checks
+- R08, Routed slice and its first whole sign-off
+- R09, Top clock tree, routing and first whole sign-off
