@@ -50,7 +50,7 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 
 # The die, not the core, is the 2:1 rectangle. Rows are added in pairs until
 # the core holds the cells at the target utilization.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $core_utilization}]
 set rows      [expr {2 * int(sqrt($core_area / $core_aspect) / $row_height / 2)}]
 while {1} {
   set core_height [expr {$rows * $row_height}]
@@ -74,9 +74,10 @@ initialize_floorplan \
   -site      asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%% now, %.1f%% grown" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -5,13 +5,18 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Cells (counted as their scan twins) and macros over the core.
+# Cells (counted as their scan twins) and macros over the core, on the final
+# layout. Taps, port buffers, the clock tree and repair grew the cell area by
+# 13.5% from synthesis to the routed slice (record R08), so the core is sized
+# for the grown area.
 set core_utilization       0.54
+set cell_growth            1.135
 set core_aspect            2.0
 set die_margin             1.08
 
-# Taps, port buffers and repair add up to six points by detailed placement.
-set utilization_limits     {0.52 0.60}
+# The placed slice holds about 51%, and the tree and hold repair bring the
+# routed one to 54%.
+set utilization_limits     {0.50 0.56}
 
 set macro_halo             2.0
 set macro_pin_keepout      0.12
