@@ -237,10 +237,20 @@ module igu_idx_fetch
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  beat_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset reaches this unit through registers that start in any state,
+  // so the checks wait until it has been seen low once.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  beat_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     beat_valid |-> !stage_valid[stage_write_ptr]);
 
-  beat_was_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  beat_was_requested : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     beat_valid |-> (outstanding != '0));
 
 endmodule

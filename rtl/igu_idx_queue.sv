@@ -135,10 +135,20 @@ module igu_idx_queue
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  buffer_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset reaches this unit through registers that start in any state,
+  // so the checks wait until it has been seen low once.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  buffer_never_overflows : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (buffer_count + inflight_count) <= COUNT_W'(BUFFER));
 
-  write_keeps_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  write_keeps_space : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     write_valid |-> ((write_pointer - read_pointer) <= POINTER_W'(QUEUE_INDICES - 2)));
 
 endmodule

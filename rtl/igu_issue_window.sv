@@ -149,10 +149,20 @@ module igu_issue_window
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  grant_finds_an_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset reaches this unit through registers that start in any state,
+  // so the checks wait until it has been seen low once.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  grant_finds_an_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     grant_valid |-> (|match));
 
-  valid_is_thermometer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  valid_is_thermometer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     ((valid + 1'b1) & valid) == '0);
 
 endmodule

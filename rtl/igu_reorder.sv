@@ -201,10 +201,20 @@ module igu_reorder
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  response_slot_is_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset reaches this unit through registers that start in any state,
+  // so the checks wait until it has been seen low once.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  response_slot_is_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rsp_valid |-> !slot_valid[rsp_slot]);
 
-  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  skid_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     read_inflight |-> (skid_count < SKID_CNT_W'(DRAIN_SKID)));
 
 endmodule
