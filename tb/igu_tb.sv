@@ -832,12 +832,12 @@ module igu_tb;
     finish_streams(8'h03, 4000);
   endtask
 
-  // Slice 7's responses pile up in every bank, and the bank holding its head
+  // A slice's responses pile up in every bank, and the bank holding its head
   // response stays held while the other seven return theirs at once, so that
-  // only the rotation of the slice's arbiter decides who waits.
-  task automatic directed_rotation_case();
-    int head_bank;
-    logic [31:0] earliest;
+  // only the rotation of the slice's arbiter decides who waits. The element
+  // base puts the head on the given bank.
+  task automatic directed_rotation_case(input int s, input int head_bank);
+    descriptor_t desc;
     int piled [BANKS];
     for (int b = 0; b < BANKS; b++)
       u_banks.hold[b] = 1;
@@ -847,29 +847,27 @@ module igu_tb;
     u_banks.set_latency(4, 4);
     u_banks.set_ready_percent(100);
     u_sinks.set_ready_percent(100);
-    launch(7, make_desc(PATTERN_UNIT, 7, 256, 3'd3, 8));
+    desc = make_desc(PATTERN_UNIT, s, 256, 3'd3, 8);
+    desc.elem_base = desc.elem_base + 40'(8 * head_bank);
+    launch(s, desc);
     repeat (400)
       @(posedge core_clk);
 
     @(negedge core_clk);
-    head_bank = -1;
-    earliest = 0;
     for (int b = 0; b < BANKS; b++) begin
       piled[b] = 0;
       foreach (u_banks.pending[b][k])
-        if (u_banks.pending[b][k].tag[10:8] == 7) begin
+        if (u_banks.pending[b][k].tag[10:8] == 3'(s))
           piled[b]++;
-          if (head_bank < 0 || u_banks.pending[b][k].due < earliest) begin
-            head_bank = b;
-            earliest = u_banks.pending[b][k].due;
-          end
-        end
     end
-    $display("RESULT directed rotation case: responses held %0d %0d %0d %0d %0d %0d %0d %0d, head on bank %0d",
-             piled[0], piled[1], piled[2], piled[3], piled[4], piled[5], piled[6], piled[7], head_bank);
+    $display("RESULT directed rotation case: slice %0d responses held %0d %0d %0d %0d %0d %0d %0d %0d, head on bank %0d",
+             s, piled[0], piled[1], piled[2], piled[3], piled[4], piled[5], piled[6], piled[7], head_bank);
+    if (element_address(desc, 0)[5:3] != 3'(head_bank))
+      fail($sformatf("directed rotation case: slice %0d head element is on bank %0d, not %0d",
+                     s, element_address(desc, 0)[5:3], head_bank));
     for (int b = 0; b < BANKS; b++)
       if (b != head_bank && piled[b] < 16)
-        fail($sformatf("directed rotation case: bank %0d holds only %0d responses of slice 7", b, piled[b]));
+        fail($sformatf("directed rotation case: bank %0d holds only %0d responses of slice %0d", b, piled[b], s));
     for (int b = 0; b < BANKS; b++)
       if (b != head_bank)
         u_banks.hold[b] = 0;
@@ -877,7 +875,7 @@ module igu_tb;
       @(posedge core_clk);
     for (int b = 0; b < BANKS; b++)
       u_banks.hold[b] = 0;
-    finish_streams(8'h80, 4000);
+    finish_streams(8'(1 << s), 4000);
   endtask
 
   // Protocol case M1: bank 0 holds bank_req_ready low while slices 2 and 3
@@ -949,7 +947,10 @@ module igu_tb;
     if (u_sinks.head_checks < 100)
       fail($sformatf("only %0d head-completing responses were seen", u_sinks.head_checks));
     directed_head_case();
-    directed_rotation_case();
+    // Slice s holds its head on bank s - 1, so that the gap which the held
+    // bank leaves in the rotation falls at a different bank in each slice.
+    for (int s = 0; s < SLICES; s++)
+      directed_rotation_case(s, (s + 7) % BANKS);
     protocol_case_m1();
   endtask
 
@@ -1370,6 +1371,22 @@ module igu_tb;
     protocol_case_m3();
   endtask
 
+  // Register reset asserted as soon as the START's write response is taken.
+  // The slice is busy from that response on, so its stream runs through the
+  // reset and delivers every element.
+  task automatic csr_reset_after_start(input int s, input int variant);
+    int resp;
+    configure(s, make_desc(PATTERN_RANDOM, s, 64, 3'd3, variant));
+    start(s, RESP_OKAY, resp);
+    csr_rst_n = 0;
+    repeat (MIN_RESET_CYCLES)
+      @(posedge core_clk);
+    release_at_csr_edge(0, 1);
+    repeat (4)
+      @(posedge csr_clk);
+    finish_streams(8'(1 << s), 2000);
+  endtask
+
   task automatic run_csr_reset();
     logic [31:0] status;
     int resp;
@@ -1404,6 +1421,8 @@ module igu_tb;
     csr_reset(MIN_RESET_CYCLES);
     finish_streams(8'h08, 4000);
     expect_quiet(300);
+    for (int s = 0; s < SLICES; s++)
+      csr_reset_after_start(s, 24 + s);
     u_sinks.set_ready_percent(100);
     check_function(22);
   endtask
