@@ -31,7 +31,7 @@ SLICE_ENV = FLOW_HOME=$(FLOW_HOME) ROUTER_HOOKS=$(ROUTER_HOOKS) DESIGN_NAME=igu_
 TOP_ENV   = FLOW_HOME=$(FLOW_HOME) ROUTER_HOOKS=$(ROUTER_HOOKS) DESIGN_NAME=igu_top RESULTS_DIR=$(TOP_RESULTS) \
             SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_RESULTS)
 
-.PHONY: slice-floorplan slice-place slice-final slice-views top-floorplan top-place top-final flow-final \
+.PHONY: slice-floorplan slice-place slice-final slice-views top-floorplan top-bump-sources top-place top-final flow-final \
         flow-place floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad \
         flow-pictures
 
@@ -117,6 +117,10 @@ $(TOP_RESULTS)/final.odb: flow/top/10_final.tcl $(TOP_RESULTS)/9_detail_route.od
 	$(TOP_ENV) $(PNR) $< > $(@D)/10_final.log 2>&1
 
 $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/final.v: $(TOP_RESULTS)/final.odb
+
+# The top's sign-off file lists the bumps' feed points from the grid stage.
+top-bump-sources: $(TOP_RESULTS)/2_pdn.odb
+	python3 flow/top/bump_sources.py $(TOP_RESULTS)/bump_sources.txt signoff/igu_top.toml
 
 top-floorplan: $(TOP_RESULTS)/2_pdn.odb
 top-place:     $(TOP_RESULTS)/6_detail_place.odb

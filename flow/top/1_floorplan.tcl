@@ -98,6 +98,39 @@ foreach slice $slices {
 }
 
 # -----------------------------------------------------------------------------
+# Channels
+# -----------------------------------------------------------------------------
+# The channels between slices hold no cells. The placer had filled them with
+# up to 3,000 cells each, whose wires all left by the channel's west mouth
+# beside the slices' pins, and the router could not close there. Rows inside
+# a channel keep only their parts west and east of the slice column.
+set slice_bottoms [lsort -real [lmap slice $slices {expr {[[$slice getBBox] yMin] / double($dbu)}}]]
+set slice_tops    [lsort -real [lmap slice $slices {expr {[[$slice getBBox] yMax] / double($dbu)}}]]
+set column_x0 [expr {round(($slice_x - $slice_halo) / $site_width) * [$site getWidth]}]
+set column_x1 [expr {round(($slice_x + $slice_width + $slice_halo) / $site_width) * [$site getWidth]}]
+set split_rows 0
+foreach row [$block getRows] {
+  set row_y0 [expr {[lindex [$row getOrigin] 1] / double($dbu)}]
+  set row_y1 [expr {$row_y0 + $row_height}]
+  foreach top [lrange $slice_tops 0 end-1] bottom [lrange $slice_bottoms 1 end] {
+    if {$row_y0 < $top || $row_y1 > $bottom} {
+      continue
+    }
+    lassign [$row getOrigin] row_x row_y
+    set row_end [[$row getBBox] xMax]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL \
+      [expr {($column_x0 - $row_x) / [$site getWidth]}] [$site getWidth]
+    odb::dbRow_create $block ${name}_east $site $column_x1 $row_y $orient HORIZONTAL \
+      [expr {($row_end - $column_x1) / [$site getWidth]}] [$site getWidth]
+    incr split_rows
+  }
+}
+puts [format "Channels: %d rows cut at the slice column" $split_rows]
+
+# -----------------------------------------------------------------------------
 # North band
 # -----------------------------------------------------------------------------
 set band_y0 [expr {$column_top + $slice_halo}]

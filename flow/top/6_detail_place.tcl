@@ -16,25 +16,27 @@ set_dont_touch [get_cells $clock_select_cells]
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Ports under case analysis in the functional mode get no buffer from
+# buffer_ports, so each that still reaches logic other than one buffer gets
+# one here.
+set port_buffer [get_name [lindex [get_lib_cells */BUFx3_ASAP7_75t_SL] 0]]
+foreach port [get_ports $case_analysis_ports] {
+  set net [[ord::get_db_block] findNet [get_name [get_nets -of_objects $port]]]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer
+  puts "6_detail_place: buffer on [get_name $port]"
+}
+
 repair_design
 repair_timing -setup
 
-# Repair cells join the group of the cell that they were inserted beside, and
-# legal placement would then pull a trunk buffer back into the north band, up
-# to 340 um from its net. Only the band's own units are kept in their groups.
-foreach group [[ord::get_db_block] getGroups] {
-  foreach inst [$group getInsts] {
-    set own 0
-    foreach pattern $north_band_cells {
-      if {[string match $pattern [$inst getName]]} {
-        set own 1
-      }
-    }
-    if {!$own} {
-      $group removeInst $inst
-    }
-  }
-}
+# Legal placement would pull a trunk buffer back into the north band, up to
+# 340 um from its net.
+release_repair_cells
 
 # -----------------------------------------------------------------------------
 # Legal placement

@@ -83,9 +83,10 @@ report_clock_latency -digits 1 > $results/7_cts_latency.rpt
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_all_modes $hold_margin
+release_repair_cells
 detailed_placement
 check_placement -verbose
 

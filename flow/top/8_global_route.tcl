@@ -24,9 +24,10 @@ global_route -congestion_iterations 50 -verbose \
 # Repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_all_modes $hold_margin
+release_repair_cells
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

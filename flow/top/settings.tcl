@@ -53,6 +53,23 @@ set supply_pin_layer       M9
 set tap_distance           25
 set bump_pitch             50.0
 
+# Bumps sit on a bump_pitch grid for each net, VSS first at bump_offset from
+# the core's corner and VDD half a pitch further on both axes. Each lands on
+# bump_straps M9 straps of its own net under its 16 um pad. The grid
+# generator drops a strap closer than bump_strap_gap to one of its own net,
+# while M8 alternates the nets at the kit's 1 um spacing of wide straps.
+set bump_offset            12.5
+set bump_straps            5
+set bump_pad               16.0
+set bump_strap_gap         2.4
+set supply_strap_width     1.6
+set supply_strap_spacing   1.0
+
+proc bump_strap_center {strap} {
+  set step [expr {$::supply_strap_width + $::bump_strap_gap}]
+  return [expr {$::bump_offset + ($strap - ($::bump_straps - 1) / 2.0) * $step}]
+}
+
 # -----------------------------------------------------------------------------
 # Scan and placement
 # -----------------------------------------------------------------------------
@@ -66,6 +83,7 @@ set csr_clk_leaf_register  {u_csr.arready_q$_SDFFE_PP0P_}
 set csr_clk_driver         BUFx4_ASAP7_75t_L
 set chain_tolerance        0.05
 set place_density          0.55
+set case_analysis_ports    {scan_in* scan_en scan_mode}
 
 # -----------------------------------------------------------------------------
 # Slices and pins
@@ -81,6 +99,24 @@ proc find_slices {} {
     }
   }
   return [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+}
+
+# Repair buffers join the group of the cell that they were put beside, but
+# only the north band's own cells belong in its regions.
+proc release_repair_cells {} {
+  foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+      set own 0
+      foreach pattern $::north_band_cells {
+        if {[string match $pattern [$inst getName]]} {
+          set own 1
+        }
+      }
+      if {!$own} {
+        $group removeInst $inst
+      }
+    }
+  }
 }
 
 proc pins_matching {patterns} {
@@ -154,6 +190,9 @@ set clock_cluster_size     24
 set setup_margin           10
 set hold_margin            8
 
+# Routed wires added up to 70 ps to the slowest slews at global route.
+set slew_margin            20
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
@@ -162,7 +201,7 @@ set route_adjustment       0.25
 # Detailed routing stops after this many seconds with its violations left,
 # which the wiring check of the final stage then reports.
 set route_time_limit       1800
-set routed_repair          0
+set routed_repair          1
 set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                             FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set cell_gds               [concat \
