@@ -136,8 +136,6 @@ puts [format "Channels: %d rows cut at the slice column" $split_rows]
 set band_y0 [expr {$column_top + $slice_halo}]
 set band [odb::dbRegion_create $block north_band]
 $band setRegionType INCLUSIVE
-odb::dbBox_create $band [expr {round($core_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
-  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
 set band_group [odb::dbGroup_create $band north_band]
 set band_count 0
 foreach inst [$block getInsts] {
@@ -166,6 +164,11 @@ set test_width [expr {[cell_area $test_cells] / (($core_y1 - $band_y0) * $test_c
 set test_width [expr {min($west_column, ceil($test_width / $site_width) * $site_width)}]
 odb::dbBox_create $test_corner [expr {round($core_x0 * $dbu)}] [expr {round($band_y0 * $dbu)}] \
   [expr {round(($core_x0 + $test_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]
+
+# The band's region starts east of the test corner, since sign-off takes a
+# cell inside another group's region as misplaced.
+odb::dbBox_create $band [expr {round(($core_x0 + $test_width) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
 puts [format "Test corner: %d cells west of %.3f um" [llength $test_cells] [expr {$core_x0 + $test_width}]]
 
 # -----------------------------------------------------------------------------

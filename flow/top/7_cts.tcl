@@ -86,6 +86,12 @@ report_clock_latency -digits 1 > $results/7_cts_latency.rpt
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_all_modes $hold_margin
+
+# Capture mode times setup at the scan clock, so its hold pass is free to
+# delay functional paths, and at global route it left the bank inputs 150 ps
+# short. Setup is repaired again in the functional mode, which kept hold met
+# in both modes.
+repair_timing -setup -setup_margin $setup_margin
 release_repair_cells
 detailed_placement
 check_placement -verbose

@@ -29,14 +29,15 @@ detailed_route \
 # -----------------------------------------------------------------------------
 # Timing on extracted wires is repaired, rerouted and extracted again by the
 # router's own loop.
-# At the top each round of routed repair routes the congested column again
-# for over ten minutes, so the stage can leave it out.
+# The capture-mode round may delay functional paths, since that mode times
+# setup at the scan clock, so a last functional round follows it.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 if {$routed_repair} {
   router_hook routed_repair $setup_margin $hold_margin
   read_mode capture
   router_hook routed_repair $setup_margin $hold_margin
   read_mode func
+  router_hook routed_repair $setup_margin $hold_margin
 }
 
 # -----------------------------------------------------------------------------
