@@ -471,9 +471,13 @@ Total                                4,420
 
 At 54%, 4,420 um2 needs 8,190 um2, which is a core of 128 x 64 um. The outline
 is derived again from the synthesized slice: 2,640 um2 of cells, with flops
-counted as their scan twins, and 843 um2 of macros need 6,450 um2 at 54%,
-and the floorplan takes a core of 115.56 x 56.70 um at 53.2%. The slice has
-fewer cells than estimated (record R01 of the run records).
+counted as their scan twins, and 843 um2 of macros. The utilization target
+holds for the routed slice. Taps, port buffers, the clock tree and repair
+grew the cell area by 13.5% from synthesis to the first routed slice (record
+R08), so the floorplan sizes the core for 2,997 um2 of cells and takes
+120.96 x 59.40 um, which is 48.5% at synthesis, about 51% once placed, and
+53.4% routed (record R10). The slice has fewer cells than estimated (record
+R01 of the run records).
 
 All three macros sit against the slice's north edge. The index-queue macro is
 in the west third with its pins facing west, towards the fetcher. The two
@@ -489,9 +493,13 @@ M6, and the element stream pins on the east edge.
 
 The top is a rectangle routed on M1 to M7. The eight slices are stacked in
 one column, slice 0 at the north, with channels of at most 12 um between
-them. Eight slices of 58.86 um and seven channels of 10.8 um make the column
-546 um tall. The slices' east edges lie a few micrometres inside the die's
-east edge, which leaves rows for the element port buffers.
+them. Eight slices 61.56 um tall and seven channels of 10.8 um make the
+column 568.1 um tall. The slices' east edges lie a few micrometres inside the
+die's east edge, which leaves rows for the element port buffers. The rows in the
+channels between slices are cut back to the west column and the east rows,
+so that no cell sits inside a channel. Cells placed there could reach the
+column only through the channel's narrow west mouth beside the slices' pins,
+where detailed routing did not close (record R09).
 
 A west column holds the crossbars, the allocator and the index arbiter at
 mid-height, where the bank and index pins and ``core_clk``
@@ -501,8 +509,8 @@ scan ports. Long vertical buses to the slices run on M5 and M7, and may cross
 the slices on M7. The plan gave the west column about 40 um for 17,000
 cells. The synthesized top has about 30,000, and at 40 um global routing
 overflowed by 38,800 tracks, so the column's width is derived from the top's
-cell area at 20% utilization, never below 40 um, which gives 56.2 um. The die
-is 179.3 x 572.9 um.
+cell area at 20% utilization, never below 40 um, which gives 53.9 um. The die
+is 182.5 x 594.5 um.
 
 8 Port budgets
 ==============
@@ -567,6 +575,23 @@ are its M6 straps. The top's grid has M7 straps over the whole die, which join
 the slices' M6 straps and the top's own rails, and M8 and M9 straps fed at
 bump pads on a 50 um pitch over the whole block, VDD and VSS alternating.
 Sign-off is given the bumps as the power sources.
+
+The top's straps are given in the following table. M8 and M9 may be at most
+2 um wide, so a bump's 16 um pad lands on a bundle of five M9 straps of its
+own rail, which runs the die's height under its column of bumps. M8 carries
+the current sideways to M7 from every bundle. The first grid, with single
+1.6 um straps on M8 and M9 50 um apart, dropped 10.8% (record R09).
+
+===== ============ ============ =========== ==================================
+Layer Direction    Width (um)   Pitch (um)  Nets
+===== ============ ============ =========== ==================================
+M7    vertical     0.544        10.8        VDD and VSS, 0.32 um apart
+M8    horizontal   1.6          5.2         VDD and VSS alternating, 1 um apart
+M9    vertical     1.6          4.0         bundles of five a rail, 25 um apart
+===== ============ ============ =========== ==================================
+
+Each bump is given to sign-off as three rows of points across the M9 straps
+of its rail under its pad, from the list that the grid stage writes.
 
 The heaviest load is sustained random gather with all macros reading and
 writing, and each macro counts 2.0 mW. The limit is 3% static drop on each
@@ -709,3 +734,14 @@ The RTL is frozen at commit 683465e, whose last change built the register
 clock's select from kit gates and gave ``reg_phase`` a register of its own
 (record R09). Later changes need a reason from a sign-off or layout report,
 a review or a failing test, and the commit that makes one names it.
+
+The changes after the freeze are listed in the following table.
+
+======= ================================================= ==========================================
+Commit  Change                                            Reason
+======= ================================================= ==========================================
+aabb41d The assertions of the issue window, index fetch,  Every gate-level run of the top failed at
+        index queue and reorder unit wait until their     the first edge: the slices' reset passes
+        unit's reset has been seen low once (check-only   two registers without reset, which start
+        bit, no design logic)                             in any state (record R10)
+======= ================================================= ==========================================

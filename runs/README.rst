@@ -28,6 +28,9 @@ R05    igu_top   detailed place    +29.3      0                23,080 tracks [2]
 R06    igu_top   detailed place    +15.4      0                280 tracks [2]
 R08    igu_slice routed, sign-off  +40.8      0          met  0 [3]        0     2,969
 R09    igu_top   routed, sign-off  -48.5      -1,002     miss 10,109 [3]   458   n/a
+R10    igu_slice routed, sign-off  +30.7      0          met  n/a          0     2,967
+R10    igu_top   routed (flow)     -139.8     -21,303    met  44 [3]       0     n/a
+R11    igu_top   routed (flow)     -2.5       -4.0       met  n/a          0     n/a
 ====== ========= ================= ========== ========== ==== ============ ===== ============
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -48,3 +51,4 @@ The records are the following, one a section of its own.
 - R07, Coverage and the landing checks
 - R08, Routed slice and its first whole sign-off
 - R09, Top clock tree, routing and first whole sign-off
+- R10, Routed top, bump grid and resized slice (R11 is its last section)
