@@ -135,7 +135,8 @@ foreach name $unannotated {
   } else {
     set net [get_nets -quiet $name]
   }
-  if {[llength $net] == 0} {
+  # An unread input port has no net at all.
+  if {[llength $net] == 0 || $net eq "NULL"} {
     continue
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
