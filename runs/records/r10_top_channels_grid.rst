@@ -120,5 +120,29 @@ Final, hold (ps)                +13.2        +8.2
 Route markers, wiring faults    0, 0         0, 0
 =============================== ============ ============
 
-Its whole sign-off run, from a copy of the sign-off file that points at
-this layout, had not ended when this record was written.
+A first whole run from a copy of the sign-off file that points at this
+layout was stopped after 13 minutes, when memory ran short beside R10's run.
+A second run (``--only slack,electrical,clocks,ir,parasitics,routing,lvs,placement``)
+reported the items below; the sign-off figures of R10 are beside them.
+
+=================== ============================== ==============================
+Check               R10                            R11
+=================== ============================== ==============================
+placement           161 test-corner cells          pass
+lvs, parasitics     pass                           pass
+electrical          4 pins over 320 ps slew;       slew met; core_rst_n and
+                    core_rst_n, scan_in[0] bare    scan_in[0] bare
+slack, setup (SS)   -142.7 ps, 556 endpoints       -3.7 ps, 2 endpoints
+slack, hold         -84.3 ps, 1 endpoint (scan_in) -80.7 ps, 1 endpoint (scan_in)
+ir                  3.69% VDD, 3.11% VSS           3.69% VDD, 3.11% VSS
+=================== ============================== ==============================
+
+The IR check reports each slice as one node at its centre, and all eight
+read 25.2 to 25.8 mV wherever they sit, while the top's own cells, those
+between the slices included, drop at most 6.5 mV (0.93%). This points at
+each slice's whole power being fed at one node, which was not proved; the
+item stands open as a fault of the check. Repair removed the buffers of
+core_rst_n and scan_in[0] that the flow had put at the ports. The cross-level
+skew on R11's layout keeps every boundary register within 42.3 ps (slow) and
+32.2 ps (fast) of its clock's mean, against 45.5 ps. Flat timing on R10's
+layout gave setup -135.9 ps and hold -89.7 ps.

@@ -36,18 +36,20 @@ macros rests on their typical-only Liberty, so it is an estimate.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup, all four modes, SS | met | +30.7 ps, sign-off | -2.5 ps, TNS -4.0 ps, the flow's own report | R10, R11 |
-| Hold, all four modes, FF | met | +12.0 ps, sign-off | +8.2 ps, the flow's own report | R10, R11 |
-| Route faults | none | 0, sign-off | 0 markers, 0 wiring faults, the router's own check | R10, R11 |
+| Setup, all four modes, SS | met | +30.7 ps, sign-off | -3.7 ps (2 endpoints), sign-off | R10, R11 |
+| Hold, all four modes and corners | met | +12.0 ps, sign-off | -80.7 ps, one scan input path at SS; all others met | R10, R11 |
+| Route faults, LVS | none | 0, clean, sign-off | 0 markers (router's check), LVS clean, sign-off | R10, R11 |
 | SLVT share | at most 32% | 2.3% | 16.8% (7.7% with the slices) | R09 |
 | Slice utilization, cells, taps and macros over the core | 54% | 53.4% | | R10 |
-| Static IR drop at the workload's power | 0.8% slice, 1.6% top | 0.65% | not yet reported (R09: 10.8%) | R08, R10 |
+| Static IR drop at the workload's power | 0.8% slice, 1.6% top | 0.65% | 3.69% VDD, 3.11% VSS at the slices' nodes; top cells at most 0.93% (see pending) | R08, R10 |
 | Longest scan chain against the mean | within 5% | 4 x 1,097, 0% | 0.03% | R10 |
 | Chains shift on the final netlists | 36 chains | 4 of 4 | 36 of 36 | R10 |
 | BIST passes and reports per macro, with one injected fault named | pass | | 24 of 24, macro 13 named | R10 |
 | No control output unknown after reset, final netlists | pass | | 0 unknown in 630,056 samples | R10 |
 | Gate-level runs, synthesized and final netlists | pass | 22 of 22 | 22 of 22 | R10 |
 | Mutants caught | 26 of 30 | passed | 27 of 30 | R10 |
+| Flat timing across the levels | met | | setup -135.9 ps, hold -89.7 ps (R10 layout) | R10 |
+| Clock skew across the levels | within 45.5 ps of the mean | | 42.3 ps slow, 32.2 ps fast | R11 |
 | Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R10 |
 | Random throughput | at least 6.0 | | 7.39 | R10 |
 | Head response, west pins to east edge | at most 9 cycles | | 8 cycles, longest | R03 |
@@ -84,13 +86,19 @@ Closed:
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's whole sign-off runs on the layouts of R10 and R11 had not ended
-  when this was written; the checks that they had not reported stand in the
-  pending list with the earlier figure.
+- The top misses setup by 3.7 ps on two clock-gate enables and hold by
+  80.7 ps on one scan input path, and two ports lost their buffers to repair
+  (run R11).
+- The top's IR check reads 3.69% at the slices against 1.6%, while the top's
+  own cells drop at most 0.93%; the check reports each slice as one node, and
+  no own check stands in yet.
+- The whole run of R10 had not reported DRC, routing, clocks and levels when
+  this was written, and R11's run left them out.
 - The top's clock tree spreads its registers from about 395 to 615 ps, so
   port registers lie up to 80 ps from the mean arrival that the port budgets
   count from, against 30 ps allowed, and hold repair pads the bank inputs.
-- Flat timing and the cross-level skew have not yet run on the new top.
+- Flat timing on R10's layout misses by 135.9 ps (setup) and 89.7 ps (hold);
+  its run on R11's layout had not ended when this was written.
 - A top mutant survives that only a timing-aware test could catch (status
   registers updating at every core edge).
 - The specification says the response arbiter serves the rest "in the order
