@@ -145,4 +145,6 @@ item stands open as a fault of the check. Repair removed the buffers of
 core_rst_n and scan_in[0] that the flow had put at the ports. The cross-level
 skew on R11's layout keeps every boundary register within 42.3 ps (slow) and
 32.2 ps (fast) of its clock's mean, against 45.5 ps. Flat timing on R10's
-layout gave setup -135.9 ps and hold -89.7 ps.
+layout gave setup -135.9 ps and hold -89.7 ps, and on R11's setup -3.2 ps and
+hold -83.9 ps (capture mode, the scan input path). R10's DRC passes on the
+228 windows that the deck drew.

@@ -48,7 +48,7 @@ macros rests on their typical-only Liberty, so it is an estimate.
 | No control output unknown after reset, final netlists | pass | | 0 unknown in 630,056 samples | R10 |
 | Gate-level runs, synthesized and final netlists | pass | 22 of 22 | 22 of 22 | R10 |
 | Mutants caught | 26 of 30 | passed | 27 of 30 | R10 |
-| Flat timing across the levels | met | | setup -135.9 ps, hold -89.7 ps (R10 layout) | R10 |
+| Flat timing across the levels | met | | setup -3.2 ps, hold -83.9 ps (capture, slow) | R11 |
 | Clock skew across the levels | within 45.5 ps of the mean | | 42.3 ps slow, 32.2 ps fast | R11 |
 | Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R10 |
 | Random throughput | at least 6.0 | | 7.39 | R10 |
@@ -92,13 +92,14 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The top's IR check reads 3.69% at the slices against 1.6%, while the top's
   own cells drop at most 0.93%; the check reports each slice as one node, and
   no own check stands in yet.
-- The whole run of R10 had not reported DRC, routing, clocks and levels when
-  this was written, and R11's run left them out.
+- R10's whole run passes DRC on the windows it drew; it had not reported
+  routing, clocks and levels when this was written, and R11's run left DRC
+  and levels out.
 - The top's clock tree spreads its registers from about 395 to 615 ps, so
   port registers lie up to 80 ps from the mean arrival that the port budgets
   count from, against 30 ps allowed, and hold repair pads the bank inputs.
-- Flat timing on R10's layout misses by 135.9 ps (setup) and 89.7 ps (hold);
-  its run on R11's layout had not ended when this was written.
+- Flat timing on R11's layout misses by 3.2 ps (setup) and 83.9 ps (hold, the
+  scan input path), in line with the sign-off's own figures.
 - A top mutant survives that only a timing-aware test could catch (status
   registers updating at every core edge).
 - The specification says the response arbiter serves the rest "in the order
