@@ -115,12 +115,17 @@ proc load_stage {stage} {
   set_dont_use $::dont_use_cells
 }
 
-# Constraints of one mode, read over those of another. The scan enable's case
-# analysis of the functional mode is cleared first, since capture leaves it
-# free and a later read does not undo it.
+# Constraints of one mode, read over those of another. The case analysis of
+# the functional mode on the scan enable and the scan inputs is cleared first,
+# since capture leaves them free and a later read does not undo it. Left on
+# the scan inputs, it hid their hold paths from the capture-mode repair.
 proc read_mode {mode} {
   set ::SDC_MODE $mode
   catch {unset_case_analysis [get_ports scan_en]}
+  set scan_inputs [get_ports -quiet scan_in*]
+  if {[llength $scan_inputs] > 0} {
+    catch {unset_case_analysis $scan_inputs}
+  }
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
 }

@@ -31,6 +31,17 @@ foreach port [get_ports $case_analysis_ports] {
   puts "6_detail_place: buffer on [get_name $port]"
 }
 
+# The net from each port to its buffer is held, so that later repairs
+# neither remove the buffer nor hang loads beside it (R11 lost those of
+# core_rst_n and scan_in[0] at the tree stage).
+foreach port [get_ports *] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [get_name $port] in {core_clk tap_tck csr_clk}} {
+    continue
+  }
+  set_dont_touch $net
+}
+
 repair_design
 repair_timing -setup
 
