@@ -40,11 +40,11 @@ ci:
 	checks/ci.sh
 
 signoff:
-	checks/signoff.sh
+	ROUTER=$(ROUTER) checks/signoff.sh
 
 # The project's own checks, each on its bad inputs, which it must fail
 bad-cases:
-	checks/bad_cases.sh
+	ROUTER=$(ROUTER) checks/bad_cases.sh
 	tests/cases/scan_shift_bad/run.sh
 	tests/cases/mbist_fault_missing/run.sh
 	tests/cases/four_state_x_output/run.sh

@@ -14,7 +14,7 @@ LAYOUT_STAGE=${LAYOUT_STAGE:-final}
 slice_def=${LAYOUT_SLICE_DEF:-$FLOW_BUILD/igu_slice/$LAYOUT_STAGE.def}
 slice_chains=${LAYOUT_SLICE_CHAINS:-$FLOW_BUILD/igu_slice/scan_chains.tsv}
 export FLOW_BUILD LAYOUT_STAGE
-only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance"}
+only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread"}
 
 bad_dir=$BUILD/flatsta/bad
 mkdir -p "$bad_dir"
@@ -130,6 +130,16 @@ if [[ " $only " == *" chain_balance "* ]]; then
     "$slice_chains" > "$bad_dir/slice_chains_cut.tsv"
   LAYOUT_SLICE_CHAINS=$bad_dir/slice_chains_cut.tsv FIGURES_REPORT=$bad_dir/chain_balance \
     expect_fail chain_balance "^chain_balance: FAIL, flops a chain" checks/layout_figures.sh
+fi
+
+# ----------------------------------------------------------------------------
+# Static drop: one feed point a net in place of the bumps
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" ir_spread "* ]]; then
+  awk '$1 == "VDD" && !vdd++ || $1 == "VSS" && !vss++' "$FLOW_BUILD/igu_top/bump_sources.txt" \
+    > "$bad_dir/one_point_sources.txt"
+  IR_SOURCES=$bad_dir/one_point_sources.txt IR_OUT=$bad_dir/ir_spread \
+    expect_fail ir_spread "^ir_spread: FAIL, VDD [0-9.]+%" checks/ir_spread.sh
 fi
 
 echo "bad_cases: ${#missed[@]} checks passed a bad input: ${missed[*]:-none}"

@@ -35,7 +35,7 @@ step top_signoff   signoff run signoff/igu_top.toml
 
 # Own checks that the sign-off command does not make. Each one is listed in
 # signoff/pending until it exists and passes.
-for check in scan_shift_sim mbist_netlist_sim four_state_sim layout_figures clock_skew_levels flat_timing; do
+for check in scan_shift_sim mbist_netlist_sim four_state_sim layout_figures clock_skew_levels flat_timing ir_spread; do
   if [ -x "checks/$check.sh" ]; then
     step "$check" "checks/$check.sh"
   else

@@ -1,0 +1,123 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ir_spread.sh : top's static drop, slices drawn over their pins
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+ROUTER=${ROUTER:-openroad}
+IR_TOP=${IR_TOP:-$BUILD/flow/igu_top}
+IR_SLICE_VIEWS=${IR_SLICE_VIEWS:-$BUILD/flow/igu_slice}
+IR_SOURCES=${IR_SOURCES:-$IR_TOP/bump_sources.txt}
+IR_OUT=${IR_OUT:-$BUILD/ir_spread}
+limits=signoff/igu_top.limits.toml
+run_table=runs/signoff.csv
+sdc=constraints/igu_top.sdc
+
+# The slice's power figure comes from its sign-off, which takes power at the
+# typical corner, so the drop is judged there too.
+IR_CORNER=${IR_CORNER:-typical}
+
+fail() {
+  echo "ir_spread: FAIL, $*"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+missing=()
+for file in "$IR_TOP/final.odb" "$IR_TOP/final.spef" "$IR_SOURCES" \
+            "$IR_SLICE_VIEWS/igu_slice_$IR_CORNER.lib" "$IR_SLICE_VIEWS/igu_slice.lef" \
+            "$sdc" "$limits" "$run_table" "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"; do
+  [ -r "$file" ] || missing+=("$file")
+done
+[ ${#missing[@]} -eq 0 ] || fail "cannot read ${missing[*]}"
+
+limit=$(awk -F= '/^ir_drop_pct/ {gsub(/[ \t]/, "", $2); print $2}' "$limits")
+slice_mw=${IR_SLICE_MW:-$(awk -F, '$1 == "igu_slice" && $2 == "power_mw" {print $3}' "$run_table")}
+number='^[0-9]+([.][0-9]+)?$'
+[[ $limit =~ $number ]] || fail "no ir_drop_pct in $limits"
+[[ $slice_mw =~ $number ]] && awk -v power="$slice_mw" 'BEGIN {exit !(power > 0)}' ||
+  fail "no igu_slice power_mw above 0 in $run_table"
+
+rm -rf "$IR_OUT"
+mkdir -p "$IR_OUT"
+
+# ----------------------------------------------------------------------------
+# One router session a net
+# ----------------------------------------------------------------------------
+for net in VDD VSS; do
+  log=$IR_OUT/$net.log
+  start=$SECONDS
+  env FLOW_HOME="$FLOW_HOME" DESIGN_NAME=igu_top RESULTS_DIR="$IR_TOP" \
+      SLICE_VIEWS="$IR_SLICE_VIEWS" FLOW_CORNER="$IR_CORNER" SDC_FILE="$sdc" \
+      IR_NET=$net IR_SOURCES="$IR_SOURCES" IR_OUT="$IR_OUT" IR_SLICE_MW="$slice_mw" \
+      OMP_NUM_THREADS=4 \
+    "$ROUTER" -exit checks/ir_spread.tcl > "$log" 2>&1
+  status=$?
+  echo "$net: $((SECONDS - start)) s, exit $status, log $log"
+  [ "$status" -eq 0 ] || fail "the $net analysis stopped (exit $status): $(grep -m1 -E '^\[ERROR|^Error' "$log")"
+  if grep -qE '^\[ERROR|^Error' "$log"; then
+    fail "the $net analysis reported $(grep -m1 -E '^\[ERROR|^Error' "$log")"
+  fi
+  grep -q "^IR-DONE $net" "$log" || fail "the $net analysis did not finish, see $log"
+done
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+# The router joins each slice's pins at one node, so its vias must carry
+# exactly its own current, over more than one via. More would be the top's
+# current passing through the joined pins, which flatters the grid.
+cat "$IR_OUT"/VDD.log "$IR_OUT"/VSS.log | awk -v limit="$limit" '
+  /^IR-NET / {
+    supply = $4
+    worst[$2] = $6
+    place[$2] = $8
+  }
+  /^IR-SLICE / {
+    name = $2
+    drop[name, $3] = $5
+    if (!(name in seen)) {
+      seen[name] = 1
+      order[++slices] = name
+    }
+    if ($9 < 0.95 * $7 || $9 > 1.05 * $7 || $11 < 2) {
+      spread = spread sprintf(" %s %s %.2f mA against %.2f through %d vias;", name, $3, $9, $7, $11)
+    }
+    vias[name, $3] = $11
+    largest[name, $3] = $13
+  }
+  END {
+    if (!("VDD" in worst) || !("VSS" in worst) || slices == 0 || supply <= 0) {
+      print "ir_spread: FAIL, the reports could not be read"
+      exit 1
+    }
+    printf "%-10s %8s %8s %8s  %-10s %s\n", "slice", "VDD mV", "VSS mV", "worst %", "vias", "largest via %"
+    low = 1e9
+    high = -1
+    for (i = 1; i <= slices; i++) {
+      name = order[i]
+      worse = drop[name, "VDD"] > drop[name, "VSS"] ? drop[name, "VDD"] : drop[name, "VSS"]
+      pct = worse / (10 * supply)
+      if (pct < low) low = pct
+      if (pct > high) high = pct
+      printf "%-10s %8.2f %8.2f %8.2f  %4d/%-4d  %.2f/%.2f\n", name, drop[name, "VDD"], drop[name, "VSS"], pct,
+        vias[name, "VDD"], vias[name, "VSS"], largest[name, "VDD"], largest[name, "VSS"]
+    }
+    verdict = "PASS"
+    for (net in worst) {
+      share[net] = worst[net] / (10 * supply)
+      if (share[net] > limit) verdict = "FAIL"
+    }
+    if (spread != "") {
+      verdict = "FAIL"
+      print "ir_spread: pin current differs from the slice current:" spread
+    }
+    printf "ir_spread: %s, VDD %.2f%% (%.2f mV at %s), VSS %.2f%% (%.2f mV at %s), limit %s%%, slices %.2f to %.2f %%\n",
+      verdict, share["VDD"], worst["VDD"], place["VDD"], share["VSS"], worst["VSS"], place["VSS"], limit, low, high
+    exit (verdict == "PASS" ? 0 : 1)
+  }'
