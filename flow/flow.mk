@@ -113,7 +113,10 @@ $(TOP_RESULTS)/8_global_route.odb: flow/top/8_global_route.tcl $(TOP_RESULTS)/7_
 $(TOP_RESULTS)/9_detail_route.odb: flow/top/9_detail_route.tcl $(TOP_RESULTS)/8_global_route.odb $(ROUTER_HOOKS)
 	$(TOP_ENV) $(PNR) $< > $(@D)/9_detail_route.log 2>&1
 
-$(TOP_RESULTS)/final.odb: flow/top/10_final.tcl $(TOP_RESULTS)/9_detail_route.odb $(ROUTER_HOOKS) $(SLICE_RESULTS)/final.gds
+$(TOP_RESULTS)/9_eco.odb: flow/top/9_eco.tcl $(TOP_RESULTS)/9_detail_route.odb
+	$(TOP_ENV) $(PNR) $< > $(@D)/9_eco.log 2>&1
+
+$(TOP_RESULTS)/final.odb: flow/top/10_final.tcl $(TOP_RESULTS)/9_eco.odb $(ROUTER_HOOKS) $(SLICE_RESULTS)/final.gds
 	$(TOP_ENV) $(PNR) $< > $(@D)/10_final.log 2>&1
 
 $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/final.v: $(TOP_RESULTS)/final.odb

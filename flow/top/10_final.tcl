@@ -7,7 +7,7 @@ source $flow_dir/common.tcl
 source $flow_dir/top/settings.tcl
 
 set stage_corners {slow fast}
-load_stage 9_detail_route
+load_stage 9_eco
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

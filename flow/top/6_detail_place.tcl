@@ -35,6 +35,9 @@ foreach port [get_ports $case_analysis_ports] {
 # neither remove the buffer nor hang loads beside it (R11 lost those of
 # core_rst_n and scan_in[0] at the tree stage).
 foreach port [get_ports *] {
+  if {[[[ord::get_db_block] findBTerm [get_name $port]] getSigType] in {POWER GROUND}} {
+    continue
+  }
   set net [get_nets -quiet -of_objects $port]
   if {$net eq "" || [get_name $port] in {core_clk tap_tck csr_clk}} {
     continue

@@ -202,6 +202,11 @@ set route_adjustment       0.25
 # which the wiring check of the final stage then reports.
 set route_time_limit       1800
 set routed_repair          1
+
+# The ECO on the routed database holds every net, the scan controls included,
+# to the kit's Liberty slew limit less a margin.
+set max_slew_ps            320
+set eco_slew_margin        20
 set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                             FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set cell_gds               [concat \

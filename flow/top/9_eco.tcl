@@ -1,0 +1,83 @@
+# =============================================================================
+# 9_eco.tcl : top supply connections and slew ECO on the routed database
+# =============================================================================
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common.tcl
+source $flow_dir/top/settings.tcl
+
+set stage_corners {slow}
+load_stage 9_detail_route
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Supply connections
+# -----------------------------------------------------------------------------
+# A supply net held by dont_touch is skipped by the connection rules without
+# an error, which left the fillers and the forwarded clock's driver
+# unconnected in R12, so every supply pin is counted here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "9_eco: $unconnected supply pins are unconnected"
+}
+
+# -----------------------------------------------------------------------------
+# Slew on the scan control nets
+# -----------------------------------------------------------------------------
+# Every mode holds scan_mode, and all but capture scan_en, by case analysis,
+# so no repair saw the slew on their fan-out trees, while sign-off limits it
+# on every net. With the case analysis lifted, each driver that misses the
+# limit less a margin is swapped to the SLVT cell of the same footprint,
+# which leaves the routing as it is.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/9_eco.spef
+read_spef $results/9_eco.spef
+unset_case_analysis [get_ports $case_analysis_ports]
+set_max_transition [expr {$max_slew_ps - $eco_slew_margin}] [current_design]
+
+set swapped {}
+foreach round {1 2} {
+  set report $results/9_eco_slew_$round.rpt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set pins [regexp -all -inline -line {^(\S+)[ \t]+.*\(VIOLATED\)$} [read $channel]]
+  close $channel
+  set drivers {}
+  foreach {line name} $pins {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_cells -of_objects $driver]
+    }
+  }
+  foreach cell [lsort -unique [lmap cell $drivers {get_full_name $cell}]] {
+    set master [get_property [get_cells $cell] ref_name]
+    regsub {_ASAP7_75t_[RL]$} $master {_ASAP7_75t_SL} faster
+    if {$faster eq $master || [get_lib_cells -quiet */$faster] eq ""} {
+      puts "9_eco: $cell ($master) misses the slew limit and has no faster twin"
+      continue
+    }
+    replace_cell $cell $faster
+    lappend swapped "$cell $master $faster"
+    puts "9_eco: $cell $master -> $faster"
+  }
+}
+report_check_types -max_slew -violators > $results/9_eco_slew.rpt
+puts "9_eco: [llength $swapped] drivers swapped"
+
+save_stage 9_eco
