@@ -31,6 +31,8 @@ R09    igu_top   routed, sign-off  -48.5      -1,002     miss 10,109 [3]   458  
 R10    igu_slice routed, sign-off  +30.7      0          met  n/a          0     2,967
 R10    igu_top   routed (flow)     -139.8     -21,303    met  44 [3]       0     n/a
 R11    igu_top   routed (flow)     -2.5       -4.0       met  n/a          0     n/a
+R12    igu_top   routed (flow)     +3.8       0          met  n/a          0     n/a
+R13    igu_top   routed, sign-off  +6.9       0          met  n/a          0     10,315
 ====== ========= ================= ========== ========== ==== ============ ===== ============
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -52,3 +54,4 @@ The records are the following, one a section of its own.
 - R08, Routed slice and its first whole sign-off
 - R09, Top clock tree, routing and first whole sign-off
 - R10, Routed top, bump grid and resized slice (R11 is its last section)
+- R12, Scan-input hold, held port nets and the slew ECO (R13 and R14 are in it)

@@ -16,3 +16,17 @@ igu_slice,setup_slack_ns,0.030706
 igu_slice,synth_cells,14884
 igu_slice,timed_endpoints,41401
 igu_slice,wire_length_um,127061
+igu_top,bench_conflict_free_elements_per_cycle,8
+igu_top,bench_cycles,4198
+igu_top,bench_measure_end_ns,2708
+igu_top,bench_measure_start_ns,890
+igu_top,bench_random_elements_per_cycle,7.39
+igu_top,cell_area_um2,10315.4
+igu_top,core_area_um2,106842
+igu_top,die_area_um2,108515
+igu_top,hold_slack_ns,0.00969
+igu_top,period_ns,0.909
+igu_top,power_mw,306.345
+igu_top,setup_slack_ns,0.006904
+igu_top,synth_cells,31699
+igu_top,wire_length_um,1.03646e+06

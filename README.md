@@ -20,36 +20,38 @@ BIST controller. The unit has 24 register-file macros, three in each slice.
 ![Routed slice (left) and top (right)](doc/pictures/routed.png)
 
 The slice is **signed off**: its whole sign-off run on the routed GDS ends in
-SIGNOFF PASS (record R10). The top is **not signed off**: it is routed to a
-clean GDS, and its whole sign-off runs on it, with the misses listed in
-[signoff/pending](signoff/pending) (records R10 and R11). The RTL is frozen
-at commit `683465e`, with one later change to the slices' assertions that
+SIGNOFF PASS (record R10). The top is **not signed off**: its whole sign-off
+run on the routed GDS of run R13 ends in SIGNOFF FAIL, with every miss listed
+in [signoff/pending](signoff/pending) (record R12). The RTL is frozen at
+commit `683465e`, with one later change to the slices' assertions that
 failing gate-level runs called for (specification, section 13).
 
 ## Targets and results
 
 The targets of the specification against the measured results are given
 below. The figures come from the RTL and testbench of commit `3bc7135`, the
-slice layout of commit `b253ce2` and the top layouts of commits `96563fc`
-(R10) and `2cc57b0` (R11), in the run records named. Timing through the
-macros rests on their typical-only Liberty, so it is an estimate.
+slice layout of commit `b253ce2` and the top layout of commit `4a905fd` (run
+R13), in the run records named. Timing through the macros rests on their
+typical-only Liberty, so it is an estimate.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup, all four modes, SS | met | +30.7 ps, sign-off | -3.7 ps (2 endpoints), sign-off | R10, R11 |
-| Hold, all four modes and corners | met | +12.0 ps, sign-off | -80.7 ps, one scan input path at SS; all others met | R10, R11 |
-| Route faults, LVS | none | 0, clean, sign-off | 0 markers (router's check), LVS clean, sign-off | R10, R11 |
+| Setup, all four modes, SS | met | +30.7 ps, sign-off | +6.9 ps, sign-off | R10, R13 |
+| Hold, all four modes and corners | met | +12.0 ps, sign-off | +9.7 ps (FF), sign-off | R10, R13 |
+| Slew, capacitance, port buffers | met | met, sign-off | met, sign-off | R10, R13 |
+| Route faults, LVS | none | 0, clean, sign-off | 0 routing faults, LVS clean, DRC clean on the 228 windows drawn, sign-off, LVS clean, sign-off | R10, R13 |
 | SLVT share | at most 32% | 2.3% | 16.8% (7.7% with the slices) | R09 |
 | Slice utilization, cells, taps and macros over the core | 54% | 53.4% | | R10 |
-| Static IR drop at the workload's power | 0.8% slice, 1.6% top | 0.65% | 3.69% VDD, 3.11% VSS at the slices' nodes; top cells at most 0.93% (see pending) | R08, R10 |
+| Static IR drop at the workload's power | 0.8% slice, 1.6% top | 0.65% | sign-off 3.69% VDD, 3.11% VSS at the slices' single nodes (see pending); own check with the slices' current over their pins 1.45% VDD, 1.19% VSS | R08, R13 |
 | Longest scan chain against the mean | within 5% | 4 x 1,097, 0% | 0.03% | R10 |
-| Chains shift on the final netlists | 36 chains | 4 of 4 | 36 of 36 | R10 |
-| BIST passes and reports per macro, with one injected fault named | pass | | 24 of 24, macro 13 named | R10 |
-| No control output unknown after reset, final netlists | pass | | 0 unknown in 630,056 samples | R10 |
-| Gate-level runs, synthesized and final netlists | pass | 22 of 22 | 22 of 22 | R10 |
-| Mutants caught | 26 of 30 | passed | 27 of 30 | R10 |
-| Flat timing across the levels | met | | setup -3.2 ps, hold -83.9 ps (capture, slow) | R11 |
-| Clock skew across the levels | within 45.5 ps of the mean | | 42.3 ps slow, 32.2 ps fast | R11 |
+| Chains shift on the final netlists | 36 chains | 4 of 4 | 36 of 36 | R13 |
+| BIST passes and reports per macro, with one injected fault named | pass | | 24 of 24, macro 13 named | R13 |
+| No control output unknown after reset, final netlists | pass | | 0 unknown in 630,056 samples | R13 |
+| Gate-level runs, synthesized and final netlists | pass | 22 of 22 | 22 of 22 | R13 |
+| Mutants caught | 26 of 30 | passed | 90% (control 95%), sign-off | R13 |
+| Flat timing across the levels | met | | setup +8.7 ps (func, slow), hold +8.4 ps (capture, fast) | R13 |
+| Clock skew across the levels | within 45.5 ps of the mean | | 43.7 ps slow, 33.6 ps fast | R13 |
+| Port registers against the mean clock arrival (clocks check) | within 45.5 ps | | not judged (audit time-out); 0 to +66 ps on flow parasitics (R12) | R13 |
 | Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R10 |
 | Random throughput | at least 6.0 | | 7.39 | R10 |
 | Head response, west pins to east edge | at most 9 cycles | | 8 cycles, longest | R03 |
@@ -77,29 +79,36 @@ Closed:
   for each corner written in sessions of their own; its whole sign-off passes
   in every mode (R10).
 - The top from floorplan to a routed GDS with no route markers, empty
-  channels between the slices, and bump straps bundled under each pad.
-- The project's own checks on the final netlists and layouts: scan shift
+  channels between the slices, bump straps bundled under each pad, port
+  buffers held through repair, and a slew ECO on the routed database. Its
+  whole sign-off run (R13) passes setup (+6.9 ps) and hold (+9.7 ps) in every
+  mode and corner, slew and port buffers, LVS, parasitics, power, grid,
+  placement, crossings, gate-level runs, coverage and mutants.
+- The project's own checks on R13's final netlists and layouts: scan shift
   through all 36 chains, memory BIST through the TAP with and without an
-  injected fault, the four-state run, and the SLVT share, utilization and
-  chain balance. Each has been seen to fail on a bad input.
+  injected fault, the four-state run, the SLVT share, utilization and chain
+  balance, flat timing across the levels (setup +8.7 ps, hold +8.4 ps), the
+  skew across the levels, and the static drop with each slice's current
+  drawn through its own supply pins (1.45% VDD, 1.19% VSS). Each has been
+  seen to fail on a bad input.
 - Coverage and mutants at both levels, measured by the sign-off command.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top misses setup by 3.7 ps on two clock-gate enables and hold by
-  80.7 ps on one scan input path, and two ports lost their buffers to repair
-  (run R11).
+- The top's whole sign-off run (R13) ends in SIGNOFF FAIL. Routing failed
+  only on the stale pending row that expected it to fail (its own items
+  passed, and the row is gone). The constraint audit of each mode stopped at
+  the 60-minute time-out, so sdc, exceptions, constrained and clocks were not
+  judged; the time-out is raised sixfold in the sign-off file and these
+  checks have not been run again.
 - The top's IR check reads 3.69% at the slices against 1.6%, while the top's
-  own cells drop at most 0.93%; the check reports each slice as one node, and
-  no own check stands in yet.
-- R10's whole run passes DRC on the windows it drew; it had not reported
-  routing, clocks and levels when this was written, and R11's run left DRC
-  and levels out.
-- The top's clock tree spreads its registers from about 395 to 615 ps, so
-  port registers lie up to 80 ps from the mean arrival that the port budgets
-  count from, against 30 ps allowed, and hold repair pads the bank inputs.
-- Flat timing on R11's layout misses by 3.2 ps (setup) and 83.9 ps (hold, the
-  scan input path), in line with the sign-off's own figures.
+  own cells drop at most 0.93%; the check reports each slice as one node. The
+  project's own check, with each slice drawing through its supply pins,
+  reads 1.45% and stands in, while the sign-off item stays open.
+- The top's clock tree hangs a subtree below each clock gate after
+  balancing the gate as a sink, so the response stores' port registers lie
+  50 to 66 ps after the mean arrival against 45.5 ps allowed (flow figures).
+  Two fixes tried in run R14 made it no better (record R12).
 - A top mutant survives that only a timing-aware test could catch (status
   registers updating at every core edge).
 - The specification says the response arbiter serves the rest "in the order
@@ -108,6 +117,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 - The slice is 14,884 cells against an estimate of 21,000 at the largest
   accepted window depth, and the top 31,707 against 17,000, so the top's west
   column is 53.9 um wide, not the planned 40 um.
+- The static-drop check of the project takes the top's own cells at the
+  default activity (60.9 mW, more than the workload's), since no activity
+  file of the top's workload is kept.
 
 ## Building and testing
 
