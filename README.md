@@ -39,7 +39,7 @@ typical-only Liberty, so it is an estimate.
 | Setup, all four modes, SS | met | +30.7 ps, sign-off | +6.9 ps, sign-off | R10, R13 |
 | Hold, all four modes and corners | met | +12.0 ps, sign-off | +9.7 ps (FF), sign-off | R10, R13 |
 | Slew, capacitance, port buffers | met | met, sign-off | met, sign-off | R10, R13 |
-| Route faults, LVS | none | 0, clean, sign-off | 0 routing faults, LVS clean, DRC clean on the 228 windows drawn, sign-off, LVS clean, sign-off | R10, R13 |
+| Route faults, LVS | none | 0, clean, sign-off | 0 routing faults, LVS clean, DRC clean on the 228 windows drawn, sign-off | R10, R13 |
 | SLVT share | at most 32% | 2.3% | 16.8% (7.7% with the slices) | R09 |
 | Slice utilization, cells, taps and macros over the core | 54% | 53.4% | | R10 |
 | Static IR drop at the workload's power | 0.8% slice, 1.6% top | 0.65% | sign-off 3.69% VDD, 3.11% VSS at the slices' single nodes (see pending); own check with the slices' current over their pins 1.45% VDD, 1.19% VSS | R08, R13 |
@@ -52,10 +52,10 @@ typical-only Liberty, so it is an estimate.
 | Flat timing across the levels | met | | setup +8.7 ps (func, slow), hold +8.4 ps (capture, fast) | R13 |
 | Clock skew across the levels | within 45.5 ps of the mean | | 43.7 ps slow, 33.6 ps fast | R13 |
 | Port registers against the mean clock arrival (clocks check) | within 45.5 ps | | not judged (audit time-out); 0 to +66 ps on flow parasitics (R12) | R13 |
-| Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R10 |
-| Random throughput | at least 6.0 | | 7.39 | R10 |
+| Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R13 |
+| Random throughput | at least 6.0 | | 7.39 | R13 |
 | Head response, west pins to east edge | at most 9 cycles | | 8 cycles, longest | R03 |
-| Coverage, lines and branches | 90% each | passed | passed (sign-off coverage check) | R10 |
+| Coverage, lines and branches | 90% each | passed | 99.3% lines, 97.2% branches | R13 |
 | Cells | about 21,000 and 17,000 | 14,884 synthesized | 31,707 synthesized | R10 |
 
 Runs are recorded in [runs/](runs/README.rst), and the sign-off figures of
