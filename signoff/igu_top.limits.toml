@@ -110,3 +110,11 @@ min = 8.0
 [[goal]]
 figure = "bench_random_elements_per_cycle"
 min = 6.0
+
+# Outline: eight slices at their 54% outline (about 122.5 x 61.2 um) in one
+# column with 10.8 um channels, the 53.9 um west column and 24.3 um north band
+# of the frozen top and the 1.08 um die margin give about 181.8 x 592.0 um
+# (107,600 um2), and 1% more covers the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 108600.0

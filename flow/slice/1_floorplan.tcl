@@ -63,6 +63,15 @@ while {1} {
   incr rows 2
 }
 
+# Then rows come off in pairs while the die exceeds its goal.
+while {$core_aspect * ($core_height + 2 * $die_margin) * ($core_height + 2 * $die_margin) > $max_die_area} {
+  incr rows -2
+  set core_height [expr {$rows * $row_height}]
+  set die_width   [expr {$core_aspect * ($core_height + 2 * $die_margin)}]
+  set sites       [expr {int(($die_width - 2 * $die_margin) / $site_width)}]
+  set core_width  [expr {$sites * $site_width}]
+}
+
 set core_x0 $die_margin
 set core_y0 $die_margin
 set core_x1 [expr {$core_x0 + $core_width}]

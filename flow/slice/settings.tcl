@@ -14,6 +14,11 @@ set cell_growth            1.135
 set core_aspect            2.0
 set die_margin             1.08
 
+# The die goal of the sign-off limits (at most 7,500 um2). Rows come off in
+# pairs until the die fits it; at 218 rows the die is 122.04 x 61.02 um
+# (7,447 um2) and the grown utilization 54.4%.
+set max_die_area           7500.0
+
 # The placed slice holds about 51%, and the tree and hold repair bring the
 # routed one to 54%.
 set utilization_limits     {0.50 0.56}
