@@ -45,6 +45,7 @@ signoff:
 # The project's own checks, each on its bad inputs, which it must fail
 bad-cases:
 	ROUTER=$(ROUTER) checks/bad_cases.sh
+	$(MAKE) chain-map-bad
 	tests/cases/scan_shift_bad/run.sh
 	tests/cases/mbist_fault_missing/run.sh
 	tests/cases/four_state_x_output/run.sh

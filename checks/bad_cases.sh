@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# bad_cases.sh : every flat and layout check against a bad input
+# bad_cases.sh : every flat, layout and views check against a bad input
 # ============================================================================
 # Each bad input is made from the inputs that the checks read, so this runs
 # wherever the checks run. It passes only when every check fails, and for the
@@ -14,7 +14,7 @@ LAYOUT_STAGE=${LAYOUT_STAGE:-final}
 slice_def=${LAYOUT_SLICE_DEF:-$FLOW_BUILD/igu_slice/$LAYOUT_STAGE.def}
 slice_chains=${LAYOUT_SLICE_CHAINS:-$FLOW_BUILD/igu_slice/scan_chains.tsv}
 export FLOW_BUILD LAYOUT_STAGE
-only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread"}
+only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread views"}
 
 bad_dir=$BUILD/flatsta/bad
 mkdir -p "$bad_dir"
@@ -140,6 +140,31 @@ if [[ " $only " == *" ir_spread "* ]]; then
     > "$bad_dir/one_point_sources.txt"
   IR_SOURCES=$bad_dir/one_point_sources.txt IR_OUT=$bad_dir/ir_spread \
     expect_fail ir_spread "^ir_spread: FAIL, VDD [0-9.]+%" checks/ir_spread.sh
+fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views: one pin taken out of the slice's abstract
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" views "* ]]; then
+  views_dir=${VIEWS_DIR:-$BUILD/views}
+  bad_views=$bad_dir/views
+  rm -rf "$bad_views"
+  for level in igu_slice igu_top; do
+    mkdir -p "$bad_views/$level"
+    for file in "$views_dir/$level"/*; do
+      ln -s "$(realpath "$file")" "$bad_views/$level/"
+    done
+  done
+  rm -f "$bad_views/igu_slice/igu_slice.lef"
+  awk '$1 == "PIN" && $2 == "beat_data[7]" { skip = 1 } !skip { print } $1 == "END" && $2 == "beat_data[7]" { skip = 0 }' \
+    "$views_dir/igu_slice/igu_slice.lef" > "$bad_views/igu_slice/igu_slice.lef"
+  if cmp -s "$views_dir/igu_slice/igu_slice.lef" "$bad_views/igu_slice/igu_slice.lef"; then
+    missed+=(views)
+    echo "views: pin beat_data[7] was not found in $views_dir/igu_slice/igu_slice.lef"
+  else
+    VIEWS_DIR=$bad_views expect_fail views "^views_check: igu_slice: netlist has 1 pin that the LEF lacks: beat_data\[7\]" \
+      python3 checks/views_check.py
+  fi
 fi
 
 echo "bad_cases: ${#missed[@]} checks passed a bad input: ${missed[*]:-none}"

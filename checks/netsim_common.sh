@@ -12,8 +12,10 @@ NETLIST_STAGE=${NETLIST_STAGE:-final}
 FLOW_BUILD=${FLOW_BUILD:-build/flow}
 SLICE_NETLIST=${SLICE_NETLIST:-$FLOW_BUILD/igu_slice/$NETLIST_STAGE.v}
 TOP_NETLIST=${TOP_NETLIST:-$FLOW_BUILD/igu_top/$NETLIST_STAGE.v}
-SLICE_CHAIN_MAP=${SLICE_CHAIN_MAP:-$FLOW_BUILD/igu_slice/scan_chains.tsv}
-TOP_CHAIN_MAP=${TOP_CHAIN_MAP:-$FLOW_BUILD/igu_top/scan_chains.tsv}
+# The chain maps are those kept with the documents, traced in the final
+# layouts, so a netlist that no longer matches them fails the scan check.
+SLICE_CHAIN_MAP=${SLICE_CHAIN_MAP:-doc/chain_map_igu_slice.tsv}
+TOP_CHAIN_MAP=${TOP_CHAIN_MAP:-doc/chain_map_igu_top.tsv}
 MACRO_MODEL=${MACRO_MODEL:-macros/fakeregfile_128x64.v}
 CELL_MODELS=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 SIMULATOR_RUN=${SIMULATOR_RUN:-tools/netlist_sim_run.sh}

@@ -33,6 +33,11 @@ step floorplan    make floorplan-check
 step slice_signoff signoff run signoff/igu_slice.toml
 step top_signoff   signoff run signoff/igu_top.toml
 
+# Hand-off views of both levels, held to what sign-off read, and the chain
+# maps that the scan shift simulation reads
+step views      make views
+step chain_maps make chain-maps
+
 # Own checks that the sign-off command does not make. Each one is listed in
 # signoff/pending until it exists and passes.
 for check in scan_shift_sim mbist_netlist_sim four_state_sim layout_figures clock_skew_levels flat_timing ir_spread; do

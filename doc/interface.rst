@@ -319,24 +319,91 @@ since an element stream loses its valid in a core reset.
 6 TAP instructions
 ==================
 
-The instruction register is 4 bits long and captures 0b0001. The instructions
-are given below; every other code selects BYPASS.
+6.1 Registers
+-------------
 
-============== ====== ======= =================================================
-Instruction    Code   DR bits Function
-============== ====== ======= =================================================
-IDCODE         0x1    32      0x100A7001; selected after a TAP reset
-MBIST_START    0x8    1       Update-DR with 1 starts a BIST run
-MBIST_STATUS   0x9    26      [0] DONE, [1] RUNNING, [25:2] FAIL of macro 0 to 23
-BYPASS         0xF    1       Bypass register
-============== ====== ======= =================================================
+The TAP follows the IEEE 1149.1 state machine on ``tap_tck``. TDI and TMS
+are sampled on the rising edge, and TDO changes on the falling edge. The
+instruction register is 4 bits long, shifts least significant bit first,
+captures 0b0001 in Capture-IR, and takes the new instruction at the rising
+edge that leaves Update-IR. A TAP reset, by ``tap_trst_n`` or by
+Test-Logic-Reset, selects IDCODE. Every data register shifts least
+significant bit first, from TDI into its top bit and out of bit 0 to TDO.
+The TAP has no boundary-scan register.
 
-Macro ``m = 3s + k`` is macro ``k`` of slice ``s``: 0 the index queue, 1 the
-even reorder bank, 2 the odd one. A BIST run clears DONE and every FAIL bit,
-then runs March C- with a solid and a checkerboard background over all 24
-macros in parallel, and sets DONE. MBIST_START is ignored while any slice is
-busy or a run is in progress. The run takes the macros over, so streams must
-not be started during it; START is refused then.
+6.2 Instructions
+----------------
+
+The instructions and the data register that each selects are given in the
+following table. Every other code (0x0, 0x2 to 0x7 and 0xA to 0xE) selects
+the bypass register, as BYPASS does.
+
+============ ============== ================ ======= ============= ============================
+Instruction  Code (binary)  Data register    Length  Capture-DR    Update-DR
+============ ============== ================ ======= ============= ============================
+IDCODE       0x1 (0001)     identification   32      0x100A7001    none
+MBIST_START  0x8 (1000)     BIST start       1       0             bit 0 = 1 starts a BIST run
+MBIST_STATUS 0x9 (1001)     BIST status      26      status        none
+BYPASS       0xF (1111)     bypass           1       0             none
+============ ============== ================ ======= ============= ============================
+
+6.3 IDCODE
+----------
+
+The identification register reads 0x100A7001, with the fields given in the
+following table.
+
+======= ================= ========
+Bits    Field             Value
+======= ================= ========
+[31:28] Version           0x1
+[27:12] Part number       0x00A7
+[11:1]  Manufacturer      0x000
+[0]     Fixed             1
+======= ================= ========
+
+6.4 BIST start and status
+-------------------------
+
+An Update-DR of MBIST_START with bit 0 set raises the start level for one TCK
+cycle. The BIST controller samples it through a two-flop synchronizer on
+``core_clk`` and starts a run at the next edge if it is idle and no slice is
+busy. Otherwise the start is ignored and no status bit changes. A run clears
+DONE and every FAIL bit and sets RUNNING, runs March C- with a solid and a
+checkerboard background over all 24 macros in parallel, and at its end sets
+DONE, clears RUNNING and loads the FAIL bits. The status bits are reset by
+``core_rst_n``, not by the TAP reset, and each passes a two-flop synchronizer
+on TCK before Capture-DR. The run takes the macros over, so streams must not
+be started during it, and START is refused then. The status register is
+given in the following table.
+
+======= ======== ======================================================
+Bit     Name     Meaning
+======= ======== ======================================================
+0       DONE     A run has ended since the last core reset or start
+1       RUNNING  A run is in progress
+2 + m   FAIL[m]  Macro ``m`` read a wrong word in the last run
+======= ======== ======================================================
+
+Macro ``m = 3s + k`` is macro ``k`` of slice ``s``. The bit of each macro
+is given in the following table, with the macro's instance inside the slice.
+
+===== ================================ ================================ ================================
+Slice Index queue, k = 0               Even reorder, k = 1              Odd reorder, k = 2
+      ``u_collar_idx.u_sram.u_macro``  ``u_collar_even.u_sram.u_macro`` ``u_collar_odd.u_sram.u_macro``
+===== ================================ ================================ ================================
+0     bit 2 (macro 0)                  bit 3 (macro 1)                  bit 4 (macro 2)
+1     bit 5 (macro 3)                  bit 6 (macro 4)                  bit 7 (macro 5)
+2     bit 8 (macro 6)                  bit 9 (macro 7)                  bit 10 (macro 8)
+3     bit 11 (macro 9)                 bit 12 (macro 10)                bit 13 (macro 11)
+4     bit 14 (macro 12)                bit 15 (macro 13)                bit 16 (macro 14)
+5     bit 17 (macro 15)                bit 18 (macro 16)                bit 19 (macro 17)
+6     bit 20 (macro 18)                bit 21 (macro 19)                bit 22 (macro 20)
+7     bit 23 (macro 21)                bit 24 (macro 22)                bit 25 (macro 23)
+===== ================================ ================================ ================================
+
+The FAIL bits are valid only while DONE is 1. The sequence that starts a
+run and reads its result is given in section 8.2.
 
 7 Slice ports
 =============
@@ -397,3 +464,118 @@ elem_data          out   64    Element (east)
 The top gives each slice two fetch credits and two beat credits after a core
 reset. A grant for bank ``b`` is sent only against a reported entry of bank
 ``b`` that has not yet been granted, so every grant finds an entry.
+
+8 Test procedure
+================
+
+8.1 Scan
+--------
+
+Scan is full, with four chains in each slice and four in the top's own
+logic, 36 in all, numbered as section 2.7 gives. The pin settings of the two
+scan modes are given in the following table.
+
+================================ ====================== ======================
+Pin                              Shift                  Capture
+================================ ====================== ======================
+``scan_mode``                    1                      1
+``scan_en``                      1                      0
+``core_clk``                     10 ns (100 MHz)        10 ns (100 MHz)
+``core_rst_n``, ``csr_rst_n``    1                      1
+``tap_trst_n``                   0                      0
+``tap_tck``                      stopped                stopped
+================================ ====================== ======================
+
+With ``scan_mode`` high, the register clock follows ``core_clk`` through
+its select and the reset synchronizers are held released. The TAP is off
+the chains and is held in reset. Clock gates are open in shift and follow
+their functional enables in capture.
+
+The chain maps of both levels list every chain in shift order, with each
+flop's instance, cell, clock and edge, and each lockup latch. They are
+traced in the final layouts by ``make chain-maps`` and kept with these
+documents (``chain_map_igu_slice.tsv`` and ``chain_map_igu_top.tsv``). The
+scan shift check of the final netlists takes each chain's order, length and
+inversion from them. Each scan flop passes its inverted output to the next
+flop's scan input, so a chain with an odd number of flops returns its input
+inverted. The chains of the top of run R13, whose slices are those of run
+R10, are given in the following table.
+
+============ ======= ======== ======= ====== ========= =========
+Chains       Flops   core_clk reg_clk Lockup Position  Inverting
+============ ======= ======== ======= ====== ========= =========
+0            2,729   2,371    358     1      2,371     yes
+1            2,730   2,340    390     1      2,340     no
+2            2,730   2,671    59      1      2,671     no
+3            2,730   2,573    157     1      2,573     no
+4 to 35      1,097   1,097    0       0                yes
+============ ======= ======== ======= ====== ========= =========
+
+Every flop takes the rising edge of its clock. In each top chain the
+``core_clk`` flops come first, then a lockup latch on ``core_clk`` (``DLL``,
+open while the clock is low) at the position given, counted from the scan
+input, and then the ``reg_clk`` flops. A full load takes 2,730 shift
+cycles, 27.3 us at 10 ns.
+
+8.2 Memory BIST
+---------------
+
+Memory BIST runs at core speed with ``core_clk`` at 909 ps, ``scan_mode``
+and ``scan_en`` low, the core out of reset and no stream running. It is
+started and read through the TAP with TCK at 20 ns, with the instructions of
+section 6. The sequence is given in the following table, in which
+instructions and data shift least significant bit first.
+
+==== ======================================= ==========================================
+Step TAP operation                           Result
+==== ======================================= ==========================================
+1    ``tap_trst_n`` low, or TMS high for     Test-Logic-Reset, IDCODE selected
+     five TCK cycles, then Run-Test/Idle
+2    Shift-DR, 32 bits                       0x100A7001
+3    Shift-IR 0x8 (MBIST_START)              0b0001 captured
+4    Shift-DR, 1 bit of value 1, Update-DR   run started
+5    Shift-IR 0x9 (MBIST_STATUS)             0b0001 captured
+6    Run-Test/Idle until 120 TCK cycles      run ended
+     after the Update-DR of step 4
+7    Shift-DR, 26 bits                       bit 0 DONE = 1, bit 1 RUNNING = 0,
+                                             bits 2 to 25 FAIL, 0 for a macro that passed
+==== ======================================= ==========================================
+
+A run is one March C- pass with each of two backgrounds, solid and
+checkerboard. Its six elements make ten operations a word (one write, four
+read-and-write pairs and one read), each taking one core cycle, so 128 words
+take 1,280 cycles a background and 2,560 for the run. One clear cycle
+before and eight flush cycles after give 2,569 cycles with RUNNING high.
+DONE rises 2,571 core cycles after the first core edge that samples the
+start level, which comes within one core cycle of the TCK edge that leaves
+Update-DR. That is 2.34 us at 909 ps, and with the two TCK edges of the
+status synchronizers 120 TCK cycles (2.4 us) cover it. In place of the wait,
+step 7 may be repeated with 2 bits until DONE reads 1, and then once with
+26.
+
+8.3 Results on the final netlists
+---------------------------------
+
+The scan and BIST runs of the final netlists of run R13 (commit
+``4a905fd``), in the simulator with the kit's cell models, are recorded in
+the run record R12, Scan-input hold, held port nets and the slew ECO,
+section Own checks on R13. Their results are given in the following table.
+
+=============== ==================================================================
+Run             Result
+=============== ==================================================================
+Scan shift      4 of 4 slice chains and 36 of 36 top chains shift a 256-bit
+                random pattern at 10 ns with the length and inversion that the
+                chain map gives, in chains of 1,097 to 2,731 entries with 4
+                lockup latches
+BIST, no fault  24 of 24 macros pass, and DONE is read at the poll that begins
+                2,681 core cycles after the start (polls 154 core cycles apart)
+BIST, one fault macro 13 (slice 4, even reorder), with read bit 17 stuck at 0, is
+                the only failing macro
+Testbench BIST  the testbench's own BIST run passes
+=============== ==================================================================
+
+The scan shift check, reading the chain maps traced from the same layouts,
+again shifts 36 of 36 top chains and 4 of 4 slice chains. It fails on a map
+with two neighbouring flops swapped and on a map with a chain one flop
+short.

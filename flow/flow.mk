@@ -33,7 +33,7 @@ TOP_ENV   = FLOW_HOME=$(FLOW_HOME) ROUTER_HOOKS=$(ROUTER_HOOKS) DESIGN_NAME=igu_
 
 .PHONY: slice-floorplan slice-place slice-final slice-views top-floorplan top-bump-sources top-place top-final flow-final \
         flow-place floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad \
-        flow-pictures
+        flow-pictures chain-maps chain-map-bad
 
 # -----------------------------------------------------------------------------
 # Slice
@@ -151,6 +151,47 @@ floorplan-check-bad:
 	  echo "floorplan check failed the bad floorplan, as it must"; \
 	fi
 
+# The chain maps are traced in the final layouts and kept with the documents.
+# The top's map takes each slice chain from the slice's map.
+CHAIN_MAP_DIR          ?= doc
+CHAIN_MAP_SLICE_LAYOUT ?= $(SLICE_RESULTS)/final.odb
+CHAIN_MAP_TOP_LAYOUT   ?= $(TOP_RESULTS)/final.odb
+CHAIN_MAP_SLICE_VIEWS  ?= $(patsubst %/,%,$(dir $(CHAIN_MAP_SLICE_LAYOUT)))
+CHAIN_MAP_LOGS         := $(BUILD)/chain_map
+CHAIN_MAPS             := $(CHAIN_MAP_DIR)/chain_map_igu_slice.tsv $(CHAIN_MAP_DIR)/chain_map_igu_top.tsv
+
+chain-maps: $(CHAIN_MAPS)
+
+$(CHAIN_MAP_DIR)/chain_map_igu_slice.tsv: flow/chain_map.tcl flow/common.tcl $(CHAIN_MAP_SLICE_LAYOUT)
+	@mkdir -p $(CHAIN_MAP_LOGS)
+	FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_slice RESULTS_DIR=$(dir $(CHAIN_MAP_SLICE_LAYOUT)) SDC_FILE=$(SLICE_SDC) \
+	  SDC_MODE=func CHAIN_LAYOUT=$(CHAIN_MAP_SLICE_LAYOUT) CHAIN_MAP=$@ \
+	  $(PNR) flow/chain_map.tcl > $(CHAIN_MAP_LOGS)/igu_slice.log 2>&1
+
+$(CHAIN_MAP_DIR)/chain_map_igu_top.tsv: flow/chain_map.tcl flow/common.tcl $(CHAIN_MAP_TOP_LAYOUT) \
+                                        $(CHAIN_MAP_DIR)/chain_map_igu_slice.tsv
+	@mkdir -p $(CHAIN_MAP_LOGS)
+	FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_top RESULTS_DIR=$(dir $(CHAIN_MAP_TOP_LAYOUT)) SDC_FILE=$(TOP_SDC) \
+	  SDC_MODE=func SLICE_VIEWS=$(CHAIN_MAP_SLICE_VIEWS) CHAIN_SLICE_MAP=$(CHAIN_MAP_DIR)/chain_map_igu_slice.tsv \
+	  CHAIN_LAYOUT=$(CHAIN_MAP_TOP_LAYOUT) CHAIN_MAP=$@ \
+	  $(PNR) flow/chain_map.tcl > $(CHAIN_MAP_LOGS)/igu_top.log 2>&1
+
+# The map must fail on the slice's placement before its chains are stitched.
+CHAIN_MAP_BAD_LAYOUT   ?= $(SLICE_RESULTS)/4_place.odb
+
+chain-map-bad: $(CHAIN_MAP_BAD_LAYOUT)
+	@mkdir -p $(CHAIN_MAP_LOGS)
+	@if FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_slice RESULTS_DIR=$(dir $<) SDC_FILE=$(SLICE_SDC) SDC_MODE=func \
+	    CHAIN_LAYOUT=$< CHAIN_MAP=$(CHAIN_MAP_LOGS)/unstitched.tsv \
+	    $(PNR) flow/chain_map.tcl > $(CHAIN_MAP_LOGS)/unstitched.log 2>&1; then \
+	  echo "chain map passed an unstitched layout"; exit 1; \
+	elif grep -q "scan flops are on no chain" $(CHAIN_MAP_LOGS)/unstitched.log; then \
+	  grep -m 1 "scan flops are on no chain" $(CHAIN_MAP_LOGS)/unstitched.log; \
+	  echo "chain map failed the unstitched layout, as it must"; \
+	else \
+	  tail -n 3 $(CHAIN_MAP_LOGS)/unstitched.log; echo "chain map failed, but not for the missing chains"; exit 1; \
+	fi
+
 # The pictures come from the open tool, which reads the DEF.
 flow-pictures: $(SLICE_RESULTS)/final.odb $(TOP_RESULTS)/final.odb
 	@mkdir -p $(PICTURES)
@@ -158,3 +199,93 @@ flow-pictures: $(SLICE_RESULTS)/final.odb $(TOP_RESULTS)/final.odb
 	  PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PICTURES)/igu_slice.log 2>&1
 	$(TOP_ENV) PICTURE_DEF=$(TOP_RESULTS)/final.def PICTURE_PNG=$(PICTURES)/igu_top_routed.png PICTURE_ROUTED=1 \
 	  PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PICTURES)/igu_top.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each level's views stand in a folder of their own, with a manifest, and the
+# consistency check holds them to each other and to what sign-off read. The
+# slice's abstract and timing views are the ones that the top reads.
+VIEWS_DIR          ?= $(BUILD)/views
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/igu_top/report.json
+VIEW_CORNERS       := slow typical fast
+VIEW_MODES         := func shift capture mbist
+SLICE_HANDOFF      := $(VIEWS_DIR)/igu_slice
+TOP_HANDOFF        := $(VIEWS_DIR)/igu_top
+VIEWS_LOGS         := $(VIEWS_DIR)/logs
+
+handoff_files = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg.v \
+                $(foreach corner,$(VIEW_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef) \
+                $(foreach mode,$(VIEW_MODES),$(1)/$(2)_$(mode).sdc)
+SLICE_HANDOFF_FILES := $(call handoff_files,$(SLICE_HANDOFF),igu_slice)
+TOP_HANDOFF_FILES   := $(call handoff_files,$(TOP_HANDOFF),igu_top)
+
+.PHONY: views
+
+# The top's sessions run one at a time.
+.NOTPARALLEL: views $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv
+
+views: $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SLICE_RESULTS=$(SLICE_RESULTS) VIEWS_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) \
+	  timeout 900 python3 checks/views_check.py
+
+$(SLICE_HANDOFF)/manifest.tsv: flow/views_manifest.sh $(SLICE_HANDOFF_FILES)
+	flow/views_manifest.sh $@ $(SLICE_HANDOFF_FILES)
+
+$(TOP_HANDOFF)/manifest.tsv: flow/views_manifest.sh $(TOP_HANDOFF_FILES)
+	flow/views_manifest.sh $@ $(TOP_HANDOFF_FILES)
+
+# Slice: the layout, netlist, abstract and timing views of its flow, and the
+# parasitics that each view's session extracted
+$(SLICE_HANDOFF)/igu_slice.gds: $(SLICE_RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_HANDOFF)/igu_slice.v: $(SLICE_RESULTS)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_HANDOFF)/igu_slice.lef: $(SLICE_RESULTS)/igu_slice.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_HANDOFF)/igu_slice_%.lib: $(SLICE_RESULTS)/igu_slice_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(SLICE_HANDOFF)/igu_slice_%.spef: $(SLICE_RESULTS)/igu_slice_%.lib
+	@mkdir -p $(@D)
+	cp $(SLICE_RESULTS)/11_views_$*.spef $@
+
+# One session a mode. The functional one also writes the supplied netlist.
+$(SLICE_HANDOFF)/igu_slice_%.sdc: flow/views_mode.tcl $(SLICE_RESULTS)/final.odb $(SLICE_SDC)
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	$(SLICE_ENV) SDC_MODE=$* VIEWS_DIR=$(@D) $(PNR) $< > $(VIEWS_LOGS)/igu_slice_$*.log 2>&1
+
+$(SLICE_HANDOFF)/igu_slice_pg.v: $(SLICE_HANDOFF)/igu_slice_func.sdc
+	@test -s $@
+
+# Top: one session a corner for its timing view and parasitics, and one a
+# mode for its constraints
+$(TOP_HANDOFF)/igu_top.gds: $(TOP_RESULTS)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/igu_top.v: $(TOP_RESULTS)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_HANDOFF)/igu_top_%.lib $(TOP_HANDOFF)/igu_top_%.spef: flow/top/11_views.tcl $(TOP_RESULTS)/final.odb \
+                                                 $(SLICE_VIEW_FILES) $(TOP_SDC)
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	$(TOP_ENV) FLOW_CORNER=$* VIEWS_DIR=$(@D) $(PNR) $< > $(VIEWS_LOGS)/igu_top_$*.log 2>&1
+
+$(TOP_HANDOFF)/igu_top.lef: $(TOP_HANDOFF)/igu_top_slow.lib
+	@test -s $@
+
+$(TOP_HANDOFF)/igu_top_%.sdc: flow/views_mode.tcl $(TOP_RESULTS)/final.odb $(SLICE_VIEW_FILES) $(TOP_SDC)
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	$(TOP_ENV) SDC_MODE=$* VIEWS_DIR=$(@D) $(PNR) $< > $(VIEWS_LOGS)/igu_top_$*.log 2>&1
+
+$(TOP_HANDOFF)/igu_top_pg.v: $(TOP_HANDOFF)/igu_top_func.sdc
+	@test -s $@

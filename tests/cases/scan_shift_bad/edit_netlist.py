@@ -13,8 +13,8 @@ def map_names(path, chain):
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if len(fields) >= 4 and fields[0] == str(chain):
-                rows.append((int(fields[1]), fields[2].replace("\\", "")))
+            if len(fields) >= 5 and fields[0] == "element" and fields[1] == str(chain):
+                rows.append((int(fields[2]), fields[4]))
     return [name for _, name in sorted(rows)]
 
 

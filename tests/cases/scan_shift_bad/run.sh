@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : scan shift check on a broken and on a reordered slice chain
+# run.sh : scan shift check on bad slice chains and bad chain maps
 # ============================================================================
-# Both netlists are written from the real slice netlist at run time. The
-# check must fail on each, for the reason given.
+# The bad netlists are written from the real slice netlist, and the bad maps
+# from the slice's chain map, at run time. The check must fail on each, for
+# the reason given.
 set -u
 cd "$(dirname "$0")/../../.."
 . checks/netsim_common.sh
@@ -40,5 +41,15 @@ expect_failure break "^CHAIN 2 FAIL cycles 1096 expected 1097" SLICE_NETLIST="$o
 python3 tests/cases/scan_shift_bad/edit_netlist.py --netlist "$SLICE_NETLIST" --map "$SLICE_CHAIN_MAP" \
   --chain 1 --position 300 --mode swap --out "$out/igu_slice_swap.v" || exit 1
 expect_failure swap "^TRACE igu_slice chain 1: map position 300" SLICE_NETLIST="$out/igu_slice_swap.v"
+
+# Two neighbours of slice chain 1 in the wrong order in the map
+python3 tests/cases/scan_shift_bad/edit_map.py --map "$SLICE_CHAIN_MAP" \
+  --chain 1 --position 300 --mode swap --out "$out/chain_map_swap.tsv" || exit 1
+expect_failure map_swap "^TRACE igu_slice chain 1: map position 300" SLICE_CHAIN_MAP="$out/chain_map_swap.tsv"
+
+# Slice chain 2 one flop short in the map
+python3 tests/cases/scan_shift_bad/edit_map.py --map "$SLICE_CHAIN_MAP" \
+  --chain 2 --position 500 --mode short --out "$out/chain_map_short.tsv" || exit 1
+expect_failure map_short "^CHAIN 2 FAIL cycles 1097 expected 1096" SLICE_CHAIN_MAP="$out/chain_map_short.tsv"
 
 [ $failures -eq 0 ]
