@@ -14,7 +14,7 @@ LAYOUT_STAGE=${LAYOUT_STAGE:-final}
 slice_def=${LAYOUT_SLICE_DEF:-$FLOW_BUILD/igu_slice/$LAYOUT_STAGE.def}
 slice_chains=${LAYOUT_SLICE_CHAINS:-$FLOW_BUILD/igu_slice/scan_chains.tsv}
 export FLOW_BUILD LAYOUT_STAGE
-only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread views"}
+only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread ir_activity views"}
 
 bad_dir=$BUILD/flatsta/bad
 mkdir -p "$bad_dir"
@@ -133,13 +133,40 @@ if [[ " $only " == *" chain_balance "* ]]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Static drop: one feed point a net in place of the bumps
+# Static drop
 # ----------------------------------------------------------------------------
+# The workload activity comes from the check's own last run where there is
+# one, since the netlist run takes minutes.
+export IR_TOP=$FLOW_BUILD/igu_top IR_SLICE_VIEWS=$FLOW_BUILD/igu_slice
+if [[ " $only " == *" ir_spread "* || " $only " == *" ir_activity "* ]]; then
+  activity=$BUILD/ir_spread/activity/workload.vcd.gz
+  if [ ! -s "$activity" ]; then
+    activity=$bad_dir/activity/workload.vcd.gz
+    ACTIVITY_OUT=$bad_dir/activity TOP_NETLIST=$IR_TOP/final.v SLICE_NETLIST=$IR_SLICE_VIEWS/final.v \
+      checks/top_activity.sh > "$bad_dir/activity.log" 2>&1
+    tail -n 1 "$bad_dir/activity.log"
+  fi
+fi
+
+# One feed point a net in place of the bumps
 if [[ " $only " == *" ir_spread "* ]]; then
   awk '$1 == "VDD" && !vdd++ || $1 == "VSS" && !vss++' "$FLOW_BUILD/igu_top/bump_sources.txt" \
     > "$bad_dir/one_point_sources.txt"
-  IR_SOURCES=$bad_dir/one_point_sources.txt IR_OUT=$bad_dir/ir_spread \
+  IR_SOURCES=$bad_dir/one_point_sources.txt IR_OUT=$bad_dir/ir_spread IR_ACTIVITY=$activity \
     expect_fail ir_spread "^ir_spread: FAIL, VDD [0-9.]+%" checks/ir_spread.sh
+fi
+
+# Activity of the top's ports alone, so its cells find none
+if [[ " $only " == *" ir_activity "* ]]; then
+  if [ -s "$activity" ]; then
+    gzip -dc "$activity" | sed '/^\$enddefinitions/q' | grep -v '^\$var .*/' > "$bad_dir/activity_ports.vcd"
+    printf '#0\n$dumpvars\n$end\n#182000\n' >> "$bad_dir/activity_ports.vcd"
+    IR_OUT=$bad_dir/ir_activity IR_ACTIVITY=$bad_dir/activity_ports.vcd \
+      expect_fail ir_activity "^ir_spread: FAIL, the activity file misses [0-9]+ of the" checks/ir_spread.sh
+  else
+    missed+=(ir_activity)
+    echo "ir_activity: no workload activity to plant the fault in"
+  fi
 fi
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ IR_TOP=${IR_TOP:-$BUILD/flow/igu_top}
 IR_SLICE_VIEWS=${IR_SLICE_VIEWS:-$BUILD/flow/igu_slice}
 IR_SOURCES=${IR_SOURCES:-$IR_TOP/bump_sources.txt}
 IR_OUT=${IR_OUT:-$BUILD/ir_spread}
+IR_ACTIVITY=${IR_ACTIVITY:-}
 limits=signoff/igu_top.limits.toml
 run_table=runs/signoff.csv
 sdc=constraints/igu_top.sdc
@@ -47,6 +48,21 @@ rm -rf "$IR_OUT"
 mkdir -p "$IR_OUT"
 
 # ----------------------------------------------------------------------------
+# Workload activity of the top's own cells
+# ----------------------------------------------------------------------------
+# Without a given file, the netlist run of the sustained workload writes one
+# from this layout's netlists.
+if [ -z "$IR_ACTIVITY" ]; then
+  start=$SECONDS
+  ACTIVITY_OUT=$IR_OUT/activity TOP_NETLIST=$IR_TOP/final.v SLICE_NETLIST=$IR_SLICE_VIEWS/final.v \
+    FLOW_HOME="$FLOW_HOME" checks/top_activity.sh > "$IR_OUT/activity.log" 2>&1 ||
+    fail "no workload activity: $(tail -n 1 "$IR_OUT/activity.log")"
+  IR_ACTIVITY=$IR_OUT/activity/workload.vcd.gz
+  echo "activity: $((SECONDS - start)) s, $(tail -n 1 "$IR_OUT/activity.log")"
+fi
+[ -s "$IR_ACTIVITY" ] || fail "cannot read the activity file $IR_ACTIVITY"
+
+# ----------------------------------------------------------------------------
 # One router session a net
 # ----------------------------------------------------------------------------
 for net in VDD VSS; do
@@ -55,6 +71,7 @@ for net in VDD VSS; do
   env FLOW_HOME="$FLOW_HOME" DESIGN_NAME=igu_top RESULTS_DIR="$IR_TOP" \
       SLICE_VIEWS="$IR_SLICE_VIEWS" FLOW_CORNER="$IR_CORNER" SDC_FILE="$sdc" \
       IR_NET=$net IR_SOURCES="$IR_SOURCES" IR_OUT="$IR_OUT" IR_SLICE_MW="$slice_mw" \
+      IR_ACTIVITY="$IR_ACTIVITY" \
       OMP_NUM_THREADS=4 \
     "$ROUTER" -exit checks/ir_spread.tcl > "$log" 2>&1
   status=$?
@@ -69,10 +86,19 @@ done
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
+top_mw=$(awk '$1 == "Total" && NF >= 5 {printf "%.1f", 1000 * $5}' "$IR_OUT/power_VDD.rpt")
+[[ $top_mw =~ $number ]] || fail "no total power in $IR_OUT/power_VDD.rpt"
+
+# Every pin of the top's own cells must carry the workload's activity, at
+# the sign-off's bar of 95%, or the cells fall back to the default.
 # The router joins each slice's pins at one node, so its vias must carry
 # exactly its own current, over more than one via. More would be the top's
 # current passing through the joined pins, which flatters the grid.
-cat "$IR_OUT"/VDD.log "$IR_OUT"/VSS.log | awk -v limit="$limit" '
+cat "$IR_OUT"/VDD.log "$IR_OUT"/VSS.log | awk -v limit="$limit" -v top_mw="$top_mw" '
+  /^IR-ACTIVITY / {
+    pins[$2] = $4
+    unannotated[$2] = $6
+  }
   /^IR-NET / {
     supply = $4
     worst[$2] = $6
@@ -110,6 +136,13 @@ cat "$IR_OUT"/VDD.log "$IR_OUT"/VSS.log | awk -v limit="$limit" '
     }
     verdict = "PASS"
     for (net in worst) {
+      if (!(net in pins) || pins[net] == 0 || unannotated[net] > 0.05 * pins[net]) {
+        printf "ir_spread: FAIL, the activity file misses %d of the %d pins of the top'"'"'s own cells (%s)\n",
+          unannotated[net], pins[net], net
+        exit 1
+      }
+    }
+    for (net in worst) {
       share[net] = worst[net] / (10 * supply)
       if (share[net] > limit) verdict = "FAIL"
     }
@@ -117,7 +150,7 @@ cat "$IR_OUT"/VDD.log "$IR_OUT"/VSS.log | awk -v limit="$limit" '
       verdict = "FAIL"
       print "ir_spread: pin current differs from the slice current:" spread
     }
-    printf "ir_spread: %s, VDD %.2f%% (%.2f mV at %s), VSS %.2f%% (%.2f mV at %s), limit %s%%, slices %.2f to %.2f %%\n",
-      verdict, share["VDD"], worst["VDD"], place["VDD"], share["VSS"], worst["VSS"], place["VSS"], limit, low, high
+    printf "ir_spread: %s, VDD %.2f%% (%.2f mV at %s), VSS %.2f%% (%.2f mV at %s), limit %s%%, slices %.2f to %.2f %%, top cells %s mW at the workload'"'"'s activity\n",
+      verdict, share["VDD"], worst["VDD"], place["VDD"], share["VSS"], worst["VSS"], place["VSS"], limit, low, high, top_mw
     exit (verdict == "PASS" ? 0 : 1)
   }'

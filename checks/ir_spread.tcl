@@ -28,9 +28,35 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $results/final.spef
 
-# The top's cells take the default activity, because the build keeps no
-# activity file of the top's workload.
+# The top's own cells take the sustained workload's activity from the
+# netlist run. The slices draw their own sign-off power further down, so
+# their pins are left out of the file.
+read_vcd -scope igu_tb/dut $::env(IR_ACTIVITY)
 report_power > $out_dir/power_$net.rpt
+
+# Activity of the top's own pins
+set annotation_file $out_dir/activity_$net.rpt
+report_activity_annotation -report_unannotated > $annotation_file
+set channel [open $annotation_file]
+set unannotated 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s+(\S+)/\S+$} $line -> instance] && ![string match "u_slice_*" $instance]} {
+    incr unannotated
+  }
+}
+close $channel
+set top_pins 0
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq $slice_master} {
+    continue
+  }
+  foreach iterm [$instance getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      incr top_pins
+    }
+  }
+}
+puts [format "IR-ACTIVITY %s top_pins %d unannotated %d" $net $top_pins $unannotated]
 
 # ----------------------------------------------------------------------------
 # Layer resistance
