@@ -116,9 +116,32 @@ set macro_width  [expr {[[$index_inst getMaster] getWidth] / double($dbu)}]
 set macro_height [expr {[[$index_inst getMaster] getHeight] / double($dbu)}]
 set macro_y      [on_pitch [expr {$core_y1 - $macro_height}]]
 
-set index_x [on_pitch [expr {$core_x0 + $core_width / 6.0 - $macro_width / 2.0}]]
-set odd_x   [on_pitch [expr {$core_x1 - $macro_width}]]
-set even_x  [on_pitch [expr {$odd_x - $reorder_channel - $macro_width}]]
+# Whole M5 strap pairs that cross a macro standing at x
+proc strap_pairs {x} {
+  set pair [expr {2 * $::m5_strap_width + $::m5_strap_spacing}]
+  set first [expr {$::core_x0 + $::m5_strap_offset - $::m5_strap_width / 2.0}]
+  set count 0
+  for {set left $first} {$left < $x + $::macro_width} {set left [expr {$left + $::m5_strap_pitch}]} {
+    if {$left >= $x && $left + $pair <= $x + $::macro_width} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc across_straps {x} {
+  set start [expr {round($x / $::macro_grid)}]
+  for {set step $start} {[strap_pairs [expr {$step * $::macro_grid}]] < $::macro_strap_pairs} {incr step -1} {
+    if {($start - $step) * $::macro_grid > $::m5_strap_pitch} {
+      error "no macro position near $x meets $::macro_strap_pairs strap pairs"
+    }
+  }
+  return [expr {$step * $::macro_grid}]
+}
+
+set index_x [across_straps [on_pitch [expr {$core_x0 + $core_width / 6.0 - $macro_width / 2.0}]]]
+set odd_x   [across_straps [on_pitch [expr {$core_x1 - $macro_width}]]]
+set even_x  [across_straps [on_pitch [expr {$odd_x - $reorder_channel - $macro_width}]]]
 
 place_macro -macro_name [$index_inst getName] -location [list $index_x $macro_y] -orientation R0 -exact
 place_macro -macro_name [$even_inst getName]  -location [list $even_x $macro_y]  -orientation MY -exact

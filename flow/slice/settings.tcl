@@ -51,6 +51,16 @@ set min_clock_layer        M4
 set supply_pin_layer       M6
 set tap_distance           25
 
+# M5 strap pairs (VSS then VDD) cross the macros' M4 supply bars. A macro is
+# 8.36 um wide, so at a 5.4 um pitch it meets one pair or two, depending on
+# where it stands; the floorplan moves each macro west until two pairs cross
+# it. With one pair the even reorder bank dropped 0.97% against 0.8%.
+set m5_strap_width         0.12
+set m5_strap_spacing       0.072
+set m5_strap_pitch         5.4
+set m5_strap_offset        0.3
+set macro_strap_pairs      2
+
 # -----------------------------------------------------------------------------
 # Scan and placement
 # -----------------------------------------------------------------------------
