@@ -187,6 +187,12 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set clock_max_slew         45
 set clock_max_skew         30
 set clock_cluster_size     24
+# Clock gates and slice clock pins further than clock_balance_limit (ps) from
+# the registers' mean arrival move to a tree net within clock_balance_reach
+# (um) that has fewer than clock_balance_fanout loads.
+set clock_balance_limit    8.0
+set clock_balance_reach    30.0
+set clock_balance_fanout   32
 set setup_margin           10
 set hold_margin            8
 
