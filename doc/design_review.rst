@@ -39,9 +39,9 @@ R3  high     With one index beat outstanding per      Up to 16 single-beat reads
                                                       cycles.
 R4  high     After staggered bank stalls, round-robin Each slice sends its head slot to the    ``stalls``             closed
              response arbitration can serve a slice's top. The response arbiter serves the
-             head response last, 10 to 13 cycles to   head response first and the rest in the
-             the east edge, and more behind a blocked order they were accepted, and both skid
-             skid entry.                              entries are eligible.
+             head response last, 10 to 13 cycles to   head response first and the rest by a
+             the east edge, and more behind a blocked rotation over the bank ports, and both
+             skid entry.                              skid entries are eligible.
 R5  high     After a core reset alone in mid-traffic, The port stage is reset only in a joint  ``core_reset``         closed
              owed responses and beats set valid bits  reset. Through a core reset it completes
              of the new stream, and the reset         presented requests, discards every owed
@@ -52,9 +52,9 @@ R6  medium   START sent as a toggle fires by itself   START is a pulse one regis
              rerunning an old descriptor or starting  detects, both sides reset to 0, and it
              from reset values.                       is ignored while either domain is in
                                                       reset.
-R7  medium   The register clock is made inside the    The register clock leaves the north edge every run (bench on    open
+R7  medium   The register clock is made inside the    The register clock leaves the north edge every run (bench on    closed
              unit and no port carries it, so the      as ``csr_clk``, and the register port's  ``csr_clk``), sign-off
-             AXI4-Lite master can run on the other    budgets count from that pin.             timing record
+             AXI4-Lite master can run on the other    budgets count from that pin.             timing of run R13
              phase of the divider and its 909 ps
              budget then falls on the capture edge.
 R8  medium   With ``elem_ready`` registered at the    ``elem_ready`` drives the output         ``backpressure``       closed
@@ -102,6 +102,28 @@ S5  medium   With ``scan_mode`` as the test enable of The test enable is ``scan_
 
 The state of a finding becomes closed when the run that covers it passes.
 The bench runs passed on the RTL of the commit that closed them, both in
-Verilator and in the four-state simulator. R7 stays open until sign-off times
-the register port against ``csr_clk`` on a routed layout, and S5 until the
-scan shift simulation runs on the final netlists.
+Verilator and in the four-state simulator.
+
+R7 was closed by the top's whole sign-off run R13. Its timing check times
+every register port against ``csr_clk`` at the pin, with the outside delay
+of 909 ps (50% of the register period) in the functional and BIST modes, on
+the routed layout in all four modes and at every corner. The results are
+given in the following table. The run's constraint audits (sdc, constrained,
+exceptions) stopped at their time-out, so no audit has yet judged these
+budgets against the specification.
+
+========= ====================================== =========================================
+Direction Worst setup (func, SS)                 Worst hold (func, FF)
+========= ====================================== =========================================
+In        +137.7 ps, ``csr_arvalid`` to the read +65.6 ps, ``csr_rready`` to the read valid
+          data register                          register
+Out       +213.1 ps, the read data register to   +45.9 ps, the write response valid
+          ``csr_rdata[30]``                      register to ``csr_bvalid``
+========= ====================================== =========================================
+
+S5 stays open. The scan shift simulation ran on R13's final netlists and
+shifted all 36 chains, but it holds ``scan_en`` and ``scan_mode`` both high,
+so it passes whichever of the two drives the clock gates' test enable. S5
+closes when a capture cycle with ``scan_mode`` high and ``scan_en`` low, or a
+check that every clock gate's test enable is driven from ``scan_en``, runs on
+the final netlists of both levels.

@@ -33,12 +33,31 @@ Slice partition ``igu_slice`` ``u_slice_0`` to ``u_slice_7``,  M1 to M6      M1,
 Top             ``igu_top``   the unit                         M1 to M7      M7 to M9
 =============== ============= ================================ ============= ==============
 
-The planned size is 21,000 cells per slice and 17,000 at the top, about
-185,000 in all, with 24 SRAM macros. The issue-window depth ``WINDOW_DEPTH``
-(planned 32, accepted 16 to 48) moves the slice's size most, and it is set
-after the first synthesis to bring the synthesized slice nearest 21,000
-cells. The locked cell ceilings are twice each estimate, 42,000 for the slice
-and 34,000 for the top.
+The size was first estimated at 21,000 cells per slice and 17,000 at the
+top, about 185,000 in all, with 24 SRAM macros. The issue-window depth
+``WINDOW_DEPTH`` (planned 32, accepted 16 to 48) moves the slice's size most,
+and the first synthesis set it to 48, the largest accepted depth, as the one
+nearest 21,000 cells. The planned size is corrected to the synthesized
+design, as the following table gives.
+
+======= ======== ============= ==============================================
+Level   Estimate Planned       Reason
+======= ======== ============= ==============================================
+Slice   21,000   about 14,900  About 10,500 cells sit beside the flops, where
+                               the estimate counted 16,600 (record R01).
+Top     17,000   about 31,700  The request FIFOs, the response entries, the
+                               slice boundary registers and the descriptors
+                               hold about 11,000 flops, 856 of them in the
+                               descriptor's register stage (records R01 and
+                               R05).
+Unit    185,000  about 151,000 Eight slices and the top.
+======= ======== ============= ==============================================
+
+A slice of 21,000 cells would need a window of about 84 entries, outside the
+accepted range, so the slice stays below its estimate. The locked cell
+ceilings are twice each estimate, 42,000 for the slice and 34,000 for the
+top, and both levels lie within them. The top's larger size sets the width of
+its west column (section 7.2).
 
 1.2 Memories
 ------------
@@ -131,7 +150,8 @@ Request crossbar     ``igu_req_xbar``   For each bank, the mux that takes the gr
 Response crossbar    ``igu_rsp_xbar``   At each bank response port, two skid entries and one entry kept for a
                                         head response, all eligible. For each slice, an 8:1 arbiter and mux on
                                         the tag's slice field that takes one response a cycle, the one for the
-                                        slice's head slot first and the rest in the order they were accepted.
+                                        slice's head slot first and the rest by a rotation over the bank ports
+                                        that starts after the port served last (section 6.7).
 Index port arbiter   ``igu_idx_arb``    Issues at most one single-beat read a cycle (ARID is the slice number),
                                         round robin over the slices' fetch requests, and routes each beat to its
                                         slice on a shared 256-bit bus. It holds ``idx_rready`` low while the
@@ -192,8 +212,16 @@ refused while it is busy. They pass one register stage in the top, which
 halves their 500 um run to the far slices and costs no cycle, since the slice
 samples the copy that it loads one cycle after ``cfg_start``. START crosses to the core domain as a pulse one register
 cycle long, whose rising edge the core domain detects, with both sides reset
-to 0. Crossings from the TAP to the core domain pass two-flop synchronizers
-behind the wrapper ``igu_sync``.
+to 0. The core domain's busy, done, error, in-reset and BIST flags cross the
+other way through registers loaded only at the core edges on which the
+register clock falls, so that they never change at a register clock edge. A
+register edge therefore sees the core domain as it stood at least one core
+cycle before. A START is decided at the register edge after its write
+transfer, and it is accepted after a core reset only if ``core_rst_n`` was
+released at least four core edges before that edge (two for the
+synchronizer, one for the status register and one for the register edge).
+Crossings from the TAP to the core domain pass two-flop synchronizers behind
+the wrapper ``igu_sync``.
 
 The clock select is three NAND gates and an inverter of the kit, instantiated
 in ``igu_clk_mux``, so that case analysis on ``scan_mode`` stops the unused
@@ -449,6 +477,43 @@ credits give two beats in ten cycles, again above one in eight. After a
 core reset each slice holds two fetch credits and the top holds two beat
 credits for each slice.
 
+6.7 Response arbitration and wait
+---------------------------------
+
+Each bank response port offers one entry a cycle: the kept entry, else a skid
+entry that answers its slice's head slot, else the older skid entry. Each
+slice's arbiter takes an offered head response first. Otherwise it takes the
+first offered port after the port that it served last, counting upwards and
+from port 7 to port 0, and every win, a head response's included, moves that
+starting point to the port after the winner.
+
+A response that is offered in every cycle and does not answer its slice's head
+slot is taken within eight cycles while its slice has no head response,
+because the rotation serves each other port at most once before it. A head
+response restarts the rotation after its own port. The next head response of
+the slice can be taken five cycles after the last one at the earliest (output
+register, slice input register, valid bit, head read and slice head register,
+then the top's copy of the head slot). When they come that often, the rotation
+serves four ports between them, and a response five or more ports after the
+head's port is passed over each time, so its wait is bounded by the reorder
+buffer instead. In every cycle in which it loses, its slice takes a response
+for another slot, and the head cannot pass its slot, so those slots lie among
+the 255 before it and the 255 after it. An offered response therefore loses in
+at most 2 x 255 = 510 cycles.
+
+A response waits at the pins with ``bank_rsp_ready`` low only while both skid
+entries of its port are full. If it answers its slice's head slot it enters
+the kept entry (section 5). Otherwise the kept entry empties within a cycle,
+the port offers its older skid entry in every later cycle, that entry loses
+in at most 510 cycles, and ``bank_rsp_ready`` rises in the cycle after it is
+taken. A response therefore waits at most 1 + 510 + 1 = 512 cycles at the
+pins, and the testbench asserts this bound on every port. While its slice's
+head response is held back and no other slice uses the port, the older entry
+loses to at most seven other ports, so a response waits at most 7 + 1 = 8
+cycles, which the testbench asserts in its rotation case. A skid entry can
+wait longer, because head responses of other slices in the kept or the other
+skid entry take the port first.
+
 7 Floorplan
 ===========
 
@@ -474,10 +539,23 @@ is derived again from the synthesized slice: 2,640 um2 of cells, with flops
 counted as their scan twins, and 843 um2 of macros. The utilization target
 holds for the routed slice. Taps, port buffers, the clock tree and repair
 grew the cell area by 13.5% from synthesis to the first routed slice (record
-R08), so the floorplan sizes the core for 2,997 um2 of cells and takes
-120.96 x 59.40 um, which is 48.5% at synthesis, about 51% once placed, and
-53.4% routed (record R10). The slice has fewer cells than estimated (record
-R01 of the run records).
+R08), so the floorplan sizes the core for 2,997 um2 of cells. The die must
+also meet the die-area goal of the sign-off limits, at most 7,500 um2, so
+rows then come off in pairs until it does. The planned outline is given in
+the following table against that of run R10, whose slice was routed at 53.4%.
+
+====================================== ================ ================
+Figure                                 R10              Planned
+====================================== ================ ================
+Rows                                   220              218
+Core (um)                              120.96 x 59.40   119.88 x 58.86
+Die (um)                               123.12 x 61.56   122.04 x 61.02
+Die area (um2)                         7,579            7,447
+Grown cells and macros over the core   53.4%            54.4%
+====================================== ================ ================
+
+The routed figures of the planned outline come from the layout being rebuilt
+on it, and are kept in the run records.
 
 All three macros sit against the slice's north edge. The index-queue macro is
 in the west third with its pins facing west, towards the fetcher. The two
@@ -493,11 +571,12 @@ M6, and the element stream pins on the east edge.
 
 The top is a rectangle routed on M1 to M7. The eight slices are stacked in
 one column, slice 0 at the north, with channels of at most 12 um between
-them. Eight slices 61.56 um tall and seven channels of 10.8 um make the
-column 568.1 um tall. The slices' east edges lie a few micrometres inside the
-die's east edge, which leaves rows for the element port buffers. The rows in the
-channels between slices are cut back to the west column and the east rows,
-so that no cell sits inside a channel. Cells placed there could reach the
+them. Eight slices 61.02 um tall and seven channels of 10.8 um make the
+column 563.8 um tall (568.1 um with the slices of run R10). The slices' east
+edges lie a few micrometres inside the die's east edge, which leaves rows for
+the element port buffers. The rows in the channels between slices are cut
+back to the west column and the east rows, so that no cell sits inside a
+channel. Cells placed there could reach the
 column only through the channel's narrow west mouth beside the slices' pins,
 where detailed routing did not close (record R09).
 
@@ -507,10 +586,24 @@ enter, so that no trunk is longer than half the column. A north band holds the
 descriptor registers, the clock divider, the TAP, the BIST controller and the
 scan ports. Long vertical buses to the slices run on M5 and M7, and may cross
 the slices on M7. The plan gave the west column about 40 um for 17,000
-cells. The synthesized top has about 30,000, and at 40 um global routing
-overflowed by 38,800 tracks, so the column's width is derived from the top's
-cell area at 20% utilization, never below 40 um, which gives 53.9 um. The die
-is 182.5 x 594.5 um.
+cells. The synthesized top has about 31,700 (section 1.1), and at 40 um the
+global routing of its first placement overflowed by 38,800 tracks (record
+R04), so the column's width is derived from the top's cell area at 20%
+utilization, never below 40 um.
+
+The top's outline is given in the following table, for run R13 and as
+planned on the smaller slice. The planned die lies within the die-area goal
+of the sign-off limits, 108,600 um2. Its routed figures come from the layout
+being rebuilt, and are kept in the run records.
+
+====================================== ================ ===================
+Figure                                 R13              Planned
+====================================== ================ ===================
+Slice column (um)                      568.1            563.8
+West column (um)                       53.9             about 54.3
+Die (um)                               182.5 x 594.5    about 181.8 x 590.2
+Die area (um2)                         108,515          about 107,300
+====================================== ================ ===================
 
 8 Port budgets
 ==============

@@ -12,6 +12,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import igu_perf  # noqa: E402
 import igu_ref  # noqa: E402
+import igu_rsp_arb  # noqa: E402
 from igu_ref import Descriptor, IndexMemory, bank_data, expected_stream  # noqa: E402
 
 
@@ -180,6 +181,65 @@ class Throughput(unittest.TestCase):
         config = igu_perf.Config(window=16, idx_latency=20, bank_latency=4, pattern="bank",
                                  warmup=500, cycles=1000)
         self.assertEqual(igu_perf.simulate(config)["elements_per_cycle"], 8.0)
+
+
+# ============================================================================
+# Response arbitration
+# ============================================================================
+
+class ResponseArbitration(unittest.TestCase):
+
+    def test_rotation_after_last_winner(self):
+        arbiter = igu_rsp_arb.SliceArbiter()
+        self.assertEqual(arbiter.pick({3, 5, 1}), 1)
+        self.assertEqual(arbiter.pick({3, 5, 1}), 3)
+        self.assertEqual(arbiter.pick({3, 5, 1}), 5)
+        self.assertEqual(arbiter.pick({3, 5, 1}), 1)
+        self.assertIsNone(arbiter.pick(set()))
+        self.assertEqual(arbiter.pick({0, 2}), 2)
+
+    def test_head_first_moves_rotation(self):
+        arbiter = igu_rsp_arb.SliceArbiter()
+        self.assertEqual(arbiter.pick({1, 2, 6}, head=6), 6)
+        self.assertEqual(arbiter.pick({1, 2, 6}), 1)
+
+    def test_port_offer_order(self):
+        def head(entry):
+            return entry.startswith("h")
+        offer = igu_rsp_arb.port_offer
+        self.assertEqual(offer("kept", ["h0", "h1"], 1, head), "kept")
+        self.assertEqual(offer(None, ["a", "h1"], 0, head), "h1")
+        self.assertEqual(offer(None, ["a", "b"], 1, head), "b")
+        self.assertEqual(offer(None, [None, "b"], 0, head), "b")
+        self.assertIsNone(offer(None, [None, None], 0, head))
+
+    def test_eight_cycles_without_heads(self):
+        ports = igu_rsp_arb.PORTS
+        worst = 0
+        for waiting in range(ports):
+            for start in range(ports):
+                for mask in range(1 << ports):
+                    others = [p for p in range(ports) if (mask >> p) & 1 and p != waiting]
+                    worst = max(worst, igu_rsp_arb.rotation_wait(waiting, others, start))
+        self.assertEqual(worst, 8)
+
+    def test_near_head_ports_are_reached(self):
+        for distance in range(1, 5):
+            self.assertLessEqual(igu_rsp_arb.bypass_wait(distance, 50), igu_rsp_arb.HEAD_LOOP)
+
+    def test_far_ports_are_passed_over(self):
+        heads = 40
+        for distance in range(5, 9):
+            wait = igu_rsp_arb.bypass_wait(distance, heads)
+            self.assertGreater(wait, igu_rsp_arb.HEAD_LOOP * (heads - 1))
+            self.assertLessEqual(wait, igu_rsp_arb.HEAD_LOOP * heads + igu_rsp_arb.PORTS)
+
+    def test_wait_bounds(self):
+        self.assertEqual(igu_rsp_arb.offered_wait_bound(), 510)
+        self.assertEqual(igu_rsp_arb.pin_wait_bound(), 512)
+        # A head response and four others a round use five slots of the slice,
+        # so 510 slots last for 102 rounds.
+        self.assertLessEqual(igu_rsp_arb.bypass_wait(5, 102), igu_rsp_arb.offered_wait_bound() + 1)
 
 
 if __name__ == "__main__":

@@ -201,14 +201,14 @@ module igu_bank_slaves (
             first_offered[key] = cycle;
         end
 
-        // Wait at the pins, with wait_limit set
+        // Wait at the pins
         if (presenting[b] && bank_rsp_valid[b] && !bank_rsp_ready[b] && !presented[b].stale && core_rst_n) begin
           waited[b]++;
           if (waited[b] > wait_longest)
             wait_longest = waited[b];
-          if (wait_limit != 0 && waited[b] == wait_limit + 1)
-            fail($sformatf("response on bank port %0d (tag %h) offered for more than %0d cycles",
-                           b, presented[b].tag, wait_limit));
+          response_wait_bound : assert (wait_limit == 0 || waited[b] != wait_limit + 1)
+            else fail($sformatf("response on bank port %0d (tag %h) offered for more than %0d cycles",
+                                b, presented[b].tag, wait_limit));
         end
 
         // Response taken

@@ -35,11 +35,14 @@ module igu_tb;
   localparam int  MIN_RESET_CYCLES = 8;
   localparam real DRIVE_DELAY      = 0.1;
 
-  // A response offered at the pins waits for one of its port's two skid
-  // entries. Each entry is taken within one rotation over the eight ports of
-  // its slice, and head responses, which go first, can take as many cycles
-  // again, so no response waits more than 2 x 2 x 8 cycles.
-  localparam int  RESPONSE_WAIT_LIMIT = 32;
+  // A response waits at the pins only behind two full skid entries. Head
+  // responses restart the rotation after their own port, so the older entry
+  // is bounded by its slice's reorder slots, 2 x 255 cycles, plus one for a
+  // kept entry ahead of it and one for bank_rsp_ready (specification,
+  // section 6.7). With no head response the older entry loses to at most
+  // seven other ports.
+  localparam int  RESPONSE_WAIT_LIMIT = 2 * 255 + 2;
+  localparam int  ROTATION_WAIT_LIMIT = 7 + 1;
 
   function automatic logic [11:0] reg_addr(input int s, input logic [11:0] offset);
     return 12'(32 * s) + offset;
@@ -868,11 +871,16 @@ module igu_tb;
     for (int b = 0; b < BANKS; b++)
       if (b != head_bank && piled[b] < 16)
         fail($sformatf("directed rotation case: bank %0d holds only %0d responses of slice %0d", b, piled[b], s));
+    // With the head held back and no other slice running, the older skid
+    // entry of a port loses to at most seven other ports, so no response
+    // waits longer than a rotation at the pins.
+    u_banks.wait_limit = ROTATION_WAIT_LIMIT;
     for (int b = 0; b < BANKS; b++)
       if (b != head_bank)
         u_banks.hold[b] = 0;
     repeat (300)
       @(posedge core_clk);
+    u_banks.wait_limit = RESPONSE_WAIT_LIMIT;
     for (int b = 0; b < BANKS; b++)
       u_banks.hold[b] = 0;
     finish_streams(8'(1 << s), 4000);
@@ -1275,6 +1283,54 @@ module igu_tb;
     old_watch = 0;
   endtask
 
+  // Core status crosses to the register clock at the core edges where that
+  // clock falls (specification, section 4.1). The core reset's synchronizer
+  // lets go two edges after the release, so a START decided at a register
+  // edge is accepted only if the release came at least four core edges
+  // before it. The release is placed at both phases of the register clock
+  // around a START already on its way.
+  task automatic register_phase_case();
+    for (int late = 0; late < 4; late++) begin
+      int          resp;
+      int          expected;
+      int unsigned released;
+      int unsigned decided;
+      configure(6, make_desc(PATTERN_RANDOM, 6, 24, 3'd3, 110 + late));
+      core_reset_assert();
+      repeat (MIN_RESET_CYCLES)
+        @(posedge core_clk);
+      released = 0;
+      fork
+        begin
+          arm_on_start[6] = 1;
+          u_csr.write(reg_addr(6, REG_CONTROL), 32'h1, 4'h1, resp);
+          arm_on_start[6] = 0;
+        end
+        begin
+          // csr_awready rises one register edge before the write transfers.
+          @(posedge csr_awready);
+          repeat (late)
+            @(posedge core_clk);
+          #(DRIVE_DELAY);
+          released = cycle;
+          core_rst_n = 1;
+        end
+      join
+      decided = u_csr.write_accept_cycle + 2;
+      expected = (decided >= released + 4) ? RESP_OKAY : RESP_SLVERR;
+      $display("RESULT register phase case: core reset released after edge %0d, START decided at edge %0d, response %0d",
+               released, decided, resp);
+      if (resp != expected)
+        fail($sformatf("START decided %0d core edges after the core reset's release returned %0d, expected %0d",
+                       decided - released, resp, expected));
+      if (resp == RESP_OKAY)
+        finish_streams(8'h40, 2000);
+      else
+        stream_live[6] = 0;
+      expect_quiet(40);
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] status;
     logic [7:0]  presented_at_reset;
@@ -1368,6 +1424,7 @@ module igu_tb;
     core_reset(MIN_RESET_CYCLES);
     expect_quiet(300);
     check_function(16);
+    register_phase_case();
     protocol_case_m3();
   endtask
 

@@ -79,7 +79,7 @@ The message model leaves out the following.
 
 - The index port, its owed beats and its error responses. The drain of owed index beats after a core reset is not checked.
 - Timing. The 9-cycle bound from the bank response pins to the east edge and every throughput figure need the testbench and the reference model.
-- Round-robin fairness and the oldest-first order among responses that are not head responses. The model lets them go in any order, which covers both.
+- The rotation over the bank ports among responses that are not head responses, and its fairness. The model lets them go in any order, which covers the rotation.
 - A lag in the head slot that the top sees. The model uses the current head. A head one cycle old only delays the response.
 - The delay of new-entry reports. The model counts each entry when it is added, which only brings grants earlier.
 - A third reorder slot. With three slots the model passed 3.2 million states at 300 s without finishing, so it was cut to two slots per slice.
