@@ -7,75 +7,386 @@
 Mullet-IGU integration notes
 ==========================================
 
-1 Clocks
+1 Design
 ========
 
-Mullet-IGU takes one clock, ``core_clk``, on its west edge, at 909 ps in
-function and memory BIST and at 10 ns in the scan modes. The unit divides it
-by two for its register port and returns that clock on the north output
-``csr_clk``. The AXI4-Lite master must run on ``csr_clk``, and its budgets of
-50% of the period count from that pin. ``tap_tck`` is asynchronous to both,
-at 20 ns. The outside delays at every port are given in the Mullet-IGU
-specification, section 8.1.
+Mullet-IGU is handed off as one hard block, ``igu_top``, which contains eight
+copies of the hardened slice ``igu_slice`` and 24 register-file macros. The
+scratchpad banks and the index memory connect to its west edge, the execution
+array abuts its east edge, and the register port, the TAP and the scan ports
+are on its north edge. Its ports and registers are given in the Mullet-IGU
+interface, and its clocking, resets and floorplan in the Mullet-IGU
+specification.
 
-2 Resets
+The measured figures in this document come from the top's sign-off run R13
+(commit 4a905fd), built on the signed-off slice of run R10. Both levels are
+being rebuilt on the smaller slice outline of the Mullet-IGU specification,
+section 7, so each measured figure stands in a table that names its run. The
+top is not signed off, and its open items are listed in section 10.
+
+2 Clocks
 ========
 
-The four resets, their minimum lengths and what each does alone are given in
-the Mullet-IGU interface, section 5.1. Integration must keep three rules.
+2.1 Clock ports
+---------------
 
-- At power-on and after every joint reset, ``core_rst_n`` must be released at
-  least eight core cycles before ``csr_rst_n``. The register clock stops while
-  both are asserted and restarts two core cycles after the core release, so
-  this order gives the register domain and the AXI4-Lite master four
-  ``csr_clk`` edges in reset.
+The unit takes two clocks and returns one, as the following table gives.
+
+============ ===== ====================== ==================== ===========================
+Port         Dir   func and mbist         shift and capture    Relation
+============ ===== ====================== ==================== ===========================
+core_clk     in    909 ps (1.1 GHz)       10 ns                the unit's clock
+csr_clk      out   1,818 ps (550 MHz)     10 ns, as core_clk   ``core_clk`` divided by
+                                                               two, synchronous
+tap_tck      in    20 ns                  20 ns                asynchronous to both
+============ ===== ====================== ==================== ===========================
+
+The AXI4-Lite master must run on ``csr_clk`` itself. A divide-by-two of
+``core_clk`` made outside the unit can start on the other core edge, and the
+register port's budgets would then fall on the wrong edge. The port budgets
+of the ``core_clk`` interfaces count from the core clock's mean arrival at
+the unit's registers, so the chip's registers across those ports must be
+clocked at about the arrival that section 2.2 gives. The budgets of the
+register port count from the ``csr_clk`` pin (section 4).
+
+2.2 Register clock phase
+------------------------
+
+The register clock comes from a flop in ``igu_clk_div`` that toggles at every
+rising edge of ``core_clk`` and drives a clock select built from kit gates.
+Each rising edge of ``csr_clk`` therefore follows a rising edge of
+``core_clk``, one in every two, and each falling edge follows the rising core
+edge in between. The falling edge of ``core_clk`` is not used. Which of the
+two core edges starts a register cycle is set when a joint reset ends, since
+the first rising edge of ``csr_clk`` comes two core cycles after the first of
+the two resets is released (Mullet-IGU interface, section 5.2). The phase
+then holds through any reset of one domain alone. In the scan modes the
+divider is bypassed and ``csr_clk`` equals ``core_clk``.
+
+In the layout, ``csr_clk`` is driven by a buffer from a leaf of the register
+clock's tree, which is balanced as a gated branch of the core clock's tree
+(Mullet-IGU specification, section 4.1). Its edge at the pin thus lies close
+to the core clock's edge at the unit's registers. The arrivals measured by
+sign-off in the functional mode are given in the following table, in ps after
+the edge at the ``core_clk`` pin.
+
+====== ================================ ================== ==========
+Corner ``core_clk`` at the registers,   ``csr_clk`` at its Difference
+       mean (R13)                       pin (R13)
+====== ================================ ================== ==========
+SS     549.1                            564.4              +15.3
+TT     410.1                            409.6              -0.5
+FF     330.5                            321.1              -9.4
+====== ================================ ================== ==========
+
+Crossings between the register and core clocks are timed as single-cycle
+paths of 909 ps and need no synchronizer. Crossings between ``tck`` and
+``core_clk`` pass two-flop synchronizers.
+
+3 Resets
+========
+
+3.1 Order and lengths
+---------------------
+
+Every reset is active low, asserted asynchronously and released through a
+synchronizer on its own clock. The minimum lengths and the release order are
+those of the Mullet-IGU specification, sections 4.2 and 4.3, and are given in
+the following table.
+
+=================================================== ============= =====================================
+Reset                                               Minimum       Release
+=================================================== ============= =====================================
+``core_rst_n`` alone                                8 core cycles at any time
+``csr_rst_n`` alone                                 8 core cycles at any time
+``tap_trst_n``                                      1 TCK cycle   with ``tap_tms`` held high
+Joint, ``core_rst_n`` and ``csr_rst_n`` together    8 core cycles ``core_rst_n`` at least 8 core
+                                                                  cycles before ``csr_rst_n``
+=================================================== ============= =====================================
+
+The joint order also applies at power-on. It gives the register domain and
+an AXI4-Lite master with a synchronous reset four ``csr_clk`` edges in reset,
+because the register clock stops during a joint reset. Integration must also
+keep the following rules.
+
 - The scratchpad banks and the index memory must be reset whenever
-  ``core_rst_n`` and ``csr_rst_n`` are asserted together. That joint reset is
-  the reset of the bank and index interfaces, and AXI4 requires both ends of
-  an interface to share one reset.
-- The execution array must share ``core_rst_n``, since the element streams
-  lose their valid in a core reset.
+  ``core_rst_n`` and ``csr_rst_n`` are asserted together. The joint reset
+  resets the unit's end of the bank and index interfaces, and AXI4 requires
+  both ends of an interface to share one reset.
+- The execution array shares ``core_rst_n``, since the element streams lose
+  their valid in a core reset.
+- The AXI4-Lite master shares ``csr_rst_n``.
+- ``tap_trst_n`` must be asserted at power-on, because the TAP's flops have
+  no other reset.
 
-The AXI4-Lite master shares ``csr_rst_n``, which resets the register domain
-alone and leaves running streams intact.
+In the scan modes the reset synchronizers are held released, so that scan
+controls every flop.
 
-3 Power
+3.2 A reset of one domain alone
+-------------------------------
+
+What each reset does at the ports is given in the following table. The
+effects inside the unit are given in the Mullet-IGU specification, section
+4.2, and the port stage in the Mullet-IGU interface, section 5.
+
+============== ==================== ====================================================
+Reset          Ports                At the ports
+============== ==================== ====================================================
+``core_rst_n`` bank, index          Each request already presented completes, and no
+                                    valid is withdrawn. Responses and beats still owed
+                                    are accepted and discarded. New requests wait until
+                                    nothing is owed.
+``core_rst_n`` element streams      ``elem_valid`` falls within three core cycles of the
+                                    assertion.
+``core_rst_n`` register port        ``csr_clk`` keeps running. While the core domain is
+                                    in reset, START = 1 returns SLVERR and STATUS reads 0.
+                                    A START written while the port stage drains after
+                                    the release is held, BUSY reads 1, and the stream
+                                    starts when the drain ends.
+``core_rst_n`` TAP                  A BIST run ends.
+``csr_rst_n``  register port        The valid and ready outputs fall asynchronously and
+                                    stay low until two ``csr_clk`` edges after the
+                                    release. The descriptor registers reset to 0.
+``csr_rst_n``  all others           Running streams continue with the descriptor that
+                                    they loaded. ``csr_clk`` keeps running.
+``tap_trst_n`` TAP                  The controller enters Test-Logic-Reset with IDCODE
+                                    selected, and ``tap_tdo`` is low. A BIST run
+                                    continues.
+Joint          bank, index          The port stage is reset, its valid and ready outputs
+                                    fall, and nothing is owed afterwards.
+Joint          element streams, TAP As for ``core_rst_n``.
+Joint          register port        ``csr_clk`` stops low at the first core edge and
+                                    restarts two core cycles after the first release.
+                                    The valid and ready outputs stay low as for
+                                    ``csr_rst_n``.
+============== ==================== ====================================================
+
+4 Port budgets and margins
+==========================
+
+The outside delays of the Mullet-IGU specification, section 8.1, are given
+in the following table against the worst slack that sign-off measured on the paths that start or end at the
+ports of each interface. Setup slack is taken at the slow corner in the modes
+in which the budget applies (func and mbist, or shift and capture for the
+scan ports). Hold slack is the worst over all modes and corners, which is the
+fast corner for every group. Minimum outside delays are 0.
+
+=========================== ===== ============================= ========== ========== ========= =========
+Interface                   Edge  Outside delay, in and out     Setup in   Setup out  Hold in   Hold out
+                                                                (ps, R13)  (ps, R13)  (ps, R13) (ps, R13)
+=========================== ===== ============================= ========== ========== ========= =========
+Bank requests and responses west  500 ps, ``core_clk``          +6.9       +118.3     +9.7      +70.0
+Index read port             west  410 ps, ``core_clk``          +20.0      +227.1     +20.7     +71.2
+Element streams             east  320 ps, ``core_clk``          +26.8      +201.3     +18.2     +80.9
+Descriptor registers        north 909 ps, 50% of ``csr_clk``    +137.7     +213.1     +65.6     +45.9
+TAP                         north 8 ns, 40% of ``tck``          +11,513.9  +1,758.8   +20.9     +10,070.7
+Scan                        north 4 ns, 40% of ``core_clk`` in  +3,239.3   +4,673.6   +21.2     +40.8
+                                  the scan modes
+=========================== ===== ============================= ========== ========== ========= =========
+
+The bank response inputs use their whole budget. Their worst path, from
+``bank_rsp_data`` into a response skid entry, is also the top's worst setup
+path, and their worst hold is the top's worst hold, so the banks must hold to
+the 500 ps. The element stream's input ends at each slice's ``elem_ready``
+pin, whose timing view holds the path to the output register's enable. The
+TAP's output leaves on the falling edge of TCK, which sets its margins.
+
+The budgets assume every input driven by ``BUFx4_ASAP7_75t_R`` and 10 fF on
+every output, with 4 fF on the element outputs, since the execution array
+abuts the east edge. The three resets are bounded to one core period from the
+pin to their first flops. Outside the scan modes ``scan_in`` is held at 0
+and ``scan_out`` is not timed.
+
+5 Pins and layers
+=================
+
+5.1 Top
+-------
+
+The top's pins are placed by the floorplan stage on the edges and layers
+given in the following table. The spans are those of R13's layout, with
+``y`` from the south edge and ``x`` from the west edge.
+
+=================================================== ===== ======== ========================================
+Ports                                               Edge  Layers   Span (R13)
+=================================================== ===== ======== ========================================
+``bank_*``, ``idx_*``, ``core_clk``, ``core_rst_n`` west  M4, M6   within 300 um about mid-height,
+                                                                   y = 157 to 440 um
+``elem_*``                                          east  M4, M6   stream s beside slice s,
+                                                                   y = 19 to 533 um
+``csr_*``, ``tap_*``, ``scan_*``                    north M5, M7   x = 2 to 57 um, above the west column
+``VDD``, ``VSS``                                    die   M9       straps under the bump columns
+=================================================== ===== ======== ========================================
+
+The four address bits that the register port does not decode
+(``csr_araddr[1:0]`` and ``csr_awaddr[1:0]``) carry no net, and were placed at
+the north-east corner in R13.
+
+5.2 Slice
+---------
+
+The slice is placed only by the top's floorplan. Its pins are given in the
+following table, from its abstract.
+
+================================================ ===== ======== =====================================
+Ports                                            Edge  Layers   Span (R10)
+================================================ ===== ======== =====================================
+all but ``elem_*`` and the supply                west  M4, M6   y = 2 to 60 um
+``elem_valid``, ``elem_ready``, ``elem_data``    east  M4, M6   below the odd reorder macro,
+                                                                y = 18 to 25 um
+``VDD``, ``VSS``                                 die   M6       straps across the width, 5.4 um
+                                                                pitch
+================================================ ===== ======== =====================================
+
+6 Power
 =======
 
-The block takes one supply (VDD, with VSS) from bump pads on a 50 um pitch
-over the whole block, VDD and VSS alternating. The pads feed the block's M8
-and M9 straps, which are its supply pins. Timing is signed off at 0.63 V at the slow
-corner. The heaviest load is sustained random gather, with each of the 24
-macros counted at 2.0 mW, and the static drop inside the block is held to 3%
-of the supply at 1.25 times that power.
+6.1 Bumps and supply
+--------------------
 
-4 Test
+The block takes one supply, VDD with VSS, from bumps over the whole block on
+a 50 um pitch for each rail. The VSS bumps lie at (13.58 + 50i, 13.58 + 50j)
+um from the die's south-west corner, and the VDD bumps 25 um further on both
+axes, wherever a 16 um pad fits inside the core. Each pad lands on a bundle
+of five 1.6 um M9 straps of its own rail, 4 um apart, which runs the die's
+height under its column of bumps. These straps are the block's supply pins.
+Timing is signed off at 0.63 V at the slow corner, and static drop is given
+as a share of the 0.7 V typical supply.
+
+The bumps and the load are given in the following table.
+
+==================================== ==========================================
+Figure                               Value (R13)
+==================================== ==========================================
+VSS bumps                            48, in 4 columns of 12
+VDD bumps                            33, in 3 columns of 11
+Power at the workload                306.3 mW, of which 267.1 mW in the slices
+Mean current of a VDD bump           13.3 mA
+==================================== ==========================================
+
+The planned outline of section 7 holds the same bumps. Each of the 24 macros
+counts 2.0 mW, and the specification's limit of 3% at 1.25 times the peak
+gather power is 2.4% at the workload's power.
+
+6.2 Grid and static drop by level
+---------------------------------
+
+The grid of each level and its static drop at the workload's power are given
+in the following table, against its share of the 2.4% (Mullet-IGU
+specification, section 9).
+
+========================== ============================================= ====== ==================== ========
+Level                      Grid                                          Share  Static drop          Run
+========================== ============================================= ====== ==================== ========
+Slice, sign-off            M1 and M2 rails, M5 and M6 straps at 5.4 um,  0.8%   0.69% (4.8 mV)       R10
+                           supply pins on M6
+Top, sign-off check        M7 straps at 10.8 um, M8 at 5.2 um            1.6%   3.69% VDD, 3.11%     R13
+                           alternating, M9 bundles at 25 um, supply             VSS, open
+                           pins on M9
+Top, the project's check   as above, each slice drawing through its own  1.6%   1.45% VDD, 1.19% VSS R13
+                           supply pins
+Slice and top              the slice's sign-off and the project's check  2.4%   2.14%                R10, R13
+========================== ============================================= ====== ==================== ========
+
+The sign-off check reports each slice as one node at its centre, and reads
+about the same drop at every slice wherever it sits. In R13 the top's own
+cells drop at most 0.81% on VDD and 0.66% on VSS in the same analysis. The
+project's own check draws each slice's current through its M6 supply pins,
+with the bumps as sources, and stands in for the sign-off check until that
+item is closed (section 10). The slice read 0.65% in run R08.
+
+7 Placing the top
+=================
+
+The top is a rectangle of 182.52 x 594.54 um in R13, and is planned at about
+181.8 x 590.2 um on the smaller slice (Mullet-IGU specification, section
+7.2). It is placed unrotated, with its west edge towards the scratchpad
+banks and its east edge against the execution array. The block uses M1 to
+M7 for signals and M7 to M9 for supply over its whole outline, so no chip
+wiring crosses it. Its signal pins are reached at the die edge, and its
+supply pins from the bumps above. The bump grid of section 6.1 counts from
+the die's south-west corner, so the chip's bumps over the block must keep
+that grid.
+
+The abstract for placement is the top's LEF among the hand-off views
+(section 8). It gives the outline, the pins of section 5.1 and the M9 supply
+straps, and blocks each layer that the block uses over the whole outline.
+
+8 Hand-off views
+================
+
+``make views`` writes the views of each level into ``build/views/igu_slice/``
+and ``build/views/igu_top/`` from the final routed databases. Each file is
+named after its level, with the corner or mode appended. The views of each
+level are given in the following table.
+
+========== ================================================================
+View       Contents
+========== ================================================================
+GDS        layout, with the slices and the macros merged at the top
+LEF        abstract, with the pins and the supply straps
+Liberty    timing model at the slow, typical and fast corners
+Netlist    gate-level netlist, and a power netlist with the supply
+           connections
+SPEF       extracted parasitics, one file a corner
+SDC        constraints, one file a mode (func, shift, capture, mbist)
+Manifest   every file of the folder with its checksum
+========== ================================================================
+
+Timing through the register-file macros rests on their typical-only Liberty
+with a 10% derate, so the Liberty views' figures through a macro are
+estimates. The chain map of each level, which lists each chain's flops in
+shift order, is kept with these documents and is rebuilt from the final
+layouts by ``make chain-maps``. The TAP instructions are those of the
+Mullet-IGU interface, section 6.
+
+9 Test
 ======
 
 Scan is full, with 36 chains on ``scan_in`` and ``scan_out``. Chains 0 to 3
-are the top's, and chain ``4 + 4s + k`` is chain ``k`` of slice ``s``, as the
-Mullet-IGU interface, section 2.7, gives. The tester shifts and captures at
-10 ns with ``scan_mode`` high throughout and ``scan_en`` high in shift. The
-chain map, which lists each chain's flops in shift order, is handed off with
-the views.
+are the top's, and chain ``4 + 4s + k`` is chain ``k`` of slice ``s``
+(Mullet-IGU interface, section 2.7). The tester shifts and captures at 10 ns
+with ``scan_mode`` high throughout and ``scan_en`` high in shift.
 
 Memory BIST runs at core speed with ``core_clk`` at 909 ps, and is started and
 read through the TAP. The instruction list, codes and register lengths are
 those of the Mullet-IGU interface, section 6. A BIST run must not overlap a
-stream, and START is refused while it runs.
+stream, and START is refused while it runs. The scan settings, the chains
+and the BIST sequence are given in the Mullet-IGU interface, section 8.
 
-5 Hand-off views
-================
+10 Open items
+=============
 
-The views are given in the following table. All are built by ``make views``.
+The top's whole sign-off run R13 ends in SIGNOFF FAIL, so the top is not
+signed off. Its open items, each with its figure and cause, are given in the
+following table.
 
-=========== ========================================================
-View        Contents
-=========== ========================================================
-GDS         layout of the top with the slice and the macros merged
-LEF         abstract of the top, pins and supply straps
-Liberty     timing model of the top at each sign-off corner
-Netlist     gate-level netlist of the top and of the slice
-SPEF        extracted parasitics of the top and of the slice
-SDC         constraints of the top for each mode
-=========== ========================================================
+=================================== ============================ =============================================
+Item                                Figure                       Cause
+=================================== ============================ =============================================
+Static drop, sign-off check         3.69% VDD, 3.11% VSS against The check reports each slice as one node at
+                                    1.6% (R13)                   its centre. The top's own cells drop at most
+                                                                 0.81%, and the project's own check reads
+                                                                 1.45% VDD and 1.19% VSS.
+Clock arrival at port registers     50 to 66 ps after the mean   The tree builder balances each clock gate as a
+                                    arrival against 45.5 ps      sink and hangs a subtree below it, so the 640
+                                    (R12, flow parasitics)       registers of the response stores run late.
+                                                                 Two fixes tried in run R14 made it no better.
+Constraint audits                   sdc, exceptions, constrained Each mode's audit stopped at the 60-minute
+                                    and clocks not judged (R13)  time-out. The time-out is now six times
+                                                                 longer, and the audits have not been run
+                                                                 again.
+Static drop, the project's check    top's own cells at 60.9 mW   No activity file of the top's workload is
+                                                                 kept, so the default activity is used, which
+                                                                 is more than the workload's.
+Top mutant                          ``phase_q`` stuck at 1       Status registers that update at every core
+                                    survives (90% caught)        edge give the same values in a zero-delay
+                                                                 run, so only a timing-aware test catches it.
+Response arbiter order              no wait bound                The specification serves the other responses
+                                                                 in the order they were accepted, while the
+                                                                 RTL rotates over the bank ports. The
+                                                                 testbench's 32-cycle bound is its own.
+Rebuild on the smaller outline      slice 7,447 um2, top about   Both levels must pass sign-off again on the
+                                    107,300 um2 (planned)        rebuilt layout, whose figures then replace
+                                                                 those of R10 and R13 in this document.
+=================================== ============================ =============================================
