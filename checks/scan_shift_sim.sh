@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# scan_shift_sim.sh : shift a pattern through every scan chain
+# scan_shift_sim.sh : scan shift through every chain, then one capture
 # ============================================================================
 set -u
 cd "$(dirname "$0")/.."
@@ -15,7 +15,12 @@ rm -f "$out"/*.log "$out"/summary.txt
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-need_file "$SLICE_NETLIST" "$SLICE_CHAIN_MAP" "$MACRO_MODEL" tb/igu_scan_tb.sv checks/scan_chain_trace.py
+gate_libraries=()
+for threshold in RVT LVT SLVT; do
+  gate_libraries+=("$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_${threshold}_TT_nldm_220123.lib")
+done
+need_file "$SLICE_NETLIST" "$SLICE_CHAIN_MAP" "$MACRO_MODEL" tb/igu_scan_tb.sv checks/scan_chain_trace.py \
+  checks/clock_gate_probes.py "${gate_libraries[@]}"
 case " $levels " in
   *" igu_top "*) need_file "$TOP_NETLIST" "$TOP_CHAIN_MAP" ;;
 esac
@@ -36,7 +41,7 @@ trace_status=$?
 [ $trace_status -eq 0 ] || grep -v " faults 0$\| without lockup 0$" "$out/trace.log" | head -n 10
 
 # ----------------------------------------------------------------------------
-# Shift simulation of each level
+# Shift and capture simulation of each level
 # ----------------------------------------------------------------------------
 failed=0
 figures=()
@@ -52,6 +57,14 @@ for level in $levels; do
   list=$out/$level.f
   log=$out/$level.log
   chains=4
+  probe_options=(--liberty "${gate_libraries[@]}" --slice-netlist "$SLICE_NETLIST" --out "$out/$level/scan_gates.svh")
+  [ "$level" = igu_top ] && probe_options+=(--top-netlist "$TOP_NETLIST")
+  mkdir -p "$out/$level"
+  if ! python3 checks/clock_gate_probes.py "${probe_options[@]}" > "$out/$level/probes.log" 2>&1; then
+    failed=1
+    figures+=("$level no clock gate probes: $(tail -n 1 "$out/$level/probes.log")")
+    continue
+  fi
   {
     cat "$out/cells/cells.f"
     echo "$MACRO_MODEL"
@@ -61,6 +74,7 @@ for level in $levels; do
       echo "$TOP_NETLIST"
       echo "+define+SCAN_TOP"
     fi
+    echo "+incdir+$out/$level"
     echo tb/igu_scan_tb.sv
   } > "$list"
 
@@ -74,11 +88,14 @@ for level in $levels; do
 
   passed=$(grep -c "^CHAIN [0-9]* PASS" "$log")
   verdict=$(grep -E "^SHIFT (PASS|FAIL)" "$log" | tail -n 1)
+  capture=$(grep -E "^CAPTURE (PASS|FAIL)" "$log" | tail -n 1)
+  closed=$(echo "$capture" | sed -nE 's/^CAPTURE [A-Z]+ ([0-9]+) gates, ([0-9]+) closed, ([0-9]+) open.*/\2 of \1 gates closed, \3 open/p')
   lengths=$(awk -F'\t' 'NR > 1 { print $4 }' "$out/chain_map_$level.tsv" | sort -n | sed -n '1p;$p' | paste -sd- -)
   lockups=$(awk -F'\t' 'NR > 1 { sum += $6 } END { print sum + 0 }' "$out/chain_map_$level.tsv")
-  figures+=("$level $passed/$chains chains shifted, length $lengths, lockups $lockups, $((SECONDS - start)) s")
-  grep "^CHAIN [0-9]* FAIL" "$log" | head -n 8
-  if [ $status -ne 0 ] || [ "$passed" -ne "$chains" ] || [ "$verdict" != "SHIFT PASS $chains chains" ]; then
+  figures+=("$level $passed/$chains chains shifted, length $lengths, lockups $lockups, capture ${closed:-none}, $((SECONDS - start)) s")
+  grep "^CHAIN [0-9]* FAIL\|^GATE .* FAIL\|^CAPTURE FAIL" "$log" | head -n 10
+  if [ $status -ne 0 ] || [ "$passed" -ne "$chains" ] || [ "$verdict" != "SHIFT PASS $chains chains" ] ||
+     [[ "$capture" != "CAPTURE PASS "* ]]; then
     failed=1
     [ -n "$verdict" ] || { grep -m 5 -i "error" "$log"; figures+=("$level no result, exit $status"); }
   fi

@@ -94,10 +94,10 @@ S3  medium   The register clock stops during a joint  The AXI4-Lite valid and re
 S4  medium   A START written while the port stage     The START is held, BUSY reads 1, the     ``core_reset``         closed
              drains after a core reset can be lost.   descriptor stays locked, and the stream
                                                       starts when the drain ends.
-S5  medium   With ``scan_mode`` as the test enable of The test enable is ``scan_en``, so each  scan shift simulation  open
-             the clock gates, every gate is open in   gate follows its functional enable in    on the netlist,
-             every capture cycle, so a stuck enable   capture.                                 capture resting on the
-             escapes test.                                                                     gate's function
+S5  medium   With ``scan_mode`` as the test enable of The test enable is ``scan_en``, so each  scan shift simulation  closed
+             the clock gates, every gate is open in   gate follows its functional enable in    with a capture cycle,
+             every capture cycle, so a stuck enable   capture.                                 and the chain map's
+             escapes test.                                                                     gate trace, run R17
 === ======== ======================================== ======================================== ====================== =====
 
 The state of a finding becomes closed when the run that covers it passes.
@@ -121,9 +121,11 @@ Out       +213.1 ps, the read data register to   +45.9 ps, the write response va
           ``csr_rdata[30]``                      register to ``csr_bvalid``
 ========= ====================================== =========================================
 
-S5 stays open. The scan shift simulation ran on R13's final netlists and
-shifted all 36 chains, but it holds ``scan_en`` and ``scan_mode`` both high,
-so it passes whichever of the two drives the clock gates' test enable. S5
-closes when a capture cycle with ``scan_mode`` high and ``scan_en`` low, or a
-check that every clock gate's test enable is driven from ``scan_en``, runs on
-the final netlists of both levels.
+S5 was closed on the final netlists of run R17. The chain map traces the
+test enable of every clock gate back to ``scan_en`` through buffers and
+inverters only (54 of 54 in the slice, 229 of 229 at the top). The scan
+shift simulation then gives one capture edge with ``scan_mode`` high and
+``scan_en`` low, and every gate pulses exactly when its functional enable
+is high (slice 39 of 54 gates closed, top 568 of 661 with the slices'
+gates). Both checks fail on a layout whose gates take their test enable
+from ``scan_mode``.

@@ -176,12 +176,15 @@ $(CHAIN_MAP_DIR)/chain_map_igu_top.tsv: flow/chain_map.tcl flow/common.tcl $(CHA
 	  CHAIN_LAYOUT=$(CHAIN_MAP_TOP_LAYOUT) CHAIN_MAP=$@ \
 	  $(PNR) flow/chain_map.tcl > $(CHAIN_MAP_LOGS)/igu_top.log 2>&1
 
-# The map must fail on the slice's placement before its chains are stitched.
+# The map must fail on the slice's placement before its chains are stitched,
+# and on the final slice with one clock gate's test enable moved to scan_mode.
 CHAIN_MAP_BAD_LAYOUT   ?= $(SLICE_RESULTS)/4_place.odb
+CHAIN_MAP_GATE_LAYOUT  := $(CHAIN_MAP_LOGS)/gate_on_scan_mode.odb
+CHAIN_MAP_SLICE_ENV     = FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_slice SDC_FILE=$(SLICE_SDC) SDC_MODE=func
 
-chain-map-bad: $(CHAIN_MAP_BAD_LAYOUT)
+chain-map-bad: $(CHAIN_MAP_BAD_LAYOUT) $(CHAIN_MAP_SLICE_LAYOUT)
 	@mkdir -p $(CHAIN_MAP_LOGS)
-	@if FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_slice RESULTS_DIR=$(dir $<) SDC_FILE=$(SLICE_SDC) SDC_MODE=func \
+	@if $(CHAIN_MAP_SLICE_ENV) RESULTS_DIR=$(dir $<) \
 	    CHAIN_LAYOUT=$< CHAIN_MAP=$(CHAIN_MAP_LOGS)/unstitched.tsv \
 	    $(PNR) flow/chain_map.tcl > $(CHAIN_MAP_LOGS)/unstitched.log 2>&1; then \
 	  echo "chain map passed an unstitched layout"; exit 1; \
@@ -190,6 +193,22 @@ chain-map-bad: $(CHAIN_MAP_BAD_LAYOUT)
 	  echo "chain map failed the unstitched layout, as it must"; \
 	else \
 	  tail -n 3 $(CHAIN_MAP_LOGS)/unstitched.log; echo "chain map failed, but not for the missing chains"; exit 1; \
+	fi
+	@rm -f $(CHAIN_MAP_GATE_LAYOUT)
+	@$(CHAIN_MAP_SLICE_ENV) RESULTS_DIR=$(CHAIN_MAP_LOGS) \
+	  GATE_LAYOUT_IN=$(CHAIN_MAP_SLICE_LAYOUT) GATE_LAYOUT_OUT=$(CHAIN_MAP_GATE_LAYOUT) \
+	  $(PNR) tests/cases/chain_map_gate_bad/edit_layout.tcl > $(CHAIN_MAP_LOGS)/gate_edit.log 2>&1 || \
+	  { tail -n 3 $(CHAIN_MAP_LOGS)/gate_edit.log; echo "clock gate edit failed"; exit 1; }
+	@grep "^edit_layout:" $(CHAIN_MAP_LOGS)/gate_edit.log
+	@if $(CHAIN_MAP_SLICE_ENV) RESULTS_DIR=$(CHAIN_MAP_LOGS) \
+	    CHAIN_LAYOUT=$(CHAIN_MAP_GATE_LAYOUT) CHAIN_MAP=$(CHAIN_MAP_LOGS)/gate_on_scan_mode.tsv \
+	    $(PNR) flow/chain_map.tcl > $(CHAIN_MAP_LOGS)/gate_on_scan_mode.log 2>&1; then \
+	  echo "chain map passed a clock gate with its test enable on scan_mode"; exit 1; \
+	elif grep -q "^chain_map: clock gate .*: SE from scan_mode$$" $(CHAIN_MAP_LOGS)/gate_on_scan_mode.log; then \
+	  grep -m 1 "^chain_map: clock gate .*: SE from scan_mode$$" $(CHAIN_MAP_LOGS)/gate_on_scan_mode.log; \
+	  echo "chain map failed the clock gate on scan_mode, as it must"; \
+	else \
+	  tail -n 3 $(CHAIN_MAP_LOGS)/gate_on_scan_mode.log; echo "chain map failed, but not for the clock gate"; exit 1; \
 	fi
 
 # The pictures come from the open tool, which reads the DEF.

@@ -1,5 +1,5 @@
 // ============================================================================
-// igu_scan_tb.sv : scan shift through every chain of a netlist
+// igu_scan_tb.sv : scan shift of every chain, then one capture
 // ============================================================================
 // Built with SCAN_TOP for igu_top, otherwise for igu_slice alone.
 `timescale 1ns/1ps
@@ -215,8 +215,60 @@ module igu_scan_tb;
         scan_in = sent[k + 1];
     end
     report();
+    capture();
     $finish;
   end
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+
+  // One capture edge with scan_en low follows the shift, while scan_mode
+  // stays high. A clock gate whose functional enable is low before the edge
+  // must not pulse, and one whose enable is high must.
+  `include "scan_gates.svh"
+
+  task automatic capture();
+    logic [GATES-1:0] enables;
+    logic [GATES-1:0] tests;
+    logic [GATES-1:0] clocks_in;
+    logic [GATES-1:0] clocks;
+    int closed = 0;
+    int open = 0;
+    int unknown = 0;
+    int wrong = 0;
+    scan_en = 0;
+    #(PERIOD_NS / 2 - 1.0);
+    enables = gate_enable;
+    tests = gate_test;
+    #1.0;
+    core_clk = 1;
+    #1.0;
+    clocks_in = gate_clock_in;
+    clocks = gate_clock;
+    #(PERIOD_NS / 2 - 1.0);
+    core_clk = 0;
+    for (int k = 0; k < GATES; k++) begin
+      if ($isunknown(enables[k]) || clocks_in[k] !== 1'b1) begin
+        unknown++;
+      end else if (clocks[k] !== enables[k]) begin
+        wrong++;
+        if (wrong <= 8)
+          $display("GATE %s FAIL enable %b test enable %b gated clock %b",
+                   gate_names[k], enables[k], tests[k], clocks[k]);
+      end else if (enables[k]) begin
+        open++;
+      end else begin
+        closed++;
+      end
+    end
+    if (wrong == 0 && closed > 0)
+      $display("CAPTURE PASS %0d gates, %0d closed, %0d open, %0d unknown",
+               GATES, closed, open, unknown);
+    else
+      $display("CAPTURE FAIL %0d gates, %0d closed, %0d open, %0d unknown, %0d pulsed against their enable",
+               GATES, closed, open, unknown, wrong);
+  endtask
 
   // ==========================================================================
   // Results

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : scan shift check on bad slice chains and bad chain maps
+# run.sh : scan shift check on bad chains, chain maps and clock gates
 # ============================================================================
 # The bad netlists are written from the real slice netlist, and the bad maps
 # from the slice's chain map, at run time. The check must fail on each, for
@@ -51,5 +51,14 @@ expect_failure map_swap "^TRACE igu_slice chain 1: map position 300" SLICE_CHAIN
 python3 tests/cases/scan_shift_bad/edit_map.py --map "$SLICE_CHAIN_MAP" \
   --chain 2 --position 500 --mode short --out "$out/chain_map_short.tsv" || exit 1
 expect_failure map_short "^CHAIN 2 FAIL cycles 1097 expected 1096" SLICE_CHAIN_MAP="$out/chain_map_short.tsv"
+
+# Every slice clock gate with its test enable on scan_mode
+sed -E '/^ *ICG/,/;/ s/\.SE\([^)]*\)/.SE(scan_mode)/' "$SLICE_NETLIST" > "$out/igu_slice_gates_on_scan_mode.v"
+if ! grep -q "\.SE(scan_mode)" "$out/igu_slice_gates_on_scan_mode.v"; then
+  echo "gates_on_scan_mode: no clock gate test enable found in $SLICE_NETLIST"
+  exit 1
+fi
+expect_failure gates_on_scan_mode "^GATE .* FAIL enable 0 test enable 1 gated clock 1" \
+  SLICE_NETLIST="$out/igu_slice_gates_on_scan_mode.v"
 
 [ $failures -eq 0 ]
