@@ -33,6 +33,11 @@ R10    igu_top   routed (flow)     -139.8     -21,303    met  44 [3]       0    
 R11    igu_top   routed (flow)     -2.5       -4.0       met  n/a          0     n/a
 R12    igu_top   routed (flow)     +3.8       0          met  n/a          0     n/a
 R13    igu_top   routed, sign-off  +6.9       0          met  n/a          0     10,315
+R15    igu_slice routed, sign-off  +51.9      0          met  27 [3]       0     3,012
+R15    igu_top   routed (flow)     +13.9      0          met  43 [3]       0     n/a
+R16    igu_slice routed, sign-off  +35.7      0          met  37 [3]       0     2,962
+R16    igu_top   routed (flow)     -12.3      -14.4      met  n/a          0     n/a
+R17    igu_top   routed, sign-off  see R19    see R19    met  n/a          0     n/a
 ====== ========= ================= ========== ========== ==== ============ ===== ============
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -55,3 +60,8 @@ The records are the following, one a section of its own.
 - R09, Top clock tree, routing and first whole sign-off
 - R10, Routed top, bump grid and resized slice (R11 is its last section)
 - R12, Scan-input hold, held port nets and the slew ECO (R13 and R14 are in it)
+- R15, Slice outline to its die-area goal (R16 is in it)
+- R17, Top clock branches against the mean arrival
+- R18, Top IR: where the sign-off check feeds each slice
+- R19, Constraint audit of the top and the whole runs of R16 and R17
+- R20, Findings settled: the phase mutant, the arbiter's wait, S5, R7 and R05
