@@ -26,11 +26,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the first grid over the west column's routing.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 
+# A slice's M6 supply pins span 119.88 um, which holds twelve M7 columns of
+# one net but not of both. The M7 straps are shifted so that VDD, which has
+# the fewer bumps, gets the twelve; at the fixed offset of R17 it got eleven
+# and its drop at the south slice rose from 9.3 to 11.5 mV.
+proc m7_strap_offset {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set slice [lindex [find_slices] 0]
+  set pin_x0 ""
+  foreach mpin [[[$slice getMaster] findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq $::slice_supply_layer} {
+        set pin_x0 [expr {[lindex [$slice getLocation] 0] + [$box xMin]}]
+      }
+    }
+  }
+  if {$pin_x0 eq ""} {
+    error "2_pdn: no $::slice_supply_layer VDD pin on [$slice getName]"
+  }
+  set vdd_center [expr {$pin_x0 / double($dbu) + $::m7_pin_margin + $::m7_strap_width / 2.0}]
+  set vss_center [expr {$vdd_center - $::m7_strap_width - $::m7_strap_spacing}]
+  set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  set offset [expr {fmod($vss_center - $core_x0 + 10 * $::m7_strap_pitch, $::m7_strap_pitch)}]
+  puts [format "2_pdn: M7 straps at offset %.3f um, first VDD column %.3f um inside the slice pins" $offset $::m7_pin_margin]
+  return $offset
+}
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $m7_strap_pitch -offset [m7_strap_offset]
 add_pdn_stripe -grid core -layer M8 -width $supply_strap_width -spacing $supply_strap_spacing \
   -pitch [expr {2 * ($supply_strap_width + $supply_strap_spacing)}] -offset 0.5
 

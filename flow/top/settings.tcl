@@ -62,6 +62,11 @@ set bump_offset            12.5
 set bump_straps            5
 set bump_pad               16.0
 set bump_strap_gap         2.4
+set m7_strap_width         0.544
+set m7_strap_spacing       0.32
+set m7_strap_pitch         10.8
+set m7_pin_margin          0.1
+set slice_supply_layer     M6
 set supply_strap_width     1.6
 set supply_strap_spacing   1.0
 
