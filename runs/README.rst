@@ -37,7 +37,8 @@ R15    igu_slice routed, sign-off  +51.9      0          met  27 [3]       0    
 R15    igu_top   routed (flow)     +13.9      0          met  43 [3]       0     n/a
 R16    igu_slice routed, sign-off  +35.7      0          met  37 [3]       0     2,962
 R16    igu_top   routed (flow)     -12.3      -14.4      met  n/a          0     n/a
-R17    igu_top   routed, sign-off  see R19    see R19    met  n/a          0     n/a
+R17    igu_top   routed, sign-off  +14.1      0          met  n/a          0     9,916
+R18    igu_top   routed, partial   +18.0      0          met  n/a          0     n/a
 ====== ========= ================= ========== ========== ==== ============ ===== ============
 
 [1] Synthesis timed the register-clock logic at the core period, since it

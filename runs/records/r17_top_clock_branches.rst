@@ -79,14 +79,14 @@ within reach arrives early enough, and routing brought them back near the
 others. R16 missed setup in the flow by 12.3 ps at a bank input, whose
 register the tree clocked early against the port reference; R17 met it.
 
-============================================== =========== ===========
-Figure                                         R16         R17
-============================================== =========== ===========
-Flow, global route, setup (ps)                 -40.8       -30.3
-Flow, final, setup / hold (ps)                 -12.3 / +8.5 +10.7 / +8.3
-Hold buffers                                   24,800      22,963
-Cross-level skew, sign-off parasitics (ps)                 31.2 / 26.3
-============================================== =========== ===========
+============================================== ============= =============
+Figure                                         R16           R17
+============================================== ============= =============
+Flow, global route, setup (ps)                 -40.8         -30.3
+Flow, final, setup / hold (ps)                 -12.3 / +8.5  +10.7 / +8.3
+Hold buffers                                   24,800        22,963
+Cross-level skew, sign-off parasitics (ps)                   31.2 / 26.3
+============================================== ============= =============
 
 The sign-off clocks check on R17 is in record R19.
 
