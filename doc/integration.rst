@@ -18,11 +18,10 @@ are on its north edge. Its ports and registers are given in the Mullet-IGU
 interface, and its clocking, resets and floorplan in the Mullet-IGU
 specification.
 
-The measured figures in this document come from the top's sign-off run R13
-(commit 4a905fd), built on the signed-off slice of run R10. Both levels are
-being rebuilt on the smaller slice outline of the Mullet-IGU specification,
-section 7, so each measured figure stands in a table that names its run. The
-top is not signed off, and its open items are listed in section 10.
+The measured figures in this document come from the top's sign-off run R17
+(commit 24ded92), built on the signed-off slice of run R16 (commit f48d669),
+each in a table that names its run. The top is not signed off, and its open
+items are listed in section 10.
 
 2 Clocks
 ========
@@ -72,11 +71,11 @@ the edge at the ``core_clk`` pin.
 
 ====== ================================ ================== ==========
 Corner ``core_clk`` at the registers,   ``csr_clk`` at its Difference
-       mean (R13)                       pin (R13)
+       mean (R17)                       pin (R17)
 ====== ================================ ================== ==========
-SS     549.1                            564.4              +15.3
-TT     410.1                            409.6              -0.5
-FF     330.5                            321.1              -9.4
+SS     577.4                            624.9              +47.5
+TT     425.2                            447.9              +22.7
+FF     339.6                            347.9              +8.3
 ====== ================================ ================== ==========
 
 Crossings between the register and core clocks are timed as single-cycle
@@ -173,14 +172,14 @@ fast corner for every group. Minimum outside delays are 0.
 
 =========================== ===== ============================= ========== ========== ========= =========
 Interface                   Edge  Outside delay, in and out     Setup in   Setup out  Hold in   Hold out
-                                                                (ps, R13)  (ps, R13)  (ps, R13) (ps, R13)
+                                                                (ps, R17)  (ps, R17)  (ps, R17) (ps, R17)
 =========================== ===== ============================= ========== ========== ========= =========
-Bank requests and responses west  500 ps, ``core_clk``          +6.9       +118.3     +9.7      +70.0
-Index read port             west  410 ps, ``core_clk``          +20.0      +227.1     +20.7     +71.2
-Element streams             east  320 ps, ``core_clk``          +26.8      +201.3     +18.2     +80.9
-Descriptor registers        north 909 ps, 50% of ``csr_clk``    +137.7     +213.1     +65.6     +45.9
-TAP                         north 8 ns, 40% of ``tck``          +11,513.9  +1,758.8   +20.9     +10,070.7
-Scan                        north 4 ns, 40% of ``core_clk`` in  +3,239.3   +4,673.6   +21.2     +40.8
+Bank requests and responses west  500 ps, ``core_clk``          +14.1      +117.9     +8.9      +60.6
+Index read port             west  410 ps, ``core_clk``          +24.1      +209.8     +22.6     +84.3
+Element streams             east  320 ps, ``core_clk``          +17.8      +264.7     +14.0     +63.9
+Descriptor registers        north 909 ps, 50% of ``csr_clk``    +111.3     +150.7     +86.1     +43.5
+TAP                         north 8 ns, 40% of ``tck``          +11,523.0  +1,758.5   +17.1     +10,072.0
+Scan                        north 4 ns, 40% of ``core_clk`` in  +3,109.3   +4,552.6   +17.3     +37.7
                                   the scan modes
 =========================== ===== ============================= ========== ========== ========= =========
 
@@ -204,23 +203,23 @@ and ``scan_out`` is not timed.
 -------
 
 The top's pins are placed by the floorplan stage on the edges and layers
-given in the following table. The spans are those of R13's layout, with
+given in the following table. The spans are those of R17's layout, with
 ``y`` from the south edge and ``x`` from the west edge.
 
 =================================================== ===== ======== ========================================
-Ports                                               Edge  Layers   Span (R13)
+Ports                                               Edge  Layers   Span (R17)
 =================================================== ===== ======== ========================================
 ``bank_*``, ``idx_*``, ``core_clk``, ``core_rst_n`` west  M4, M6   within 300 um about mid-height,
-                                                                   y = 157 to 440 um
+                                                                   y = 156 to 439 um
 ``elem_*``                                          east  M4, M6   stream s beside slice s,
-                                                                   y = 19 to 533 um
+                                                                   y = 18 to 528 um
 ``csr_*``, ``tap_*``, ``scan_*``                    north M5, M7   x = 2 to 57 um, above the west column
 ``VDD``, ``VSS``                                    die   M9       straps under the bump columns
 =================================================== ===== ======== ========================================
 
 The four address bits that the register port does not decode
 (``csr_araddr[1:0]`` and ``csr_awaddr[1:0]``) carry no net, and were placed at
-the north-east corner in R13.
+the north-east corner in R17.
 
 5.2 Slice
 ---------
@@ -278,29 +277,30 @@ specification, section 9).
 ========================== ============================================= ====== ==================== ========
 Level                      Grid                                          Share  Static drop          Run
 ========================== ============================================= ====== ==================== ========
-Slice, sign-off            M1 and M2 rails, M5 and M6 straps at 5.4 um,  0.8%   0.69% (4.8 mV)       R10
+Slice, sign-off            M1 and M2 rails, M5 and M6 straps at 5.4 um,  0.8%   0.67% VDD, 0.71% VSS R16
                            supply pins on M6
-Top, sign-off check        M7 straps at 10.8 um, M8 at 5.2 um            1.6%   3.69% VDD, 3.11%     R13
+Top, sign-off check        M7 straps at 10.8 um, M8 at 5.2 um            1.6%   3.68% VDD, 3.02%     R17
                            alternating, M9 bundles at 25 um, supply             VSS, open
                            pins on M9
-Top, the project's check   as above, each slice drawing through its own  1.6%   1.45% VDD, 1.19% VSS R13
-                           supply pins
-Slice and top              the slice's sign-off and the project's check  2.4%   2.14%                R10, R13
+Top, the project's check   as above, each slice drawing through its own  1.6%   1.65% VDD, 1.25% VSS R17
+                           supply pins                                          1.32% VDD, 1.04% VSS R18
+Slice and top              the slice's sign-off and the project's check  2.4%   2.32% VDD (R17),     R16, R17,
+                                                                                1.99% VDD (R18)      R18
 ========================== ============================================= ====== ==================== ========
 
-The sign-off check reports each slice as one node at its centre, and reads
-about the same drop at every slice wherever it sits. In R13 the top's own
-cells drop at most 0.81% on VDD and 0.66% on VSS in the same analysis. The
+The sign-off check feeds each slice's current at one point, its centre, and
+reads about the same drop at every slice wherever it sits (record R18). The
 project's own check draws each slice's current through its M6 supply pins,
 with the bumps as sources, and stands in for the sign-off check until that
-item is closed (section 10). The slice read 0.65% in run R08.
+item is closed (section 10). On R17 it missed at the south slice, because
+the M7 straps met the slice's pins in eleven VDD columns. The current flow
+gives VDD twelve columns (R18).
 
 7 Placing the top
 =================
 
-The top is a rectangle of 182.52 x 594.54 um in R13, and is planned at about
-181.8 x 590.2 um on the smaller slice (Mullet-IGU specification, section
-7.2). It is placed unrotated, with its west edge towards the scratchpad
+The top is a rectangle of 181.818 x 590.220 um (107,313 um2) in R17
+(Mullet-IGU specification, section 7.2). It is placed unrotated, with its west edge towards the scratchpad
 banks and its east edge against the execution array. The block uses M1 to
 M7 for signals and M7 to M9 for supply over its whole outline, so no chip
 wiring crosses it. Its signal pins are reached at the die edge, and its
@@ -357,36 +357,28 @@ and the BIST sequence are given in the Mullet-IGU interface, section 8.
 10 Open items
 =============
 
-The top's whole sign-off run R13 ends in SIGNOFF FAIL, so the top is not
-signed off. Its open items, each with its figure and cause, are given in the
+The top's whole sign-off run R17 ends in SIGNOFF FAIL only on four pending
+rows that expected its constraint audits not to be judged. Every item of
+those checks passed, and the rows are removed, but the top is not signed
+off. Its open items, each with its figure and cause, are given in the
 following table.
 
 =================================== ============================ =============================================
 Item                                Figure                       Cause
 =================================== ============================ =============================================
-Static drop, sign-off check         3.69% VDD, 3.11% VSS against The check reports each slice as one node at
-                                    1.6% (R13)                   its centre. The top's own cells drop at most
-                                                                 0.81%, and the project's own check reads
-                                                                 1.45% VDD and 1.19% VSS.
-Clock arrival at port registers     50 to 66 ps after the mean   The tree builder balances each clock gate as a
-                                    arrival against 45.5 ps      sink and hangs a subtree below it, so the 640
-                                    (R12, flow parasitics)       registers of the response stores run late.
-                                                                 Two fixes tried in run R14 made it no better.
-Constraint audits                   sdc, exceptions, constrained Each mode's audit stopped at the 60-minute
-                                    and clocks not judged (R13)  time-out. The time-out is now six times
-                                                                 longer, and the audits have not been run
-                                                                 again.
-Static drop, the project's check    top's own cells at 60.9 mW   No activity file of the top's workload is
-                                                                 kept, so the default activity is used, which
-                                                                 is more than the workload's.
-Top mutant                          ``phase_q`` stuck at 1       Status registers that update at every core
-                                    survives (90% caught)        edge give the same values in a zero-delay
-                                                                 run, so only a timing-aware test catches it.
-Response arbiter order              no wait bound                The specification serves the other responses
-                                                                 in the order they were accepted, while the
-                                                                 RTL rotates over the bank ports. The
-                                                                 testbench's 32-cycle bound is its own.
-Rebuild on the smaller outline      slice 7,447 um2, top about   Both levels must pass sign-off again on the
-                                    107,300 um2 (planned)        rebuilt layout, whose figures then replace
-                                                                 those of R10 and R13 in this document.
+Static drop, sign-off check         3.68% VDD, 3.02% VSS against The check feeds each slice's current at its
+                                    1.6% (R17)                   centre, as its own output shows. The
+                                                                 project's own check stands in.
+Static drop, the project's check    1.65% VDD against 1.6% (R17) The M7 straps met the slice in eleven VDD
+                                                                 columns. The current flow's layout R18 reads
+                                                                 1.32% and has had no whole sign-off run.
+Response arbiter                    up to 512 cycles at the pins A head response restarts the rotation after
+                                                                 its own port, so a non-head response can be
+                                                                 passed over until it becomes its slice's
+                                                                 head. The RTL is frozen.
+Mutants                             3 of 30 survive at the top   A credit count's bit 9, a drain counter's
+                                                                 bit 13, and the BIST enable without a macro
+                                                                 fault.
+Clean rebuild and release           not run                      ``make signoff`` has not been run in a fresh
+                                                                 clone, so release 1.0 is not made.
 =================================== ============================ =============================================
