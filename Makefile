@@ -16,6 +16,10 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 
+# Every script that make runs finds the flow's platform, also in a shell
+# that does not set it.
+export FLOW_HOME
+
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
