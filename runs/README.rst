@@ -16,30 +16,30 @@ The runs are given in the following table. Area is the standard-cell area
 without macros, and hold, overflow and DRC are empty until the clock tree,
 global routing and detailed routing exist.
 
-====== ========= ================= ========== ========== ==== ============ ===== ============
-Run    Level     Stage reached     WNS (ps)   TNS (ps)   Hold Overflow     DRC   Area (um2)
-====== ========= ================= ========== ========== ==== ============ ===== ============
-R01    igu_slice synthesis         met        0                                    3,146
-R01    igu_top   synthesis         -494 [1]                                         n/a
-R04    igu_slice detailed place    +35.1      0                26 tracks [2]
-R04    igu_top   detailed place    -86.6      -708             262 tracks [2]
-R05    igu_top   synthesis         n/a [1]                                          n/a
-R05    igu_top   detailed place    +29.3      0                23,080 tracks [2]
-R06    igu_top   detailed place    +15.4      0                280 tracks [2]
-R08    igu_slice routed, sign-off  +40.8      0          met  0 [3]        0     2,969
-R09    igu_top   routed, sign-off  -48.5      -1,002     miss 10,109 [3]   458   n/a
-R10    igu_slice routed, sign-off  +30.7      0          met  n/a          0     2,967
-R10    igu_top   routed (flow)     -139.8     -21,303    met  44 [3]       0     n/a
-R11    igu_top   routed (flow)     -2.5       -4.0       met  n/a          0     n/a
-R12    igu_top   routed (flow)     +3.8       0          met  n/a          0     n/a
-R13    igu_top   routed, sign-off  +6.9       0          met  n/a          0     10,315
-R15    igu_slice routed, sign-off  +51.9      0          met  27 [3]       0     3,012
-R15    igu_top   routed (flow)     +13.9      0          met  43 [3]       0     n/a
-R16    igu_slice routed, sign-off  +35.7      0          met  37 [3]       0     2,962
-R16    igu_top   routed (flow)     -12.3      -14.4      met  n/a          0     n/a
-R17    igu_top   routed, sign-off  +14.1      0          met  n/a          0     9,916
-R18    igu_top   routed, partial   +18.0      0          met  n/a          0     n/a
-====== ========= ================= ========== ========== ==== ============ ===== ============
+=== ========= ================ ======== ======== ==== ================= === ==========
+Run Level     Stage reached    WNS (ps) TNS (ps) Hold Overflow          DRC Area (um2)
+=== ========= ================ ======== ======== ==== ================= === ==========
+R01 igu_slice synthesis        met      0                                   3,146
+R01 igu_top   synthesis        -494 [1]                                     n/a
+R04 igu_slice detailed place   +35.1    0             26 tracks [2]
+R04 igu_top   detailed place   -86.6    -708          262 tracks [2]
+R05 igu_top   synthesis        n/a [1]                                      n/a
+R05 igu_top   detailed place   +29.3    0             23,080 tracks [2]
+R06 igu_top   detailed place   +15.4    0             280 tracks [2]
+R08 igu_slice routed, sign-off +40.8    0        met  0 [3]             0   2,969
+R09 igu_top   routed, sign-off -48.5    -1,002   miss 10,109 [3]        458 n/a
+R10 igu_slice routed, sign-off +30.7    0        met  n/a               0   2,967
+R10 igu_top   routed (flow)    -139.8   -21,303  met  44 [3]            0   n/a
+R11 igu_top   routed (flow)    -2.5     -4.0     met  n/a               0   n/a
+R12 igu_top   routed (flow)    +3.8     0        met  n/a               0   n/a
+R13 igu_top   routed, sign-off +6.9     0        met  n/a               0   10,315
+R15 igu_slice routed, sign-off +51.9    0        met  27 [3]            0   3,012
+R15 igu_top   routed (flow)    +13.9    0        met  43 [3]            0   n/a
+R16 igu_slice routed, sign-off +35.7    0        met  37 [3]            0   2,962
+R16 igu_top   routed (flow)    -12.3    -14.4    met  n/a               0   n/a
+R17 igu_top   routed, sign-off +14.1    0        met  n/a               0   9,916
+R18 igu_top   routed, partial  +18.0    0        met  n/a               0   n/a
+=== ========= ================ ======== ======== ==== ================= === ==========
 
 [1] Synthesis timed the register-clock logic at the core period, since it
 cannot follow the divider's clock mux; every core-clock path met.

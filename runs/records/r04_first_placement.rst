@@ -14,19 +14,19 @@ slow corner with ideal clocks.
 
 The results are given below.
 
-==================== =================== ===================
-Figure               Slice               Top
-==================== =================== ===================
-Die                  117.72 x 58.86 um   186.3 x 572.9 um
-Utilization          53.2% floorplan,    62.0% placed
-                     55.6% placed
-WNS after global     +77.9 ps            -179.1 ps
-WNS after detailed   +35.1 ps            -86.6 ps
-TNS after detailed   0                   -708 ps
-Placement overflow   0.099               0.099
-Global route estimate 26 tracks over     262 tracks over
-Scan chains          4 x 1,097           2,452 x 3, 2,451
-==================== =================== ===================
+===================== =================== ===================
+Figure                Slice               Top
+===================== =================== ===================
+Die                   117.72 x 58.86 um   186.3 x 572.9 um
+Utilization           53.2% floorplan,    62.0% placed
+                      55.6% placed
+WNS after global      +77.9 ps            -179.1 ps
+WNS after detailed    +35.1 ps            -86.6 ps
+TNS after detailed    0                   -708 ps
+Placement overflow    0.099               0.099
+Global route estimate 26 tracks over      262 tracks over
+Scan chains           4 x 1,097           2,452 x 3, 2,451
+===================== =================== ===================
 
 At first the top's west column was 40 um wide, as the plan says. Global
 routing then overflowed by 38,800 tracks and WNS was -106 ps, because the

@@ -3,9 +3,9 @@
    r08_slice_signoff.rst : routed slice and its first whole sign-off
    ===========================================================================
 
-============================================
+=============================================
 R08 Routed slice and its first whole sign-off
-============================================
+=============================================
 
 The slice was taken from detailed placement through the clock tree, global
 and detailed routing, routed repair, fill and GDS by stages 7 to 10 of the
@@ -41,20 +41,20 @@ the run recorded below:
 The recorded run ended in SIGNOFF PASS, with 27 checks passed and the rest
 not applicable. Its main figures, from ``runs/signoff.csv``, are given below.
 
-============================== ===================
-Figure                         Value
-============================== ===================
-Setup slack, func SS           +40.8 ps
+=============================== ===================
+Figure                          Value
+=============================== ===================
+Setup slack, func SS            +40.8 ps
 Hold slack, func and capture FF +12.7 ps
-Clock latency / skew (SS)      202 ps / 19.3 ps
-Clock-pin slew                 29.8 ps
-Power (workload)               33.4 mW
-IR drop                        0.65% (4.6 mV)
-Cell area                      2,969 um2
-Utilization (signoff)          58.6%
-Router violations / DRC        0 / 0
-Wire length                    124,101 um
-============================== ===================
+Clock latency / skew (SS)       202 ps / 19.3 ps
+Clock-pin slew                  29.8 ps
+Power (workload)                33.4 mW
+IR drop                         0.65% (4.6 mV)
+Cell area                       2,969 um2
+Utilization (signoff)           58.6%
+Router violations / DRC         0 / 0
+Wire length                     124,101 um
+=============================== ===================
 
 The layout flow's own figures for the same database are setup +31.8 ps and
 hold +13.2 ps (``final.rpt``), on its extraction at both corners. The run
