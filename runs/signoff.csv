@@ -21,16 +21,16 @@ igu_top,bench_cycles,4198
 igu_top,bench_measure_end_ns,2708
 igu_top,bench_measure_start_ns,890
 igu_top,bench_random_elements_per_cycle,7.39
-igu_top,cell_area_um2,9915.52
+igu_top,cell_area_um2,9860.31
 igu_top,core_area_um2,105650
 igu_top,die_area_um2,107313
 igu_top,excepted_endpoints,416
 igu_top,exceptions,13
-igu_top,hold_slack_ns,0.008944
+igu_top,hold_slack_ns,0.007267
 igu_top,max_delays_ns,10.909
 igu_top,period_ns,0.909
-igu_top,power_mw,304.244
-igu_top,setup_slack_ns,0.01407
+igu_top,power_mw,304.397
+igu_top,setup_slack_ns,0.018
 igu_top,synth_cells,31699
 igu_top,timed_endpoints,118651
-igu_top,wire_length_um,1.00824e+06
+igu_top,wire_length_um,1.00767e+06
