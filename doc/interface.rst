@@ -498,16 +498,16 @@ documents (``chain_map_igu_slice.tsv`` and ``chain_map_igu_top.tsv``). The
 scan shift check of the final netlists takes each chain's order, length and
 inversion from them. Each scan flop passes its inverted output to the next
 flop's scan input, so a chain with an odd number of flops returns its input
-inverted. The chains of the top of run R13, whose slices are those of run
-R10, are given in the following table.
+inverted. The chains of the top of run R18, whose slices are those of run
+R16, are given in the following table.
 
 ============ ======= ======== ======= ====== ========= =========
 Chains       Flops   core_clk reg_clk Lockup Position  Inverting
 ============ ======= ======== ======= ====== ========= =========
 0            2,729   2,371    358     1      2,371     yes
 1            2,730   2,340    390     1      2,340     no
-2            2,730   2,671    59      1      2,671     no
-3            2,730   2,573    157     1      2,573     no
+2            2,730   2,682    48      1      2,682     no
+3            2,730   2,562    168     1      2,562     no
 4 to 35      1,097   1,097    0       0                yes
 ============ ======= ======== ======= ====== ========= =========
 
@@ -556,10 +556,10 @@ step 7 may be repeated with 2 bits until DONE reads 1, and then once with
 8.3 Results on the final netlists
 ---------------------------------
 
-The scan and BIST runs of the final netlists of run R13 (commit
-``4a905fd``), in the simulator with the kit's cell models, are recorded in
-the run record R12, Scan-input hold, held port nets and the slew ECO,
-section Own checks on R13. Their results are given in the following table.
+The scan and BIST runs of the final netlists of release 1.0, the clean
+rebuild of commit ``28cb61d`` (slice R16, top R18), in the simulator with
+the kit's cell models, are recorded in the run record R21, Clean rebuild
+and the release runs. Their results are given in the following table.
 
 =============== ==================================================================
 Run             Result
@@ -567,7 +567,8 @@ Run             Result
 Scan shift      4 of 4 slice chains and 36 of 36 top chains shift a 256-bit
                 random pattern at 10 ns with the length and inversion that the
                 chain map gives, in chains of 1,097 to 2,731 entries with 4
-                lockup latches
+                lockup latches, and one capture cycle then closes 563 of the
+                661 clock gates and leaves 98 open, as their enables give
 BIST, no fault  24 of 24 macros pass, and DONE is read at the poll that begins
                 2,681 core cycles after the start (polls 154 core cycles apart)
 BIST, one fault macro 13 (slice 4, even reorder), with read bit 17 stuck at 0, is

@@ -39,6 +39,7 @@ R16 igu_slice routed, sign-off +35.7    0        met  37 [3]            0   2,96
 R16 igu_top   routed (flow)    -12.3    -14.4    met  n/a               0   n/a
 R17 igu_top   routed, sign-off +14.1    0        met  n/a               0   9,916
 R18 igu_top   routed, partial  +18.0    0        met  n/a               0   n/a
+R18 igu_top   routed, sign-off +18.0    0        met  n/a               0   9,860 [4]
 === ========= ================ ======== ======== ==== ================= === ==========
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -47,6 +48,8 @@ cannot follow the divider's clock mux; every core-clock path met.
 [2] The global-route estimate of the placement stage, not a global route.
 
 [3] Tracks over the adjusted capacity after the global-route stage's repair.
+
+[4] The clean rebuild of commit 28cb61d, release 1.0 (record R21).
 
 The records are the following, one a section of its own.
 
@@ -66,3 +69,4 @@ The records are the following, one a section of its own.
 - R18, Top IR: where the sign-off check feeds each slice
 - R19, Constraint audit of the top and the whole runs of R16 and R17
 - R20, Findings settled: the phase mutant, the arbiter's wait, S5, R7 and R05
+- R21, Clean rebuild and the release runs
