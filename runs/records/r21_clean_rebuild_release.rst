@@ -100,8 +100,13 @@ that listed 'tool:' row. Its 147-minute run also compared its figures with
 
    SIGNOFF FAIL igu_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
-The slice's release run on the rebuilt layout is given in section Slice
-release run below.
+The slice's release run on the rebuilt layout, with the lock visible,
+passes in 43 minutes, and its record item compares its figures with
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS igu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures against the README
 ==========================
