@@ -14,7 +14,7 @@ LAYOUT_STAGE=${LAYOUT_STAGE:-final}
 slice_def=${LAYOUT_SLICE_DEF:-$FLOW_BUILD/igu_slice/$LAYOUT_STAGE.def}
 slice_chains=${LAYOUT_SLICE_CHAINS:-$FLOW_BUILD/igu_slice/scan_chains.tsv}
 export FLOW_BUILD LAYOUT_STAGE
-only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread ir_activity views"}
+only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread ir_activity views port_margins"}
 
 bad_dir=$BUILD/flatsta/bad
 mkdir -p "$bad_dir"
@@ -191,6 +191,26 @@ if [[ " $only " == *" views "* ]]; then
   else
     VIEWS_DIR=$bad_views expect_fail views "^views_check: igu_slice: netlist has 1 pin that the LEF lacks: beat_data\[7\]" \
       python3 checks/views_check.py
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# Port margins: one bank input's setup slack made negative in a copy of the
+# measured sessions
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" port_margins "* ]]; then
+  margins_dir=${MARGINS_REPORT:-$BUILD/flatsta/port_margins}
+  bad_margins=$bad_dir/port_margins
+  rm -rf "$bad_margins"
+  if [ -s "$margins_dir/func_slow/margins.tsv" ]; then
+    cp -r "$margins_dir" "$bad_margins"
+    awk -F '\t' -v OFS='\t' '$1 == "bank" && $2 == "max" && $3 == "in" { $5 = "-5.0" } { print }' \
+      "$margins_dir/func_slow/margins.tsv" > "$bad_margins/func_slow/margins.tsv"
+    expect_fail port_margins "^negative: bank max in func slow -5.0 ps" \
+      python3 checks/port_margins.py "$bad_margins" "func shift capture mbist"
+  else
+    missed+=(port_margins)
+    echo "port_margins: no measured sessions in $margins_dir to plant the fault in"
   fi
 fi
 
