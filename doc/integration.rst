@@ -18,10 +18,11 @@ are on its north edge. Its ports and registers are given in the Mullet-IGU
 interface, and its clocking, resets and floorplan in the Mullet-IGU
 specification.
 
-The measured figures in this document come from the top's sign-off run R17
-(commit 24ded92), built on the signed-off slice of run R16 (commit f48d669),
-each in a table that names its run. The top is not signed off, and its open
-items are listed in section 10.
+The measured figures in this document come from release 1.0, the clean
+rebuild of commit 28cb61d: the slice of run R16 (layout commit f48d669) and
+the top of run R18 (layout commit fded811), each in a table that names its
+run. The slice is signed off. The top's sign-off ends open on one item, the
+static-drop check, which section 10 lists with its cause.
 
 2 Clocks
 ========
@@ -71,11 +72,11 @@ the edge at the ``core_clk`` pin.
 
 ====== ================================ ================== ==========
 Corner ``core_clk`` at the registers,   ``csr_clk`` at its Difference
-       mean (R17)                       pin (R17)
+       mean (R18)                       pin (R18)
 ====== ================================ ================== ==========
-SS     577.4                            624.9              +47.5
-TT     425.2                            447.9              +22.7
-FF     339.6                            347.9              +8.3
+SS     548.0                            560.4              +12.4
+TT     412.4                            409.5              -2.9
+FF     334.5                            323.5              -11.0
 ====== ================================ ================== ==========
 
 Crossings between the register and core clocks are timed as single-cycle
@@ -164,31 +165,41 @@ Joint          register port        ``csr_clk`` stops low at the first core edge
 ==========================
 
 The outside delays of the Mullet-IGU specification, section 8.1, are given
-in the following table against the worst slack that sign-off measured on the paths that start or end at the
-ports of each interface. Setup slack is taken at the slow corner in the modes
-in which the budget applies (func and mbist, or shift and capture for the
-scan ports). Hold slack is the worst over all modes and corners, which is the
-fast corner for every group. Minimum outside delays are 0.
+in the following table against the worst slack on the paths that start or
+end at the ports of each interface. The slack is that of the flat timing of
+both levels on the final netlists and parasitics of release 1.0 (R16 and
+R18), from the project's port margin report (``checks/port_margins.sh``).
+Setup slack is taken at the slow corner in the modes in which the budget
+applies (func and mbist, or shift and capture for the scan ports). Hold
+slack is the worst over all modes and corners, which is the fast corner for
+every group. Minimum outside delays are 0.
 
 =========================== ===== ============================= ========== ========== ========= =========
 Interface                   Edge  Outside delay, in and out     Setup in   Setup out  Hold in   Hold out
-                                                                (ps, R17)  (ps, R17)  (ps, R17) (ps, R17)
+                                                                (ps, R18)  (ps, R18)  (ps, R18) (ps, R18)
 =========================== ===== ============================= ========== ========== ========= =========
-Bank requests and responses west  500 ps, ``core_clk``          +14.1      +117.9     +8.9      +60.6
-Index read port             west  410 ps, ``core_clk``          +24.1      +209.8     +22.6     +84.3
-Element streams             east  320 ps, ``core_clk``          +17.8      +264.7     +14.0     +63.9
-Descriptor registers        north 909 ps, 50% of ``csr_clk``    +111.3     +150.7     +86.1     +43.5
-TAP                         north 8 ns, 40% of ``tck``          +11,523.0  +1,758.5   +17.1     +10,072.0
-Scan                        north 4 ns, 40% of ``core_clk`` in  +3,109.3   +4,552.6   +17.3     +37.7
+Bank requests and responses west  500 ps, ``core_clk``          +14.4      +125.0     +19.4     +57.0
+Index read port             west  410 ps, ``core_clk``          +23.8      +228.6     +24.4     +72.4
+Element streams             east  320 ps, ``core_clk``          +24.9      +278.5     +13.8     +65.2
+Descriptor registers        north 909 ps, 50% of ``csr_clk``    +20.6      +200.5     +65.6     +41.6
+TAP                         north 8 ns, 40% of ``tck``          +11,502.1  +1,755.8   +15.4     +10,071.2
+Scan                        north 4 ns, 40% of ``core_clk`` in  +3,491.3   +4,636.5   +23.5     +43.5
                                   the scan modes
+Resets                      west, one core period, maximum      +515.2
+                            north
 =========================== ===== ============================= ========== ========== ========= =========
 
 The bank response inputs use their whole budget. Their worst path, from
-``bank_rsp_data`` into a response skid entry, is also the top's worst setup
-path, and their worst hold is the top's worst hold, so the banks must hold to
-the 500 ps. The element stream's input ends at each slice's ``elem_ready``
-pin, whose timing view holds the path to the output register's enable. The
-TAP's output leaves on the falling edge of TCK, which sets its margins.
+``bank_rsp_valid`` into a response skid entry's clock gate enable, is also
+the top's worst setup path, so the banks must hold to the 500 ps. The
+sign-off timer reads the same port at +18.0 ps, with the slices as timing
+views. The register port's worst input path runs from ``csr_arvalid`` into
+the read data register, +20.6 ps in both timers (it was +111.3 ps in R17,
+before the top's M7 straps moved), so the AXI4-Lite master must also hold
+to its budget. The element stream's input ends at each slice's
+``elem_ready`` pin, whose timing view holds the path to the output
+register's enable. The TAP's output leaves on the falling edge of TCK, which
+sets its margins.
 
 The budgets assume every input driven by ``BUFx4_ASAP7_75t_R`` and 10 fF on
 every output, with 4 fF on the element outputs, since the execution array
@@ -203,11 +214,11 @@ and ``scan_out`` is not timed.
 -------
 
 The top's pins are placed by the floorplan stage on the edges and layers
-given in the following table. The spans are those of R17's layout, with
+given in the following table. The spans are those of R18's layout, with
 ``y`` from the south edge and ``x`` from the west edge.
 
 =================================================== ===== ======== ========================================
-Ports                                               Edge  Layers   Span (R17)
+Ports                                               Edge  Layers   Span (R18)
 =================================================== ===== ======== ========================================
 ``bank_*``, ``idx_*``, ``core_clk``, ``core_rst_n`` west  M4, M6   within 300 um about mid-height,
                                                                    y = 156 to 439 um
@@ -219,7 +230,7 @@ Ports                                               Edge  Layers   Span (R17)
 
 The four address bits that the register port does not decode
 (``csr_araddr[1:0]`` and ``csr_awaddr[1:0]``) carry no net, and were placed at
-the north-east corner in R17.
+the north-east corner in R18.
 
 5.2 Slice
 ---------
@@ -228,11 +239,11 @@ The slice is placed only by the top's floorplan. Its pins are given in the
 following table, from its abstract.
 
 ================================================ ===== ======== =====================================
-Ports                                            Edge  Layers   Span (R10)
+Ports                                            Edge  Layers   Span (R16)
 ================================================ ===== ======== =====================================
-all but ``elem_*`` and the supply                west  M4, M6   y = 2 to 60 um
+all but ``elem_*`` and the supply                west  M4, M6   y = 2 to 59 um
 ``elem_valid``, ``elem_ready``, ``elem_data``    east  M4, M6   below the odd reorder macro,
-                                                                y = 18 to 25 um
+                                                                y = 17 to 24 um
 ``VDD``, ``VSS``                                 die   M6       straps across the width, 5.4 um
                                                                 pitch
 ================================================ ===== ======== =====================================
@@ -255,12 +266,12 @@ as a share of the 0.7 V typical supply.
 The bumps and the load are given in the following table.
 
 ==================================== ==========================================
-Figure                               Value (R13)
+Figure                               Value (R18)
 ==================================== ==========================================
 VSS bumps                            48, in 4 columns of 12
 VDD bumps                            33, in 3 columns of 11
-Power at the workload                306.3 mW, of which 267.1 mW in the slices
-Mean current of a VDD bump           13.3 mA
+Power at the workload                304.4 mW, of which 267.0 mW in the slices
+Mean current of a VDD bump           13.2 mA
 ==================================== ==========================================
 
 The planned outline of section 7 holds the same bumps. Each of the 24 macros
@@ -279,27 +290,27 @@ Level                      Grid                                          Share  
 ========================== ============================================= ====== ==================== ========
 Slice, sign-off            M1 and M2 rails, M5 and M6 straps at 5.4 um,  0.8%   0.67% VDD, 0.71% VSS R16
                            supply pins on M6
-Top, sign-off check        M7 straps at 10.8 um, M8 at 5.2 um            1.6%   3.68% VDD, 3.02%     R17
+Top, sign-off check        M7 straps at 10.8 um, M8 at 5.2 um            1.6%   3.72% VDD, 2.96%     R18
                            alternating, M9 bundles at 25 um, supply             VSS, open
                            pins on M9
-Top, the project's check   as above, each slice drawing through its own  1.6%   1.65% VDD, 1.25% VSS R17
-                           supply pins                                          1.32% VDD, 1.04% VSS R18
-Slice and top              the slice's sign-off and the project's check  2.4%   2.32% VDD (R17),     R16, R17,
-                                                                                1.99% VDD (R18)      R18
+Top, the project's check   as above, each slice drawing through its own  1.6%   1.32% VDD, 1.04% VSS R18
+                           supply pins
+Slice and top              the slice's sign-off and the project's check  2.4%   1.99% VDD, 1.75% VSS R16, R18
 ========================== ============================================= ====== ==================== ========
 
 The sign-off check feeds each slice's current at one point, its centre, and
 reads about the same drop at every slice wherever it sits (record R18). The
 project's own check draws each slice's current through its M6 supply pins,
 with the bumps as sources, and stands in for the sign-off check until that
-item is closed (section 10). On R17 it missed at the south slice, because
-the M7 straps met the slice's pins in eleven VDD columns. The current flow
-gives VDD twelve columns (R18).
+item is closed (section 10). The top's M7 straps are offset from the
+slice's pins, so that VDD meets each slice in twelve columns. At 1.25 times
+the workload's power, both levels together drop 2.49% on VDD and 2.19% on
+VSS against the 3% of the specification.
 
 7 Placing the top
 =================
 
-The top is a rectangle of 181.818 x 590.220 um (107,313 um2) in R17
+The top is a rectangle of 181.818 x 590.220 um (107,313 um2) in R18
 (Mullet-IGU specification, section 7.2). It is placed unrotated, with its west edge towards the scratchpad
 banks and its east edge against the execution array. The block uses M1 to
 M7 for signals and M7 to M9 for supply over its whole outline, so no chip
@@ -335,7 +346,8 @@ Manifest   every file of the folder with its checksum
 
 Timing through the register-file macros rests on their typical-only Liberty
 with a 10% derate, so the Liberty views' figures through a macro are
-estimates. The chain map of each level, which lists each chain's flops in
+estimates. The kit's extraction rules hold one corner, so the three SPEF
+files of a level carry the same wires and differ only in rounding. The chain map of each level, which lists each chain's flops in
 shift order, is kept with these documents and is rebuilt from the final
 layouts by ``make chain-maps``. The TAP instructions are those of the
 Mullet-IGU interface, section 6.
@@ -357,28 +369,25 @@ and the BIST sequence are given in the Mullet-IGU interface, section 8.
 10 Open items
 =============
 
-The top's whole sign-off run R17 ends in SIGNOFF FAIL only on four pending
-rows that expected its constraint audits not to be judged. Every item of
-those checks passed, and the rows are removed, but the top is not signed
-off. Its open items, each with its figure and cause, are given in the
-following table.
+The top's whole sign-off run on the clean rebuild ends in SIGNOFF OPEN with
+one open item, and with the release bars it fails on that item alone. The
+open items and the known weaknesses of the block are given in the following
+table, each with its figure and cause.
 
 =================================== ============================ =============================================
 Item                                Figure                       Cause
 =================================== ============================ =============================================
-Static drop, sign-off check         3.68% VDD, 3.02% VSS against The check feeds each slice's current at its
-                                    1.6% (R17)                   centre, as its own output shows. The
-                                                                 project's own check stands in.
-Static drop, the project's check    1.65% VDD against 1.6% (R17) The M7 straps met the slice in eleven VDD
-                                                                 columns. The current flow's layout R18 reads
-                                                                 1.32% and has had no whole sign-off run.
+Static drop, sign-off check         3.72% VDD, 2.96% VSS against The check feeds each slice's current at its
+                                    1.6% (R18)                   centre, as its own output shows. The
+                                                                 project's own check stands in and reads
+                                                                 1.32% VDD, 1.04% VSS.
 Response arbiter                    up to 512 cycles at the pins A head response restarts the rotation after
                                                                  its own port, so a non-head response can be
                                                                  passed over until it becomes its slice's
                                                                  head. The RTL is frozen.
-Mutants                             3 of 30 survive at the top   A credit count's bit 9, a drain counter's
-                                                                 bit 13, and the BIST enable without a macro
-                                                                 fault.
-Clean rebuild and release           not run                      ``make signoff`` has not been run in a fresh
-                                                                 clone, so release 1.0 is not made.
+Mutants                             2 of 30 and 1 of 20 control  At the top a credit count's bit 9, a drain
+                                    survive at the top, 2 and 2  counter's bit 13 and the BIST enable; at the
+                                    at the slice                 slice a BIST address bit, a collar's compare
+                                                                 enable and two of the control draw. No bench
+                                                                 case reaches them yet.
 =================================== ============================ =============================================

@@ -17,53 +17,60 @@ top holds the request and response crossbars, the bank allocator, the index
 port arbiter, the AXI4-Lite descriptor registers, the TAP and the memory
 BIST controller. The unit has 24 register-file macros, three in each slice.
 
-![Routed slice (left) and top (right), runs R16 and R17](doc/pictures/routed.png)
+![Routed slice (left) and top (right), clean rebuild of commit 28cb61d (runs R16 and R18)](doc/pictures/routed.png)
 
-The slice is **signed off**: its whole sign-off run on the routed GDS of run
-R16 ends in SIGNOFF PASS, and so does its run with the release bars (record
-R15). The top is **not signed off**: its whole sign-off run on the routed GDS of run R17 ends in SIGNOFF FAIL,
-but only because four pending rows expected the constraint audits not to be
-judged; every item of those checks passed, and the rows are removed. The one
-other miss is the IR item, a fault of the check shown from its own output
-(record R18). R17's own static-drop check missed by 0.05%, which the
-current flow mends (run R18, not yet given a whole run; records R18, R19). The RTL is frozen at commit
-`683465e`, with one later change to the slices' assertions that failing
-gate-level runs called for (specification, section 13). Release 1.0 is not
-made, because the top is not signed off and no clean rebuild has been run.
+This is **release 1.0**, marked at the commit that adds this line. Its
+design, constraints, flow and sign-off files are those of commit `28cb61d`,
+which `make signoff` rebuilt from a fresh clone with an empty build and HOME
+(record R21). The release note, [Mullet-IGU release 1.0](doc/release_1.0.rst),
+lists its views, figures and open items. Later commits of the
+release change only documents, records, the pending row's wording, and the
+port margin report with its bad case.
+
+The slice is **signed off**: its whole run ends in SIGNOFF PASS, and so does
+its run with the release bars. The top ends in **SIGNOFF OPEN**, with one
+open item: the IR check, a fault of the check shown from its own output
+(records R18 and R21). With the release bars the top fails on that listed
+'tool:' row alone. The project's own static-drop check, which stands in for
+it, passes. The RTL is frozen at commit `683465e`, with one later change to
+the slices' assertions that failing gate-level runs called for
+(specification, section 13).
 
 ## Targets and results
 
 The targets of the specification against the measured results are given
-below. The figures come from the RTL and testbench of commit `cac9f23`, the
-slice layout of commit `f48d669` (run R16) and the top layout of commit
-`24ded92` (run R17), in the run records named. Timing through the macros
-rests on their typical-only Liberty, so it is an estimate.
+below. Every figure comes from the clean rebuild of commit `28cb61d` (record
+R21), whose layouts are R16 (slice, layout commit `f48d669`) and R18 (top,
+layout commit `fded811`), unless the record column names another run.
+Timing through the macros rests on their typical-only Liberty, so it is an
+estimate.
 
-| Target | Limit | Slice (R16) | Top (R17) | Record |
+| Target | Limit | Slice (R16) | Top (R18) | Record |
 |---|---|---|---|---|
-| Setup, all four modes, SS | met | +35.7 ps, sign-off | +14.1 ps, sign-off | R15, R19 |
-| Hold, all four modes and corners | met | +11.4 ps, sign-off | +8.9 ps (FF), sign-off | R15, R19 |
-| Slew, capacitance, port buffers | met | met, sign-off | met, sign-off | R15, R19 |
-| Route faults, LVS, DRC | none | 0, clean, clean | 0 routing faults, LVS clean, DRC clean on the windows drawn | R15, R19 |
-| Die area, sign-off goal | 7,500 and 108,600 um2 | 7,446.9 um2 | 107,313 um2 | R15, R19 |
-| Slice utilization, cells, taps and macros over the core | 54% | 54.3% (sign-off and own check) | | R15 |
-| SLVT share | at most 32% | 3.1% | 15.6% (7.3% with the slices) | R19 |
-| Static IR drop at the workload's power | 0.8% slice, 1.6% top | 0.67% VDD, 0.71% VSS, sign-off | sign-off 3.68% VDD, 3.02% VSS at the slices' single nodes (fault of the check, record R18); own check with the slices' current over their pins 1.65% VDD (miss), 1.25% VSS | R15, R18 |
-| Static IR drop of both levels at 1.25 times the workload's power | 3% | | VDD 2.90%, VSS 2.45% (slice sign-off plus own top check) | R18 |
-| Port registers against the mean clock arrival (clocks check) | within 45.5 ps | 12.0 ps, sign-off | 26.8 ps, sign-off (core_clk 13.7 ps at SS) | R17, R19 |
-| Clock skew across the levels | within 45.5 ps of the mean | | 31.2 ps slow, 26.3 ps fast | R17 |
-| Flat timing across the levels | met | | setup +27.6 ps (func, slow), hold +7.5 ps (capture, fast) | R19 |
-| Longest scan chain against the mean | within 5% | 4 x 1,097, 0% | 0.03% | R19 |
-| Chains shift on the final netlists, with a capture cycle | 36 chains | 4 of 4 | 36 of 36, all 661 gates right in capture | R20 |
-| BIST passes and reports per macro, with one injected fault named | pass | | 24 of 24, macro 13 named | R19 |
-| No control output unknown after reset, final netlists | pass | | 0 unknown in 630,056 samples | R19 |
-| Gate-level runs, synthesized and final netlists | pass | 22 of 22 | 22 of 22 | R19 |
-| Mutants caught | 26 of 30 | 28 of 30 | 28 of 30 (control 19 of 20) | R19, R20 |
-| Coverage, lines and branches | 90% each | 98.9%, 98.7% | 99.3%, 97.2% | R19 |
-| Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R19 |
-| Random throughput | at least 6.0 | | 7.39 | R19 |
+| Setup, all four modes, SS | met | +35.7 ps, sign-off | +18.0 ps, sign-off | R21 |
+| Hold, all four modes and corners | met | +11.4 ps, sign-off | +7.3 ps (FF), sign-off | R21 |
+| Slew, capacitance, port buffers | met | met, sign-off | met, sign-off | R21 |
+| Route faults, LVS, DRC | none | 0, clean, clean | 0 routing faults, LVS clean, DRC clean | R21 |
+| Die area, sign-off goal | 7,500 and 108,600 um2 | 7,446.9 um2 | 107,312.6 um2 | R21 |
+| Slice utilization, cells, taps and macros over the core | 54% | 54.3% (sign-off and own check) | | R21 |
+| SLVT share | at most 32% | 3.1% | 16.8% (7.7% with the slices) | R21 |
+| Static IR drop at the workload's power | 0.8% slice, 1.6% top | 0.67% VDD, 0.71% VSS, sign-off | sign-off 3.72% VDD, 2.96% VSS at the slices' single nodes (fault of the check, records R18, R21); own check with the slices' current over their pins 1.32% VDD, 1.04% VSS | R21 |
+| Static IR drop of both levels at 1.25 times the workload's power | 3% | | VDD 2.49%, VSS 2.19% (slice sign-off plus own top check) | R21 |
+| Port registers against the mean clock arrival (clocks check) | within 45.5 ps | 12.0 ps, sign-off | 26.6 ps, sign-off (core_clk 19.1 ps) | R21 |
+| Clock skew across the levels | within 45.5 ps of the mean | | 30.6 ps slow, 20.3 ps fast | R21 |
+| Flat timing across the levels | met | | setup +14.4 ps (func, slow), hold +8.5 ps (capture, fast) | R21 |
+| Longest scan chain against the mean | within 5% | 4 x 1,097, 0% | 0.03% | R21 |
+| Chains shift on the final netlists, with a capture cycle | 36 chains | 4 of 4 | 36 of 36, 563 of 661 gates closed and 98 open as the map gives | R21 |
+| BIST passes and reports per macro, with one injected fault named | pass | | 24 of 24, macro 13 named | R21 |
+| No control output unknown after reset, final netlists | pass | | 0 unknown in 630,056 samples | R21 |
+| Gate-level runs, synthesized and final netlists | pass | 22 of 22 | 22 of 22 | R21 |
+| Mutants caught | 26 of 30 | 28 of 30 (control 18 of 20) | 28 of 30 (control 19 of 20) | R21 |
+| Coverage, lines and branches | 90% each | 98.9%, 98.7% | 99.3%, 97.2% | R21 |
+| Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R21 |
+| Random throughput | at least 6.0 | | 7.39 | R21 |
 | Head response, west pins to east edge | at most 9 cycles | | 8 cycles, longest | R03 |
 | Non-head response wait at the pins | derived bound | | 512 cycles (8 with the head held back), assertion; 11 seen | R20 |
+| Power at the workload | | 33.4 mW | 304.4 mW, of which 267.0 mW in the slices | R21 |
 | Cells | about 21,000 and 17,000 | 14,884 synthesized | 31,699 synthesized | R10 |
 
 Runs are recorded in [runs/](runs/README.rst), and the sign-off figures of
@@ -78,52 +85,47 @@ Closed:
   ([doc/](doc/)), where every finding is closed by a named run.
 - The Murphi models of the grant, slot and reset protocol (`make model`),
   with seven fault variants that each must fail, and the reference model,
-  which now holds the response arbiter's rotation.
+  which holds the response arbiter's rotation.
 - The whole RTL at full size, frozen, and the self-checking testbench, whose
   runs pass in the sign-off command's simulator, on both netlists of both
   levels, and in the four-state simulator.
 - The slice on its 7,447 um2 outline (218 rows), with each macro under two
-  M5 strap pairs, to GDS and its views; its whole sign-off and its release
-  run pass (R16).
-- The top on R16's slice, with a clock-branch step after the tree that moves
-  gates and slice clock pins off the mean back towards it (R17). Its whole
-  sign-off run passes setup (+14.1 ps) and hold (+8.9 ps) in every mode and
-  corner, slew and port buffers, LVS, parasitics, power, grid, placement,
-  crossings, gate-level runs, coverage and mutants.
-- The project's own checks on R17's final netlists and layouts: scan shift
+  M5 strap pairs, to GDS and its views; its whole run and its release run
+  pass.
+- The top on that slice, with a clock-branch step after the tree and the M7
+  straps offset from the slices' pins (R18). Its whole run passes every check
+  but IR, in every mode and corner, the four constraint audits included.
+- `make signoff` from a fresh clone with an empty build and HOME: every step
+  passes in 211 minutes, and the rebuild equals the build that the records
+  read, file for file (record R21).
+- The project's own checks on the rebuilt netlists and layouts: scan shift
   through all 36 chains with a capture cycle, the clock gates' test enables
   traced to `scan_en`, memory BIST through the TAP with and without an
   injected fault, the four-state run, the SLVT share, utilization and chain
-  balance, flat timing across the levels and the skew across them. Each has
+  balance, flat timing and skew across the levels, and ir_spread. Each has
   been seen to fail on a bad input.
 - The hand-off views of both levels (`make views`) with manifests and a
   consistency check, and the chain maps traced from the final layouts.
 - The phase mutant of the register clock is caught, and the arbiter's wait
   bound is derived and asserted (R20).
 
-Open, each with its figure in [signoff/pending](signoff/pending):
+Open, each with its figure in [signoff/pending](signoff/pending) or here:
 
-- The top's whole run (R17) ends in SIGNOFF FAIL on four stale pending rows
-  alone; no whole run has yet been seen with them removed.
-- The top's IR check reads 3.68% VDD and 3.02% VSS against 1.6%, because it
+- The top's IR check reads 3.72% VDD and 2.96% VSS against 1.6%, because it
   feeds each slice's current at one point; the check's own output shows it
-  (record R18). The project's check ir_spread stands in.
-- ir_spread read VDD 1.65% on R17 against 1.6%: the top's M7 straps met the
-  smaller slice in eleven VDD columns. The flow now shifts them (commit
-  `fded811`), and its layout R18 reads 1.32% and passes the timing, routing,
-  LVS and grid items of sign-off, but has had no whole run. The README's top
-  figures are R17's, not those of the current flow.
-- `make signoff` has not been run in a fresh clone with an empty build, and
-  the release bars were applied to the slice only, so release 1.0 is not
-  made.
+  (records R18, R21). The project's check ir_spread stands in and passes.
 - The response arbiter's rotation is not fair: a non-head response can wait
   up to 512 cycles at the pins while head responses keep winning (record
   R20). It cannot starve, and the RTL is frozen.
-- Three mutants survive at the top (a 12-bit credit count's bit 9, a drain
-  counter's bit 13, and the BIST enable without a macro fault).
-- The constraint audits take 62 to 73 minutes a mode on the flat top, from
-  the audit's searches over 10 million paths, so the sign-off file doubles
-  the time-out (record R19).
+- Mutants survive that no bench case catches yet: at the top a 12-bit credit
+  count's bit 9, a drain counter's bit 13, and the BIST enable (control
+  draw); at the slice a BIST address bit, a collar's compare enable, and two
+  of the control draw.
+- The constraint audits take about an hour a mode on the flat top, from the
+  audit's searches over 10 million paths, so the sign-off file doubles the
+  time-out (record R19).
+- The slice's whole run in the clean rebuild read `N/A` for the lock, since
+  the lock was not yet visible to the clone; its release run compared it.
 - The slice is 14,884 cells against an estimate of 21,000 at the largest
   accepted window depth, and the top 31,699 against 17,000 (specification,
   section 1.1).
@@ -147,6 +149,7 @@ Everything is built by `make` from the committed files into `build/`:
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the views, the chain maps and the project's own checks |
+| `checks/port_margins.sh` | each interface's worst port slack in the flat timing of both levels, for the integration notes |
 | `make bad-cases` | the project's own checks on their bad inputs, each of which must fail |
 | `make ci` | the landing checks |
 
