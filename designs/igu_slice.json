@@ -62,7 +62,8 @@
       "+test=csr_reset",
       "+test=reset_min",
       "+test=joint_reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=port_drain"
     ],
     "timescale": "1ns/1ps",
     "seconds": 25

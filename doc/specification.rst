@@ -181,7 +181,10 @@ core reset: the bank request port registers, the bank response skid and kept
 entries, the index read address register, the read-data skid buffer, and the
 counts of responses owed on each bank port and of beats owed on the index
 port. A count rises when a request enters its port register and falls when
-its response or beat is accepted. The port stage is reset only while both
+its response or beat is accepted. A bank port can owe up to 2,048
+responses, one for each reorder slot of every slice, because a bank may
+take requests while it holds its responses, so each count of owed
+responses is 12 bits wide. The port stage is reset only while both
 ``core_rst_n`` and ``csr_rst_n`` are asserted.
 
 4 Clocks, resets and modes

@@ -70,3 +70,4 @@ The records are the following, one a section of its own.
 - R19, Constraint audit of the top and the whole runs of R16 and R17
 - R20, Findings settled: the phase mutant, the arbiter's wait, S5, R7 and R05
 - R21, Clean rebuild and the release runs
+- R22, Bench cases for the surviving mutants

@@ -1218,6 +1218,20 @@ module igu_tb;
     for (int s = 0; s < SLICES; s++)
       start(s, RESP_OKAY, resp);
     finish_streams(8'hFF, 4000);
+
+    // Walks of 8,194 to 8,197 beats whose last beat is partial, each cut
+    // short by an error in beat 5. The count of beats left to drain passes
+    // 8,194 (2 + 2^13) within the first four beats, so the last-beat decision
+    // meets the count's bit 13 while the walk is still short.
+    error_beats.delete();
+    for (int s = 0; s < SLICES; s++) begin
+      desc = make_desc(PATTERN_RANDOM, s, 64'(8193 + s % 4) * 8 + 64'(1 + s % 7), 3'd3, 15);
+      error_beats[longint'(desc.idx_base + 40'(5 * 32))] = 2'd2;
+      configure(s, desc);
+    end
+    for (int s = 0; s < SLICES; s++)
+      start(s, RESP_OKAY, resp);
+    finish_streams(8'hFF, 4000);
     error_beats.delete();
     desc = make_desc(PATTERN_RANDOM, 0, 200, 3'd3, 14);
     desc.idx_base = index_address(PATTERN_RANDOM, 3'd5, 34'h1_7FFF_FF40);
@@ -1638,6 +1652,80 @@ module igu_tb;
     check_function(70);
   endtask
 
+  // Four slices fill all their reorder slots on one bank, which takes the
+  // requests and holds the responses, so that 1,024 responses are owed on
+  // each of two ports when a core reset comes. A START written after the
+  // release is held until the drain has taken every one of them, and must
+  // then run.
+  bit drain_watch = 0;
+
+  always @(posedge core_clk)
+    if (drain_watch && idx_arvalid === 1'b1) begin
+      drain_watch = 0;
+      $display("RESULT owed drain: first index read after the reset with %0d bank responses and %0d index beats owed",
+               u_banks.owed_count(), u_idx.owed_count());
+      if (u_banks.owed_count() != 0 || u_idx.owed_count() != 0)
+        fail($sformatf("index read for slice %0d with %0d bank responses and %0d index beats still owed after a core reset",
+                       idx_arid, u_banks.owed_count(), u_idx.owed_count()));
+    end
+
+  task automatic owed_drain_round(input int first_bank, input int variant);
+    descriptor_t desc;
+    logic [31:0] status;
+    int unsigned deadline;
+    int resp;
+    bit full;
+    u_banks.hold[first_bank]     = 1;
+    u_banks.hold[first_bank + 1] = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      desc = make_desc(PATTERN_BANK, s, 300, 3'd3, variant);
+      desc.idx_base = index_address(PATTERN_BANK, 3'(first_bank + s / 4), {3'(s), 8'(variant), 23'h12_3400});
+      configure(s, desc);
+    end
+    for (int s = 0; s < SLICES; s++)
+      start(s, RESP_OKAY, resp);
+    deadline = cycle + 3000;
+    full = 0;
+    while (!full && cycle < deadline) begin
+      @(negedge core_clk);
+      full = u_banks.pending[first_bank].size() == 4 * 256 && u_banks.pending[first_bank + 1].size() == 4 * 256;
+    end
+    $display("RESULT owed drain: banks %0d and %0d owe %0d and %0d responses at the core reset",
+             first_bank, first_bank + 1, u_banks.pending[first_bank].size(), u_banks.pending[first_bank + 1].size());
+    if (!full)
+      fail($sformatf("owed drain: banks %0d and %0d did not reach 1024 owed responses each", first_bank, first_bank + 1));
+
+    core_reset_assert();
+    configure(0, make_desc(PATTERN_RANDOM, 0, 64, 3'd3, variant + 1));
+    repeat (MIN_RESET_CYCLES)
+      @(posedge core_clk);
+    release_at_csr_edge(1, 0);
+    drain_watch = 1;
+    start(0, RESP_OKAY, resp);
+    read_value(reg_addr(0, REG_STATUS), status);
+    if (status[0] != 1)
+      fail($sformatf("owed drain: STATUS %b right after a START held behind the drain, expected BUSY 1", status[2:0]));
+    u_banks.hold[first_bank]     = 0;
+    u_banks.hold[first_bank + 1] = 0;
+    finish_streams(8'h01, 4000);
+    if (drain_watch)
+      fail("owed drain: the stream started after the drain made no index read");
+    drain_watch = 0;
+  endtask
+
+  task automatic run_port_drain();
+    u_idx.latency_min = 20;
+    u_idx.latency_max = 20;
+    u_banks.set_latency(4, 4);
+    u_banks.random_order = 0;
+    for (int b = 0; b < BANKS; b += 2)
+      owed_drain_round(b, 120 + b);
+
+    // No count may stay raised: a START after one more core reset runs.
+    core_reset(MIN_RESET_CYCLES);
+    check_function(130);
+  endtask
+
   task automatic run_joint_reset();
     int unsigned deadline;
     bit reached;
@@ -1842,6 +1930,7 @@ module igu_tb;
       "reset_min":     run_reset_min();
       "joint_reset":   run_joint_reset();
       "bist":          run_bist();
+      "port_drain":    run_port_drain();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20)

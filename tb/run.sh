@@ -28,7 +28,7 @@ while [ $# -gt 0 ]; do
 done
 
 all_tests=(workload conflict_free stalls backpressure idx_latency errors
-           core_reset csr_reset reset_min joint_reset bist)
+           core_reset csr_reset reset_min joint_reset bist port_drain)
 [ ${#tests[@]} -eq 0 ] && tests=("${all_tests[@]}")
 
 period_ns=0.909

@@ -117,10 +117,15 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
 - The response arbiter's rotation is not fair: a non-head response can wait
   up to 512 cycles at the pins while head responses keep winning (record
   R20). It cannot starve, and the RTL is frozen.
-- Mutants survive that no bench case catches yet: at the top a 12-bit credit
+- Mutants that survive release 1.0's bench: at the top a 12-bit credit
   count's bit 9, a drain counter's bit 13, and the BIST enable (control
   draw); at the slice a BIST address bit, a collar's compare enable, and two
-  of the control draw.
+  of the control draw. Two bench cases added after the release catch the
+  top's first two (30 of 30, record R22), judged by the sign-off command's
+  bench, coverage, gate-level and mutants checks alone; no whole run has
+  included them yet. The BIST mutants need a planted macro fault, which the
+  sign-off's bench may not reach in to make, and the other two are argued
+  equivalent at the ports, not proved.
 - The constraint audits take about an hour a mode on the flat top, from the
   audit's searches over 10 million paths, so the sign-off file doubles the
   time-out (record R19).
@@ -145,7 +150,7 @@ Everything is built by `make` from the committed files into `build/`:
 | `make views` | the hand-off views of both levels with their manifests, `build/views/` |
 | `make chain-maps` | the chain maps of both final layouts, `doc/chain_map_*.tsv` |
 | `make pictures` | the picture above |
-| `make bench` | the eleven testbench runs |
+| `make bench` | the twelve testbench runs (eleven in release 1.0) |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the views, the chain maps and the project's own checks |
