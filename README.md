@@ -19,13 +19,14 @@ BIST controller. The unit has 24 register-file macros, three in each slice.
 
 ![Routed slice (left) and top (right), clean rebuild of commit 28cb61d (runs R16 and R18)](doc/pictures/routed.png)
 
-This is **release 1.0**, marked at the commit that adds this line. Its
-design, constraints, flow and sign-off files are those of commit `28cb61d`,
-which `make signoff` rebuilt from a fresh clone with an empty build and HOME
-(record R21). The release note, [Mullet-IGU release 1.0](doc/release_1.0.rst),
-lists its views, figures and open items. Later commits of the
-release change only documents, records, the pending row's wording, and the
-port margin report with its bad case.
+**Release 1.0** is commit `99cbbec`. Its design, constraints, flow and
+sign-off files are those of commit `28cb61d`, which `make signoff` rebuilt
+from a fresh clone with an empty build and HOME (record R21). Between the
+two, only documents, records, the pending row's wording and the port margin
+report with its bad case changed. The release note,
+[Mullet-IGU release 1.0](doc/release_1.0.rst), lists its views, figures and
+open items. The commits after the release add two bench cases (record R22),
+which no whole sign-off run has included yet.
 
 The slice is **signed off**: its whole run ends in SIGNOFF PASS, and so does
 its run with the release bars. The top ends in **SIGNOFF OPEN**, with one
