@@ -195,23 +195,42 @@ if [[ " $only " == *" views "* ]]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Port margins: one bank input's setup slack made negative in a copy of the
-# measured sessions
+# Port margins: one bank input's setup slack made negative in sessions that
+# are otherwise whole, copied from a measured run where one exists
 # ----------------------------------------------------------------------------
 if [[ " $only " == *" port_margins "* ]]; then
   margins_dir=${MARGINS_REPORT:-$BUILD/flatsta/port_margins}
   bad_margins=$bad_dir/port_margins
   rm -rf "$bad_margins"
-  if [ -s "$margins_dir/func_slow/margins.tsv" ]; then
-    cp -r "$margins_dir" "$bad_margins"
-    awk -F '\t' -v OFS='\t' '$1 == "bank" && $2 == "max" && $3 == "in" { $5 = "-5.0" } { print }' \
-      "$margins_dir/func_slow/margins.tsv" > "$bad_margins/func_slow/margins.tsv"
-    expect_fail port_margins "^negative: bank max in func slow -5.0 ps" \
-      python3 checks/port_margins.py "$bad_margins" "func shift capture mbist"
-  else
-    missed+=(port_margins)
-    echo "port_margins: no measured sessions in $margins_dir to plant the fault in"
-  fi
+  for mode in func shift capture mbist; do
+    for corner in slow fast; do
+      session=$bad_margins/${mode}_$corner
+      mkdir -p "$session"
+      if [ -s "$margins_dir/${mode}_$corner/margins.tsv" ]; then
+        cp "$margins_dir/${mode}_$corner/margins.tsv" "$session/"
+      else
+        {
+          printf 'interface\tside\tdirection\tports\tslack_ps\tstartpoint\tendpoint\n'
+          for interface in bank index elem csr tap scan resets; do
+            for side in max min; do
+              for direction in in out; do
+                [ "$interface" = resets ] && [ "$direction" = out ] && continue
+                printf '%s\t%s\t%s\t1\t50.0\tfrom\tto\n' "$interface" "$side" "$direction"
+              done
+            done
+          done
+        } > "$session/margins.tsv"
+      fi
+      echo FLAT-DONE > "$session/session.log"
+      echo 0 > "$session/status"
+      echo 1 > "$session/seconds"
+    done
+  done
+  awk -F '\t' -v OFS='\t' '$1 == "bank" && $2 == "max" && $3 == "in" { $5 = "-5.0" } { print }' \
+    "$bad_margins/func_slow/margins.tsv" > "$bad_margins/func_slow/margins.bad" &&
+    mv "$bad_margins/func_slow/margins.bad" "$bad_margins/func_slow/margins.tsv"
+  expect_fail port_margins "^negative: bank max in func slow -5.0 ps" \
+    python3 checks/port_margins.py "$bad_margins" "func shift capture mbist"
 fi
 
 echo "bad_cases: ${#missed[@]} checks passed a bad input: ${missed[*]:-none}"
