@@ -132,6 +132,9 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
   time-out (record R19).
 - The slice's whole run in the clean rebuild read `N/A` for the lock, since
   the lock was not yet visible to the clone; its release run compared it.
+- The views' manifests of the rebuild name the commit `28cb61d-dirty`,
+  because the rebuild had written the top's chain map and the run table into
+  the clone before the views were made.
 - The slice is 14,884 cells against an estimate of 21,000 at the largest
   accepted window depth, and the top 31,699 against 17,000 (specification,
   section 1.1).
