@@ -390,7 +390,7 @@ def check_slice_sources(findings):
         elif sha256(path) != digests[key]:
             findings.append(f"igu_slice: {views[key].name} differs from {path}, which the top's flow reads")
 
-    config = tomllib.loads(TOP_CONFIG.read_text())
+    config = read_config(TOP_CONFIG)
     macros = [macro for macro in config.get("macro", []) if macro.get("name") == "igu_slice"]
     if len(macros) != 1:
         raise Unreadable(f"{TOP_CONFIG}: no single [[macro]] igu_slice")
@@ -411,6 +411,19 @@ def check_slice_sources(findings):
         elif read[path] != digests[key]:
             view = "igu_top.gds" if key == "top gds" else views[key].name
             findings.append(f"igu_top: {view} differs from {path} as sign-off read it")
+
+
+def read_config(path):
+    """A sign-off file with the tables and lists of the files it includes."""
+    config = tomllib.loads(path.read_text())
+    include = config.get("include", [])
+    for name in [include] if isinstance(include, str) else include:
+        for key, value in read_config(Path(name)).items():
+            if isinstance(value, list):
+                config[key] = config.get(key, []) + value
+            elif key not in config:
+                config[key] = value
+    return config
 
 
 def main():

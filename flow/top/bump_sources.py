@@ -2,7 +2,7 @@
 # =============================================================================
 # bump_sources.py : bump feed points into the top's sign-off file
 # =============================================================================
-"""Rewrites the [power] sources of signoff/igu_top.toml from the feed points
+"""Rewrites the [power] sources of signoff/igu_top.common.toml from the feed points
 that the top's grid stage lists (bump_sources.txt): one line a bump row."""
 
 import re
