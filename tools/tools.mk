@@ -66,3 +66,15 @@ $(PLACE_EQ_DIR)/%/passed: $(PLACE_DIR)/%/$(PLACE_STAGE).v tools/equiv.sh
 
 bench-four-state:
 	tb/run.sh --sim tools/four_state_run.sh
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy (release 1.1)
+# ----------------------------------------------------------------------------
+# The script runs from the copy's root, so that it reads the patched RTL.
+ECO_SYNTH_DIR := $(BUILD)/eco/synth
+
+$(ECO_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src/patched
+	@mkdir -p $(@D)
+	cd $(BUILD)/eco/src && $(SYNTH) $(CURDIR)/tools/synth.tcl $* $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 || \
+	  { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|synth.tcl:" $(@D)/synth.log
