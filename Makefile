@@ -15,6 +15,7 @@ all: flow-place
 include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
+include eco/eco.mk
 
 # Every script that make runs finds the flow's platform, also in a shell
 # that does not set it.

@@ -14,7 +14,7 @@ LAYOUT_STAGE=${LAYOUT_STAGE:-final}
 slice_def=${LAYOUT_SLICE_DEF:-$FLOW_BUILD/igu_slice/$LAYOUT_STAGE.def}
 slice_chains=${LAYOUT_SLICE_CHAINS:-$FLOW_BUILD/igu_slice/scan_chains.tsv}
 export FLOW_BUILD LAYOUT_STAGE
-only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread ir_activity views port_margins"}
+only=${BAD_CASES:-"flat_timing clock_skew_levels slvt_share slice_utilization chain_balance ir_spread ir_activity views port_margins release_1_0"}
 
 bad_dir=$BUILD/flatsta/bad
 mkdir -p "$bad_dir"
@@ -38,6 +38,16 @@ expect_fail() {
     echo "$name: did not fail the bad input for its fault (exit $status): $(tail -n 1 "$log")"
   fi
 }
+
+# ----------------------------------------------------------------------------
+# Release 1.0's files: one recorded checksum changed
+# ----------------------------------------------------------------------------
+if [[ " $only " == *" release_1_0 "* ]]; then
+  awk '!done && /flow\/igu_top\/final.def$/ {$1 = "0" substr($1, 2); done = 1} {print}' runs/release_1_0.sha256 \
+    > "$bad_dir/release_1_0.sha256"
+  RELEASE_SUMS=$bad_dir/release_1_0.sha256 \
+    expect_fail release_1_0 "^release_1_0: FAIL, .*flow/igu_top/final.def differs" checks/release_1_0.sh
+fi
 
 # ----------------------------------------------------------------------------
 # Flat timing: core clock tightened from 909 to 700 ps

@@ -32,6 +32,10 @@ step() {
 step slice_function signoff run signoff/igu_slice.toml --only lock,design,bench,mutants --out "$log_dir/slice_function" -j 4
 step top_function   signoff run signoff/igu_top.toml   --only lock,design,bench,mutants --out "$log_dir/top_function" -j 4
 
+# Release 1.1's patched copy of the sources, and its bench
+step eco_source     make eco-src
+step eco_function   signoff run signoff/igu_top-eco.toml --only lock,design,bench --out "$log_dir/eco_function" -j 4
+
 # Slice flow to GDS, its views, and equivalence of its placed netlist
 step slice_layout   make slice-final slice-views
 step slice_equiv    make equiv-place-igu_slice

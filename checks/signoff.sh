@@ -2,10 +2,11 @@
 # ============================================================================
 # signoff.sh : rebuild both levels and run the sign-off and own checks
 # ============================================================================
-# Steps that read different results run side by side: the slice's sign-off
-# beside the top's layout, and the netlist simulations beside the top's
-# sign-off. The top's sign-off takes 8 cores and the other steps 4 each, so
-# that the machine (15 cores, 47 GB) is busy but not oversubscribed.
+# Release 1.0's levels are rebuilt, and the arbiter ECO on its routed top
+# makes release 1.1's top. Steps that read different results run side by
+# side: both levels' sign-off and the netlist simulations. The top's sign-off
+# takes 8 cores and the other steps 4 each, so that the machine (15 cores,
+# 47 GB) is busy but not oversubscribed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -61,41 +62,52 @@ verdict() {
   [ -n "$line" ] || failed+=("$1 verdict")
 }
 
-# Layout of both levels, slice first
+# Release 1.0's layout of both levels, slice first
 step synth        make synth
 step equiv        make equiv
 step slice_layout make slice-final slice-views
-
-# The slice's sign-off reads only the slice, beside the top's layout
-step_bg slice_signoff signoff run signoff/igu_slice.toml -j 4 $RECORD
 step top_layout   make top-final
 step floorplan    make floorplan-check
-wait_steps
-verdict slice_signoff
 
-# The top's sign-off, beside the chain maps and the netlist simulations,
-# which read the layout databases and netlists but no sign-off report
-step_bg top_signoff signoff run signoff/igu_top.toml -j "$SIGNOFF_JOBS" $RECORD
-step chain_maps make chain-maps
+# Release 1.1: the patched copy, its synthesis and the ECO on the routed top
+eco_top=build/flow/igu_top_eco
+step eco_source   make eco-src
+step eco_synth    make build/eco/synth/igu_top/synth.v
+step eco_layout   make eco-final
+
+# Hand-off views, before any step writes a tracked file, so that their
+# manifests name the commit that built them
+step views_files  make views-files
+step release_1_0  checks/release_1_0.sh
+
+# Both levels' sign-off side by side, beside the chain maps and the netlist
+# simulations, which read the layout databases and netlists but no sign-off
+# report
+step_bg slice_signoff signoff run signoff/igu_slice.toml -j 4 $RECORD
+step_bg top_signoff signoff run signoff/igu_top-eco.toml -j "$SIGNOFF_JOBS" $RECORD
+step chain_maps make chain-maps CHAIN_MAP_TOP_LAYOUT=$eco_top/final.odb
 for check in scan_shift_sim mbist_netlist_sim four_state_sim layout_figures; do
   if [ -x "checks/$check.sh" ]; then
-    step "$check" "checks/$check.sh"
+    step "$check" env TOP_NETLIST=$eco_top/final.v LAYOUT_TOP_DEF=$eco_top/final.def \
+      LAYOUT_TOP_CHAINS=build/flow/igu_top/scan_chains.tsv "checks/$check.sh"
   else
     failed+=("$check")
     echo "== $check: FAIL, not written yet"
   fi
 done
 wait_steps
+verdict slice_signoff
 verdict top_signoff
 
-# Hand-off views of both levels, held to what sign-off read
+# The views held to what sign-off read
 step views make views
 
 # Own checks that read the sign-off's netlists, parasitics and recorded
 # figures, side by side
-for check in clock_skew_levels flat_timing ir_spread; do
+flat="FLAT_TOP_NETLIST=build/signoff/igu_top-eco/layout/final.v FLAT_TOP_SPEF_DIR=build/signoff/igu_top-eco/parasitics"
+for check in clock_skew_levels flat_timing port_margins ir_spread; do
   if [ -x "checks/$check.sh" ]; then
-    step_bg "$check" "checks/$check.sh"
+    step_bg "$check" env $flat IR_TOP=$eco_top "checks/$check.sh"
   else
     failed+=("$check")
     echo "== $check: FAIL, not written yet"

@@ -123,7 +123,7 @@ $(TOP_RESULTS)/final.def $(TOP_RESULTS)/final.gds $(TOP_RESULTS)/final.v: $(TOP_
 
 # The top's sign-off file lists the bumps' feed points from the grid stage.
 top-bump-sources: $(TOP_RESULTS)/2_pdn.odb
-	python3 flow/top/bump_sources.py $(TOP_RESULTS)/bump_sources.txt signoff/igu_top.toml
+	python3 flow/top/bump_sources.py $(TOP_RESULTS)/bump_sources.txt signoff/igu_top.common.toml
 
 top-floorplan: $(TOP_RESULTS)/2_pdn.odb
 top-place:     $(TOP_RESULTS)/6_detail_place.odb
@@ -225,8 +225,12 @@ flow-pictures: $(SLICE_RESULTS)/final.odb $(TOP_RESULTS)/final.odb
 # Each level's views stand in a folder of their own, with a manifest, and the
 # consistency check holds them to each other and to what sign-off read. The
 # slice's abstract and timing views are the ones that the top reads.
+# The top's views are those of release 1.1, the top after the arbiter ECO.
 VIEWS_DIR          ?= $(BUILD)/views
-TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/igu_top/report.json
+VIEWS_TOP_RESULTS  ?= $(FLOW_BUILD)/igu_top_eco
+VIEWS_TOP_CONFIG   ?= signoff/igu_top-eco.toml
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/igu_top-eco/report.json
+VIEWS_TOP_ENV       = $(TOP_ENV) RESULTS_DIR=$(VIEWS_TOP_RESULTS)
 VIEW_CORNERS       := slow typical fast
 VIEW_MODES         := func shift capture mbist
 SLICE_HANDOFF      := $(VIEWS_DIR)/igu_slice
@@ -239,14 +243,17 @@ handoff_files = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_pg.v \
 SLICE_HANDOFF_FILES := $(call handoff_files,$(SLICE_HANDOFF),igu_slice)
 TOP_HANDOFF_FILES   := $(call handoff_files,$(TOP_HANDOFF),igu_top)
 
-.PHONY: views
+.PHONY: views views-files
 
-# The top's sessions run one at a time.
-.NOTPARALLEL: views $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv
+# The top's sessions run one at a time. The views are written before any
+# sign-off run, and checked against the top's sign-off report after it.
+.NOTPARALLEL: views views-files $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv
 
-views: $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv
+views-files: $(SLICE_HANDOFF)/manifest.tsv $(TOP_HANDOFF)/manifest.tsv
+
+views: views-files
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_SLICE_RESULTS=$(SLICE_RESULTS) VIEWS_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) \
-	  timeout 900 python3 checks/views_check.py
+	  VIEWS_TOP_CONFIG=$(VIEWS_TOP_CONFIG) timeout 900 python3 checks/views_check.py
 
 $(SLICE_HANDOFF)/manifest.tsv: flow/views_manifest.sh $(SLICE_HANDOFF_FILES)
 	flow/views_manifest.sh $@ $(SLICE_HANDOFF_FILES)
@@ -286,25 +293,25 @@ $(SLICE_HANDOFF)/igu_slice_pg.v: $(SLICE_HANDOFF)/igu_slice_func.sdc
 
 # Top: one session a corner for its timing view and parasitics, and one a
 # mode for its constraints
-$(TOP_HANDOFF)/igu_top.gds: $(TOP_RESULTS)/final.gds
+$(TOP_HANDOFF)/igu_top.gds: $(VIEWS_TOP_RESULTS)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/igu_top.v: $(TOP_RESULTS)/final.v
+$(TOP_HANDOFF)/igu_top.v: $(VIEWS_TOP_RESULTS)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_HANDOFF)/igu_top_%.lib $(TOP_HANDOFF)/igu_top_%.spef: flow/top/11_views.tcl $(TOP_RESULTS)/final.odb \
+$(TOP_HANDOFF)/igu_top_%.lib $(TOP_HANDOFF)/igu_top_%.spef: flow/top/11_views.tcl $(VIEWS_TOP_RESULTS)/final.odb \
                                                  $(SLICE_VIEW_FILES) $(TOP_SDC)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
-	$(TOP_ENV) FLOW_CORNER=$* VIEWS_DIR=$(@D) $(PNR) $< > $(VIEWS_LOGS)/igu_top_$*.log 2>&1
+	$(VIEWS_TOP_ENV) FLOW_CORNER=$* VIEWS_DIR=$(@D) $(PNR) $< > $(VIEWS_LOGS)/igu_top_$*.log 2>&1
 
 $(TOP_HANDOFF)/igu_top.lef: $(TOP_HANDOFF)/igu_top_slow.lib
 	@test -s $@
 
-$(TOP_HANDOFF)/igu_top_%.sdc: flow/views_mode.tcl $(TOP_RESULTS)/final.odb $(SLICE_VIEW_FILES) $(TOP_SDC)
+$(TOP_HANDOFF)/igu_top_%.sdc: flow/views_mode.tcl $(VIEWS_TOP_RESULTS)/final.odb $(SLICE_VIEW_FILES) $(TOP_SDC)
 	@mkdir -p $(@D) $(VIEWS_LOGS)
-	$(TOP_ENV) SDC_MODE=$* VIEWS_DIR=$(@D) $(PNR) $< > $(VIEWS_LOGS)/igu_top_$*.log 2>&1
+	$(VIEWS_TOP_ENV) SDC_MODE=$* VIEWS_DIR=$(@D) $(PNR) $< > $(VIEWS_LOGS)/igu_top_$*.log 2>&1
 
 $(TOP_HANDOFF)/igu_top_pg.v: $(TOP_HANDOFF)/igu_top_func.sdc
 	@test -s $@

@@ -1,0 +1,94 @@
+# =============================================================================
+# eco.mk : release 1.1, the response arbiter's change as patches and an ECO
+# =============================================================================
+# Release 1.0's sources stay as they are. The patches in eco/ are applied to
+# a copy of them under the build folder:
+#   $(ECO_SRC)  : RTL and bench patches, release 1.1's sources
+#   $(ECO_BASE) : the bench patches alone (the bench and the skid-stay watch
+#                 in the arbiter's assertion section), on release 1.0's RTL,
+#                 where the new assertions must fail
+# Each copy is a project root of its own (rtl/, tb/, macros/, constraints/,
+# design.json), and design.json in $(ECO_DIR) names the patched files from
+# the project's root, for sign-off.
+
+ECO_DIR        ?= $(BUILD)/eco
+ECO_SRC        := $(ECO_DIR)/src
+ECO_BASE       := $(ECO_DIR)/base
+ECO_RTL_PATCH  := eco/rtl_rsp_arbiter.patch
+ECO_TB_PATCH   := eco/rtl_rsp_wait_checks.patch eco/tb_rsp_wait.patch
+ECO_COPY       := rtl tb macros constraints design.json
+ECO_COPY_FILES := $(RTL_FILES) $(wildcard tb/*) $(wildcard macros/*) $(wildcard constraints/*) design.json
+
+.PHONY: eco-src eco-base eco-bench eco-base-bench
+
+eco-src:  $(ECO_SRC)/patched $(ECO_DIR)/design.json
+eco-base: $(ECO_BASE)/patched
+
+# A copy of the sources with the given patches applied; patch stops on any
+# hunk that does not apply as written.
+define eco_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(ECO_COPY) $(1)/
+	for p in $(2); do patch -p1 --forward --no-backup-if-mismatch -d $(1) < $$p || exit 1; done
+	touch $(1)/patched
+endef
+
+$(ECO_SRC)/patched: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_COPY_FILES) eco/eco.mk
+	$(call eco_copy,$(ECO_SRC),$(ECO_RTL_PATCH) $(ECO_TB_PATCH))
+
+$(ECO_BASE)/patched: $(ECO_TB_PATCH) $(ECO_COPY_FILES) eco/eco.mk
+	$(call eco_copy,$(ECO_BASE),$(ECO_TB_PATCH))
+
+# The patched design's description, with its paths from the project's root
+$(ECO_DIR)/design.json: $(ECO_SRC)/patched eco/design_json.py
+	python3 eco/design_json.py $(ECO_SRC) $@
+
+# The bench on each copy, with the bench's own script
+eco-bench: $(ECO_SRC)/patched
+	$(ECO_SRC)/tb/run.sh
+
+eco-base-bench: $(ECO_BASE)/patched
+	$(ECO_BASE)/tb/run.sh
+
+# -----------------------------------------------------------------------------
+# ECO on release 1.0's routed top
+# -----------------------------------------------------------------------------
+ECO_RESULTS   := $(FLOW_BUILD)/igu_top_eco
+ECO_NETLIST   := $(BUILD)/eco/synth/igu_top/synth.v
+ECO_REGISTERS := u_rsp_xbar.after_last_q*
+ECO_LIBERTY    = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*)) \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(SLICE_RESULTS)/igu_slice_slow.lib
+ECO_ENV        = $(TOP_ENV) RESULTS_DIR=$(ECO_RESULTS) ECO_CONES=$(ECO_RESULTS)/cones.json.tcl \
+                 ECO_START=$(TOP_RESULTS)/final.odb
+
+.PHONY: eco-final
+
+$(ECO_RESULTS)/cones.json: flow/eco/cones.py $(ECO_NETLIST) $(TOP_RESULTS)/final.odb $(SLICE_RESULTS)/igu_slice_slow.lib
+	@mkdir -p $(@D)
+	python3 flow/eco/cones.py $(ECO_NETLIST) '$(ECO_REGISTERS)' $@ --reuse $(TOP_RESULTS)/final.v $(ECO_LIBERTY) \
+	  > $(@D)/cones.log 2>&1 || { tail -n 5 $(@D)/cones.log; exit 1; }
+	@cat $(@D)/cones.log
+
+$(ECO_RESULTS)/2_route.odb: flow/eco/1_edit.tcl $(ECO_RESULTS)/cones.json $(TOP_SCRIPTS) $(ROUTER_HOOKS)
+	$(ECO_ENV) $(PNR) $< > $(@D)/1_edit.log 2>&1
+
+# The first round's layout is extracted, and the second round repairs the
+# ECO's cells on those parasitics.
+$(ECO_RESULTS)/3_round1.odb: flow/eco/3_final.tcl $(ECO_RESULTS)/2_route.odb $(ROUTER_HOOKS)
+	$(ECO_ENV) ECO_ROUTED=2_route ECO_OUT=3_round1 $(PNR) $< > $(@D)/3_round1.log 2>&1
+
+$(ECO_RESULTS)/4_repair.odb: flow/eco/4_repair.tcl $(ECO_RESULTS)/3_round1.odb
+	$(ECO_ENV) $(PNR) $< > $(@D)/4_repair.log 2>&1
+
+$(ECO_RESULTS)/final.odb: flow/eco/3_final.tcl $(ECO_RESULTS)/4_repair.odb $(ROUTER_HOOKS)
+	$(ECO_ENV) ECO_ROUTED=4_repair ECO_OUT=final $(PNR) $< > $(@D)/final.log 2>&1
+
+$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/final.v: $(ECO_RESULTS)/final.odb
+
+eco-final: $(ECO_RESULTS)/final.odb
+
+# The sign-off file's frozen table lists the cells that the ECO removed.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_RESULTS)/final.odb flow/eco/frozen_except.py
+	python3 flow/eco/frozen_except.py $(ECO_RESULTS)/1_edit_removed.txt signoff/igu_top-eco.frozen.toml
