@@ -13,7 +13,9 @@ Mullet-IGU design review
 The plan of Mullet-IGU was reviewed before design work by working concrete
 cases through it, and every fault that could be shown with a failing case was
 fixed in the Mullet-IGU specification. Findings R1 to R10 come from the first
-review and S1 to S5 from a second review of the fixed plan. Each fix is built
+review, S1 to S5 from a second review of the fixed plan, and E1 to E5 from
+the review of release 1.1's change to the response arbiter, which waits on
+an older entry's port (specification, section 6.7). Each fix is built
 as the specification describes, and each is covered by the testbench run or
 run record named. The findings are given in the following table.
 
@@ -98,6 +100,43 @@ S5  medium   With ``scan_mode`` as the test enable of The test enable is ``scan_
              the clock gates, every gate is open in   gate follows its functional enable in    with a capture cycle,
              every capture cycle, so a stuck enable   capture.                                 and the chain map's
              escapes test.                                                                     gate trace, run R17
+E1  high     A rotation that waits on any entry that  Only the entry that a port offers        review case E1 in the  open
+             a port holds locks two slices. Port 1    without a head entry, its older skid     ``port_drain`` run,
+             holds Y (slice 1, older) and R (slice    entry or its only one, counts in a       pin-wait assertion,
+             0), port 3 holds X (slice 0, older) and  slice's rotation.                        reference model
+             V (slice 1). Slice 0 waits on port 1,
+             which offers Y, and slice 1 on port 3,
+             which offers X, while banks 2 and 4 keep
+             both slices busy, so neither port frees
+             for up to about 250 cycles.
+E2  medium   An older entry of another slice ahead at The stay in a skid entry has its own     review case E2 in the  open
+             the same port adds its own wait. Port 5  target of 128 cycles, and its derivation ``port_drain`` run,
+             holds A (slice 2, older) and B (slice    counts the older entry ahead: 2W + 1 =   skid-stay assertion
+             3), and B stays about 96 cycles in its   95 cycles.
+             skid entry, above the pin-wait target of
+             64.
+E3  medium   The plan claimed that the older entry is The offer order stays. A waiting port's  review case E3 in the  open
+             offered at least one cycle in three. A   turn is derived as at most six cycles,   ``port_drain`` run,
+             skid head of another slice, the kept     and the model's search of one port finds pin-wait assertion,
+             entry and a second skid head can take    none longer.                             reference model
+             the port ahead of it for three cycles in
+             a row, and no fourth, because the kept
+             entry is filled only after ready was low
+             in the cycle before.
+E4  medium   The plan gave a skid entry's stay as the W, the most cycles in which an older     skid-stay assertion on open
+             older entry's wait plus one rotation.    entry is passed over, is 47, from eight  the directed and
+             Once it is the older entry it waits like turns of at most six cycles. The wait at random runs, reference
+             any other. With heads of its slice in    the pins is at most W and the stay in a  model
+             cycles 1 and 6 and seven ports ahead     skid entry at most 2W + 1 = 95 cycles.
+             offering, it is taken in cycle 10, above
+             one rotation of 8, and up to W with lost
+             offers.
+E5  medium   The plan did not say whether the         The starting point moves up to the       review case E5 in the  open
+             starting point moves up to the waiting   waiting port in every cycle that has     ``port_drain`` run,
+             port. If it does not, a port between     one, and stays there until the rotation  pin-wait assertion,
+             them whose older entry starts to count   serves it.                               reference model
+             later becomes the waiting port, and the
+             wait can restart.
 === ======== ======================================== ======================================== ====================== =====
 
 The state of a finding becomes closed when the run that covers it passes.

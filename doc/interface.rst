@@ -305,6 +305,17 @@ the response enters the kept entry. A response that completes its slice's
 head slot leaves on ``elem_data`` within 9 core cycles of the first edge at
 which its ``bank_rsp_valid`` is high, while ``elem_ready`` is high.
 
+Any other response waits at its port with ``bank_rsp_valid`` high and
+``bank_rsp_ready`` low for at most 47 cycles. Once accepted, it is held in a
+skid entry for at most 95 cycles, counted from the edge at which the port
+accepts it to the edge at which its slice's arbiter takes it. Both bounds hold
+on every port for any bank traffic and any ``elem_ready`` pattern, and do not
+depend on the reorder buffer's depth. They are release 1.1's. Release 1.0
+bounds the wait at the pins only through the reorder buffer's depth, by 512
+cycles in its documents, a figure that leaves out the cycles in which head
+responses of other slices take the port first. Counted with them, its bound is
+1,023 cycles (Mullet-IGU specification, section 6.7).
+
 5.4 Core reset alone
 --------------------
 

@@ -151,7 +151,7 @@ Response crossbar    ``igu_rsp_xbar``   At each bank response port, two skid ent
                                         head response, all eligible. For each slice, an 8:1 arbiter and mux on
                                         the tag's slice field that takes one response a cycle, the one for the
                                         slice's head slot first and the rest by a rotation over the bank ports
-                                        that starts after the port served last (section 6.7).
+                                        (section 6.7).
 Index port arbiter   ``igu_idx_arb``    Issues at most one single-beat read a cycle (ARID is the slice number),
                                         round robin over the slices' fetch requests, and routes each beat to its
                                         slice on a shared 256-bit bus. It holds ``idx_rready`` low while the
@@ -484,38 +484,159 @@ credits for each slice.
 ---------------------------------
 
 Each bank response port offers one entry a cycle: the kept entry, else a skid
-entry that answers its slice's head slot, else the older skid entry. Each
-slice's arbiter takes an offered head response first. Otherwise it takes the
-first offered port after the port that it served last, counting upwards and
-from port 7 to port 0, and every win, a head response's included, moves that
-starting point to the port after the winner.
+entry that answers its slice's head slot (entry 0 before entry 1), else the
+older skid entry, or the only one. A response stored beside a waiting entry
+is written into the free skid entry, and the older-entry flag keeps pointing
+at the entry already there, so an entry that has become the older entry stays
+so until it leaves. Each slice's arbiter takes an offered head response in the
+cycle in which it is offered. A slice has one head slot, so a head response
+offered at a port always leaves in that cycle.
 
-A response that is offered in every cycle and does not answer its slice's head
-slot is taken within eight cycles while its slice has no head response,
-because the rotation serves each other port at most once before it. A head
-response restarts the rotation after its own port. The next head response of
-the slice can be taken five cycles after the last one at the earliest (output
-register, slice input register, valid bit, head read and slice head register,
-then the top's copy of the head slot). When they come that often, the rotation
-serves four ports between them, and a response five or more ports after the
-head's port is passed over each time, so its wait is bounded by the reorder
-buffer instead. In every cycle in which it loses, its slice takes a response
-for another slot, and the head cannot pass its slot, so those slots lie among
-the 255 before it and the 255 after it. An offered response therefore loses in
-at most 2 x 255 = 510 cycles.
+The other responses go by a rotation over the ports, which in release 1.1
+waits for its slice's entry. A port counts in a slice's rotation while the
+entry that it offers without a head entry, its older skid entry or its only
+one, belongs to that slice. The first counted port from the starting point
+upwards, wrapping from port 7 to port 0, is the slice's waiting port. In every
+cycle that has a waiting port, the starting point moves up to it, and in the
+cycle in which the rotation takes the waiting port's entry it moves to the
+next port. A head win, or a win at another port, leaves it at the waiting
+port, and with no counted port it stays where it is. In a cycle without a head
+response the slice takes the first port from the starting point that offers
+it an entry, so it still takes one response a cycle while its waiting port
+offers another. That port is the waiting port itself whenever the waiting port
+offers the slice's entry, because a port that offers a slice an entry that is
+not a head response counts in that slice's rotation. Only the older entry
+counts, so that no slice waits on a port whose offer belongs to another
+slice. Two slices whose older entries stand at each other's ports would
+otherwise wait on each other (design review, E1). Because the starting point
+stays at the waiting port, a port before it that starts to count later cannot
+take its place (design review, E5).
 
-A response waits at the pins with ``bank_rsp_ready`` low only while both skid
-entries of its port are full. If it answers its slice's head slot it enters
-the kept entry (section 5). Otherwise the kept entry empties within a cycle,
-the port offers its older skid entry in every later cycle, that entry loses
-in at most 510 cycles, and ``bank_rsp_ready`` rises in the cycle after it is
-taken. A response therefore waits at most 1 + 510 + 1 = 512 cycles at the
-pins, and the testbench asserts this bound on every port. While its slice's
-head response is held back and no other slice uses the port, the older entry
-loses to at most seven other ports, so a response waits at most 7 + 1 = 8
-cycles, which the testbench asserts in its rotation case. A skid entry can
-wait longer, because head responses of other slices in the kept or the other
-skid entry take the port first.
+In release 1.0 the rotation starts after the port that the slice served last,
+and every win, a head response's included, moves the starting point. When the
+slice's head responses come every five cycles, a response five or more ports
+after the head's port is passed over each time, so its wait is bounded only
+through the reorder buffer. Each cycle in which it is offered and loses takes
+a response for another slot of its slice, of which there are at most 2 x 255
+= 510, because the head cannot pass its slot. Release 1.0's documents bound
+the wait at the pins by 1 + 510 + 1 = 512 cycles, counting these cycles
+alone. The cycles in which heads of other slices take the port first (step 1
+below) come on top. The reference model's search of one port finds at most
+one of them for each offered cycle and three more, so release 1.0 bounds the
+wait at the pins by 2 x 510 + 3 = 1,023 cycles (step 4).
+
+Release 1.1 changes only the next state of the starting point, which chooses
+among responses that are not head responses. The ports offer the same entries
+in the same cycles as in release 1.0, and an offered head response is still
+taken in the cycle in which it is offered, so the 9-cycle bound of section 5
+and both paths of its latency table hold unchanged.
+
+The bounds of release 1.1 hold for any bank traffic and any ``elem_ready``
+pattern, and they do not depend on the reorder buffer's depth. They follow
+one slice s and one of its responses at port P. W is the largest number of
+cycles in which an entry is the older entry of its port, or its only one, and
+is not taken. The derivation is made in the following steps.
+
+1. The older entry is left out of its port's offer only when the port offers a
+   head response instead, the kept entry or the other skid entry, which leaves
+   in the same cycle. A skid head cannot be offered in two cycles in a row.
+   The ready register is set from the room that a cycle leaves, so while both
+   skid entries are full, ``bank_rsp_ready`` is high only to fill the kept
+   entry, and the skid entry that a head leaves is filled in the next cycle at
+   the earliest and offered in the one after. The kept entry is offered at
+   most every third cycle. Its fill rule needs the sample register to have
+   seen the response waiting with ready low, and ready low again in the cycle
+   before the fill, so a fill in cycle c, which has ready high, leaves the
+   sample register empty in c + 1, and the next fill is in c + 3 at the
+   earliest. The longest run of lost cycles is therefore a skid head, the kept
+   entry and a second skid head, in cycles n + 1 to n + 3 (design review, E3).
+   After it the port holds the older entry alone, with ready high and the kept
+   entry's mode off.
+
+2. A waiting port's turn, from the first cycle in which it is the waiting port
+   to the cycle in which the rotation takes its entry or it stops counting,
+   lasts at most six cycles. Let x be the first cycle of the turn in which the
+   port offers the older entry, at most three cycles after the turn begins. If
+   slice s wins no head response in x, the rotation takes the entry in x.
+   Otherwise, whether that head win took this entry or one at another port, s
+   wins its next head response in x + 5 at the earliest (output register,
+   slice input register, valid bit, head read and slice head register, then
+   the top's copy of the head slot), and the port's older entry is taken at
+   its next offer. A run of two or three lost cycles before x has a skid head
+   leave in x - 1 or x - 2, which leaves ready high with the kept entry's mode
+   off in the cycle after. The kept entry then cannot be filled before ready
+   has been low for two cycles, and the one skid entry stored meanwhile sets
+   ready low, so at most one more cycle is lost after x. After a run of one
+   lost cycle or none, at most three are lost after x. The turn is therefore
+   at most 3 + 1 + 1 + 1 or 1 + 1 + 3 + 1 = 6 cycles.
+
+3. The starting point moves only up to the waiting port, and past it only when
+   the rotation serves it. From the cycle in which an entry becomes the older
+   entry of P, the waiting ports of its slice therefore follow each other in
+   port order up to P, each at most once, and at most seven of them come
+   before P. With at most eight turns of at most six cycles, an older entry is
+   taken within 48 cycles of becoming the older entry, so W = 47.
+
+4. A response waits at the pins with ``bank_rsp_ready`` low only while both
+   skid entries of its port are full. If it answers its slice's head slot, it
+   enters the kept entry two cycles later (section 5). Otherwise, when it
+   starts to wait in cycle m, the older entry was already in place in m - 1,
+   because the other skid entry can only have been filled while there was
+   room beside it. The older entry is taken by cycle m - 1 + W, and ready rises
+   in the next cycle, so the response waits at most W = 47 cycles.
+
+5. A response is held in a skid entry from the edge at which it is accepted to
+   the edge at which it enters its slice's output register. If it is stored as
+   the only entry, it is at once the older entry and is held for at most W + 1
+   cycles. Otherwise the older entry beside it, which can belong to another
+   slice (design review, E2), was already the older entry in the cycle of the
+   store and is taken at most W cycles later. The response is then the older
+   entry for at most W + 1 cycles, so it is held for at most 2W + 1 = 95
+   cycles.
+
+The longest turn of a waiting port (step 2) is given in the following table,
+with its cycles numbered from the start of the turn.
+
+===== ================================ ==========================================
+Cycle Port offers                      Because
+===== ================================ ==========================================
+1     Skid head of another slice       That slice's head slot reached it
+2     Kept entry, another slice's head Filled in cycle 1 from a response that
+                                       waited with ready low in the two cycles
+                                       before
+3     Skid head of another slice       Stored in cycle 2, into the room left in
+                                       cycle 1
+4     Older entry, not taken           Slice s wins a head response at another
+                                       port
+5     Skid head of another slice       Stored in cycle 4
+6     Older entry, taken               Slice s wins no head response before
+                                       cycle 9
+===== ================================ ==========================================
+
+The response arbitration model (Mullet-IGU reference models, section 4)
+searches one port over every input, with heads of other slices in any cycle
+and heads of slice s at the rate above. It finds no run of more than three
+lost cycles and no turn longer than six cycles, and eight turns in a row, with
+the head wins of slice s among them, take at most 48 cycles. For an older
+entry that is taken within d cycles of becoming the older entry, it finds a
+wait at the pins of at most d - 1 cycles and a stay in a skid entry of at most
+2d - 1 cycles, as steps 4 and 5 give. With its slice's head response held back
+and no other slice at the ports, no cycle is lost and every turn lasts one
+cycle, so W is 7 and a response waits at most 7 cycles at the pins.
+
+The bounds are given in the following table, against the targets of release
+1.1.
+
+================================================ =========== ====== ================
+Figure                                           Release 1.1 Target Release 1.0
+================================================ =========== ====== ================
+Cycles in which an older entry is passed over, W 47                 1,023
+Wait at the pins, ``bank_rsp_valid`` high and    47          64     1,023 (512 in
+``bank_rsp_ready`` low                                              its documents)
+Stay in a skid entry, acceptance to the slice's  95          128    not stated
+output register
+Head response, west pins to east edge            9           9      9
+================================================ =========== ====== ================
 
 7 Floorplan
 ===========

@@ -242,5 +242,133 @@ class ResponseArbitration(unittest.TestCase):
         self.assertLessEqual(igu_rsp_arb.bypass_wait(5, 102), igu_rsp_arb.offered_wait_bound() + 1)
 
 
+# ============================================================================
+# Response arbitration, release 1.1
+# ============================================================================
+
+class KeptWithoutSample(igu_rsp_arb.BankPort):
+    """A port that fills its kept entry for a head seen at the pins with ready
+    high as well, so that a later response that is no head can enter it."""
+
+    def head_waits(self, kept, is_head):
+        return self.sampled is not None and kept is None and is_head(self.sampled)
+
+
+def drive(crossbar, queues, heads, cycles):
+    """Runs the crossbar with each port presenting its queue in order, and
+    returns the cycle in which each response was taken."""
+    taken_in = {}
+    for cycle in range(cycles):
+        pins = [queue[0] if queue else None for queue in queues]
+        ready, taken = crossbar.step(pins, heads)
+        for b, queue in enumerate(queues):
+            if queue and ready[b]:
+                queue.pop(0)
+        for response in taken:
+            if response is not None:
+                taken_in[response] = cycle
+    return taken_in
+
+
+class ResponseArbitrationRelease11(unittest.TestCase):
+
+    def test_rotation_waits_on_its_port(self):
+        arbiter = igu_rsp_arb.WaitingArbiter()
+        self.assertEqual(arbiter.pick({5}, counted={3, 5}), 5)
+        self.assertEqual(arbiter.start, 3)
+        self.assertEqual(arbiter.pick({5}, counted={3, 5}), 5)
+        self.assertEqual(arbiter.start, 3)
+        self.assertEqual(arbiter.pick({3, 5}, counted={3, 5}), 3)
+        self.assertEqual(arbiter.start, 4)
+        self.assertEqual(arbiter.pick({5}, counted={5}), 5)
+        self.assertEqual(arbiter.start, 6)
+
+    def test_head_win_leaves_start(self):
+        arbiter = igu_rsp_arb.WaitingArbiter()
+        arbiter.start = 6
+        self.assertEqual(arbiter.pick({1, 2}, head=2, counted={1}), 2)
+        self.assertEqual(arbiter.start, 1)
+        self.assertEqual(arbiter.pick({1, 2}, head=2, counted=set()), 2)
+        self.assertEqual(arbiter.start, 1)
+        release_1_0 = igu_rsp_arb.SliceArbiter()
+        release_1_0.pick({1, 2}, head=2)
+        self.assertEqual(release_1_0.start, 3)
+
+    def test_later_port_does_not_take_the_place(self):
+        # Review E5: port 2 starts to count while port 5 waits.
+        arbiter = igu_rsp_arb.WaitingArbiter()
+        arbiter.pick(set(), counted={5})
+        self.assertEqual(arbiter.start, 5)
+        self.assertEqual(arbiter.pick({2}, counted={2, 5}), 2)
+        self.assertEqual(arbiter.start, 5)
+        self.assertEqual(arbiter.pick({2, 5}, counted={2, 5}), 5)
+        self.assertEqual(arbiter.start, 6)
+
+    def test_far_port_reached_between_heads(self):
+        # Review E4: heads at cycles 1 and 6, seven ports ahead offering.
+        for distance in range(1, 9):
+            wait = igu_rsp_arb.bypass_wait(distance, 100, release="1.1", start=1)
+            self.assertLessEqual(wait, 10)
+        self.assertEqual(igu_rsp_arb.bypass_wait(1, 100, release="1.1", start=1), 10)
+        self.assertGreater(igu_rsp_arb.bypass_wait(5, 100, release="1.0"), 500)
+
+    def test_crossed_older_entries_do_not_lock(self):
+        # Review E1: ports 1 and 3 hold the older entry of one slice and a
+        # younger entry of the other, while banks 2 and 4 keep both busy.
+        Response = igu_rsp_arb.Response
+        crossbar = igu_rsp_arb.Crossbar("1.1")
+        older_y, younger_r = Response(1, 10), Response(0, 20)
+        older_x, younger_v = Response(0, 21), Response(1, 11)
+        crossbar.ports[1].skid = [older_y, younger_r]
+        crossbar.ports[3].skid = [older_x, younger_v]
+        crossbar.ports[2].skid = [Response(0, 98), Response(0, 99)]
+        crossbar.ports[4].skid = [Response(1, 98), Response(1, 99)]
+        crossbar.arbiters[0].start = 1
+        crossbar.arbiters[1].start = 3
+        queues = [[] for _ in range(igu_rsp_arb.PORTS)]
+        queues[2] = [Response(0, 100 + k) for k in range(100)]
+        queues[4] = [Response(1, 100 + k) for k in range(100)]
+        taken_in = drive(crossbar, queues, [0] * igu_rsp_arb.SLICES, 100)
+        self.assertLessEqual(taken_in[older_x], 2)
+        self.assertLessEqual(taken_in[older_y], 2)
+        self.assertLessEqual(max(taken_in[younger_r], taken_in[younger_v]), 4)
+
+    def test_port_search(self):
+        search = igu_rsp_arb.search_port()
+        self.assertEqual(search.missed, 3)
+        self.assertEqual(search.waiting_port, 6)
+        self.assertEqual(search.chain, [6 * k for k in range(1, igu_rsp_arb.PORTS + 1)])
+        bounds = igu_rsp_arb.wait_bounds(missed=search.missed)
+        self.assertEqual(bounds.waiting_port, search.waiting_port)
+        self.assertEqual(bounds.older_wait, search.chain[-1] - 1)
+        self.assertEqual((bounds.older_wait, bounds.pin_wait, bounds.skid_stay), (47, 47, 95))
+
+    def test_lost_cycles_per_offer(self):
+        # Release 1.0's bound: 510 offers passed over, as many lost cycles
+        # and three more.
+        self.assertEqual(igu_rsp_arb.search_lost_margin(), 3)
+
+    def test_port_search_fails_on_a_bad_port(self):
+        with self.assertRaises(RuntimeError):
+            igu_rsp_arb.search_port(1, KeptWithoutSample)
+
+    def test_pin_and_skid_from_older_wait(self):
+        for deadline in (3, 6, 9):
+            with self.subTest(deadline=deadline):
+                self.assertEqual(igu_rsp_arb.search_port_relation(deadline), (deadline - 1, 2 * deadline - 1))
+
+    def test_head_rate_needed(self):
+        with self.assertRaises(ValueError):
+            igu_rsp_arb.wait_bounds(head_loop=4)
+
+    def test_random_traffic_within_bounds(self):
+        bounds = igu_rsp_arb.wait_bounds()
+        found = igu_rsp_arb.random_search("1.1", 4000, seed=5)
+        self.assertGreater(found.responses, 15000)
+        self.assertLessEqual(found.pin_wait, bounds.pin_wait)
+        self.assertLessEqual(found.skid_stay, bounds.skid_stay)
+        self.assertLessEqual(found.older_passed, bounds.older_wait)
+
+
 if __name__ == "__main__":
     unittest.main()
