@@ -17,23 +17,15 @@ rm -f "$out"/*.log "$out"/*.tsv "$out"/summary.txt
 # Inputs
 # ----------------------------------------------------------------------------
 bench_files=(tb/igu_tb_pkg.sv tb/igu_tap_driver.sv tb/igu_mbist_tb.sv)
-need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" tb/igu_macro_fault.sv tb/igu_tb.f "${bench_files[@]}"
+need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" design.json tb/igu_tb.f "${bench_files[@]}"
 [ -x "$SIMULATOR_RUN" ] || missing+=("$SIMULATOR_RUN")
 cell_model_list "$out/cells"
 stop_if_missing "$name" "$out"
 
-# The macro model under another name, behind the wrapper that can hold one
-# read-data bit
-sed 's/^module fakeregfile_128x64 (/module fakeregfile_128x64_core (/' "$MACRO_MODEL" > "$out/fakeregfile_128x64_core.v"
-if ! grep -q "^module fakeregfile_128x64_core (" "$out/fakeregfile_128x64_core.v"; then
-  echo "$name FAIL: no module fakeregfile_128x64 in $MACRO_MODEL" | tee "$out/summary.txt"
-  exit 1
-fi
-
+# The macro model holds the stuck bit itself when +macro_fault names its macro
 {
   cat "$out/cells/cells.f"
-  echo "$out/fakeregfile_128x64_core.v"
-  echo tb/igu_macro_fault.sv
+  echo "$MACRO_MODEL"
   echo "$SLICE_NETLIST"
   echo "$TOP_NETLIST"
   printf '%s\n' "${bench_files[@]}"
@@ -97,11 +89,19 @@ fi
 # ----------------------------------------------------------------------------
 # The testbench's own BIST run
 # ----------------------------------------------------------------------------
+# The sign-off's bist run, with its planted fault
 start=$SECONDS
-"$SIMULATOR_RUN" "$out/bench.f" igu_tb 1 +test=bist +period_ns=0.909 > "$out/bench_bist.log" 2>&1
-status=$?
+read -r -a bist_plusargs <<< "$(sed -n 's/^ *"\(+test=bist[^"]*\)",*$/\1/p' design.json)"
+if [ ${#bist_plusargs[@]} -eq 0 ]; then
+  echo "no bist run in design.json" > "$out/bench_bist.log"
+  status=1
+else
+  "$SIMULATOR_RUN" "$out/bench.f" igu_tb 1 "${bist_plusargs[@]}" +period_ns=0.909 > "$out/bench_bist.log" 2>&1
+  status=$?
+fi
 verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/bench_bist.log" | tail -n 1)
-figures+=("bench run bist ${verdict:-no verdict}, $((SECONDS - start)) s")
+named=$(sed -n 's/^RESULT BIST with .*failing macros //p' "$out/bench_bist.log")
+figures+=("bench run ${bist_plusargs[*]} ${verdict:-no verdict}, failing macros ${named:-not read}, $((SECONDS - start)) s")
 if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ]; then
   failed=1
   grep -m 5 "CHECK FAILED\|error" "$out/bench_bist.log"

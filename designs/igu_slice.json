@@ -62,7 +62,7 @@
       "+test=csr_reset",
       "+test=reset_min",
       "+test=joint_reset",
-      "+test=bist",
+      "+test=bist +macro_fault=2,13,21 +macro_fault_cycles=8000",
       "+test=port_drain"
     ],
     "timescale": "1ns/1ps",

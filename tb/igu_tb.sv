@@ -1778,6 +1778,36 @@ module igu_tb;
     status = out[25:0];
   endtask
 
+  function automatic logic [23:0] macro_mask(input string text);
+    logic [23:0] mask;
+    int          value;
+    bit          digits;
+    mask = '0;
+    value = 0;
+    digits = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k < text.len() && text.getc(k) >= "0" && text.getc(k) <= "9") begin
+        value = 10 * value + (text.getc(k) - "0");
+        digits = 1;
+      end else begin
+        if (digits && value < 24)
+          mask[value] = 1'b1;
+        value = 0;
+        digits = 0;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic string macro_list(input logic [23:0] mask);
+    string kinds [3] = '{"index queue", "even reorder", "odd reorder"};
+    string text = "";
+    for (int m = 0; m < 24; m++)
+      if (mask[m])
+        text = {text, text == "" ? "" : ", ", $sformatf("%0d (slice %0d %s)", m, m / 3, kinds[m % 3])};
+    return text == "" ? "none" : text;
+  endfunction
+
   // March C- makes ten passes over 128 words for each of two backgrounds, at
   // one command a core cycle, so a run takes 2560 core cycles. DONE must show
   // within 200 more (start synchronizer, command pipeline, flush and status
@@ -1830,6 +1860,18 @@ module igu_tb;
     int          polls;
     int          resp;
     bit          saw_running;
+    string       fault_text;
+    int          fault_cycles;
+    logic [23:0] fault_mask;
+
+    // Planted macro faults
+    fault_text = "";
+    fault_cycles = 0;
+    void'($value$plusargs("macro_fault=%s", fault_text));
+    void'($value$plusargs("macro_fault_cycles=%d", fault_cycles));
+    fault_mask = macro_mask(fault_text);
+    if (fault_mask != 0 && fault_cycles <= 0)
+      fail("+macro_fault needs +macro_fault_cycles, or the clean BIST run fails too");
 
     // Identification and bypass
     u_tap.idle(2);
@@ -1853,17 +1895,33 @@ module igu_tb;
     u_tap.shift_dr_paused(32, 11, 3, 64'h0, out);
     if (out[31:0] != IDCODE_VALUE)
       fail($sformatf("IDCODE shifted through Pause-DR reads %h", out[31:0]));
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    u_tap.shift_dr(2, 64'h0, out);
+    if (out[1:0] != 2'b00)
+      fail($sformatf("MBIST_STATUS DONE RUNNING %b before any run", {out[0], out[1]}));
 
-    // MBIST_START is ignored while a slice is busy
+    // Timed BIST run, which must name the faulty macros. Only the TAP and the
+    // BIST run before the fault is lifted, so its cycle count is fixed.
+    timed_bist();
+    if (fault_mask != 0 && fault_cycles > 0 && cycle >= fault_cycles)
+      fail($sformatf("BIST DONE seen in cycle %0d, after the fault was lifted in cycle %0d", cycle, fault_cycles));
+    while (cycle <= fault_cycles)
+      @(posedge core_clk);
+
+    // MBIST_START is ignored while a slice is busy, and the status stays
     launch(2, make_desc(PATTERN_RANDOM, 2, 3000, 3'd3, 90));
     u_tap.shift_ir(IR_MBIST_START, captured);
     u_tap.shift_dr(1, 64'h1, out);
     read_mbist_status(status);
-    if (status[1:0] != 2'b00)
+    $display("RESULT BIST with faulty macros %s: status %b, failing macros %s",
+             macro_list(fault_mask), status, macro_list(status[25:2]));
+    if (status[1:0] != 2'b01)
       fail($sformatf("MBIST_START while a slice is busy was not ignored: status %b", status[1:0]));
+    if (status[25:2] != fault_mask)
+      fail($sformatf("BIST failing macros %s, expected %s", macro_list(status[25:2]), macro_list(fault_mask)));
     finish_streams(8'h04, 8000);
 
-    // BIST run, with a START refused while it runs
+    // Clean BIST run, with a START refused while it runs
     u_tap.shift_ir(IR_MBIST_START, captured);
     u_tap.shift_dr(1, 64'h1, out);
     saw_running = 0;
@@ -1881,6 +1939,8 @@ module igu_tb;
         break;
     end
     $display("RESULT BIST status %b after %0d polls", status, polls);
+    $display("RESULT BIST clean: %0d of 24 macros pass, failing macros %s",
+             24 - $countones(status[25:2]), macro_list(status[25:2]));
     if (!status[0])
       fail("BIST did not finish");
     if (status[1])
@@ -1891,7 +1951,6 @@ module igu_tb;
       fail($sformatf("BIST FAIL bits %b", status[25:2]));
     expect_quiet(50);
     check_function(92);
-    timed_bist();
   endtask
 
   // ==========================================================================

@@ -64,8 +64,12 @@ total_start=$(date +%s.%N)
 for test in "${tests[@]}"; do
   log="$out/logs/$test.log"
   start=$(date +%s.%N)
+  # The bist run plants a stuck bit in three macros until cycle 8000, as
+  # the sign-off's does.
+  plusargs=(+test="$test")
+  [ "$test" = bist ] && plusargs+=(+macro_fault=2,13,21 +macro_fault_cycles=8000)
   if [ -z "$simulator" ]; then
-    "$out/obj/igu_tb" +test="$test" +seed="$seed" +period_ns=$period_ns > "$log" 2>&1
+    "$out/obj/igu_tb" "${plusargs[@]}" +seed="$seed" +period_ns=$period_ns > "$log" 2>&1
   else
     "$simulator" "$out/files.f" "$test" "$seed" "$period_ns" > "$log" 2>&1
   fi
