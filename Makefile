@@ -54,6 +54,8 @@ bad-cases:
 	tests/cases/scan_shift_bad/run.sh
 	tests/cases/mbist_fault_missing/run.sh
 	tests/cases/four_state_x_output/run.sh
+	@mkdir -p $(BUILD)/mutant_proof
+	$(MAKE) mutant-proof-bad
 
 clean:
 	rm -rf $(BUILD)/*

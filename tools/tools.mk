@@ -78,3 +78,31 @@ $(ECO_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src/patched
 	cd $(BUILD)/eco/src && $(SYNTH) $(CURDIR)/tools/synth.tcl $* $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 || \
 	  { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|synth.tcl:" $(@D)/synth.log
+
+# ----------------------------------------------------------------------------
+# Equivalence of surviving mutants with the RTL
+# ----------------------------------------------------------------------------
+# Each description names a mutant and the level at whose ports it is
+# proved. The mutated copy goes beside the result.
+MUTANT_CASES     := $(wildcard tests/cases/mutant_proof/*.txt)
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proof
+
+.PHONY: mutant-proof
+
+mutant-proof: $(patsubst tests/cases/mutant_proof/%.txt,$(MUTANT_PROOF_DIR)/%/passed,$(MUTANT_CASES))
+
+$(MUTANT_PROOF_DIR)/%/passed: tests/cases/mutant_proof/%.txt tools/mutant_proof.sh $(RTL_FILES)
+	SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/mutant_proof.sh $< $(@D)
+
+# Each bad description must fail its proof.
+.PHONY: mutant-proof-bad
+
+mutant-proof-bad:
+	@for case in tests/cases/mutant_proof_bad/*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  if SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/mutant_proof.sh $$case $(MUTANT_PROOF_DIR)/bad/$$name > $(MUTANT_PROOF_DIR)/bad_$$name.log 2>&1; then \
+	    echo "mutant proof passed the bad case $$name"; exit 1; \
+	  else \
+	    echo "mutant proof failed the bad case $$name, as it must: $$(tail -n 1 $(MUTANT_PROOF_DIR)/bad_$$name.log)"; \
+	  fi; \
+	done
