@@ -103,11 +103,12 @@ verdict top_signoff
 step views make views
 
 # Own checks that read the sign-off's netlists, parasitics and recorded
-# figures, side by side
+# figures, side by side. The ECO keeps release 1.0's grid, so its feed points
+# are those of release 1.0's grid stage.
 flat="FLAT_TOP_NETLIST=build/signoff/igu_top-eco/layout/final.v FLAT_TOP_SPEF_DIR=build/signoff/igu_top-eco/parasitics"
 for check in clock_skew_levels flat_timing port_margins ir_spread; do
   if [ -x "checks/$check.sh" ]; then
-    step_bg "$check" env $flat IR_TOP=$eco_top "checks/$check.sh"
+    step_bg "$check" env $flat IR_TOP=$eco_top IR_SOURCES=build/flow/igu_top/bump_sources.txt "checks/$check.sh"
   else
     failed+=("$check")
     echo "== $check: FAIL, not written yet"

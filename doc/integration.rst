@@ -381,13 +381,16 @@ Static drop, sign-off check         3.72% VDD, 2.96% VSS against The check feeds
                                     1.6% (R18)                   centre, as its own output shows. The
                                                                  project's own check stands in and reads
                                                                  1.32% VDD, 1.04% VSS.
-Response arbiter                    up to 512 cycles at the pins A head response restarts the rotation after
-                                                                 its own port, so a non-head response can be
-                                                                 passed over until it becomes its slice's
-                                                                 head. The RTL is frozen.
-Mutants                             2 of 30 and 1 of 20 control  At the top a credit count's bit 9, a drain
-                                    survive at the top, 2 and 2  counter's bit 13 and the BIST enable; at the
-                                    at the slice                 slice a BIST address bit, a collar's compare
-                                                                 enable and two of the control draw. No bench
-                                                                 case reaches them yet.
+Response arbiter, release 1.0       up to 1,023 cycles at the    A head response restarts the rotation after
+                                    pins (its documents gave     its own port, so a non-head response can be
+                                    512)                         passed over until it becomes its slice's
+                                                                 head. Release 1.1 bounds the wait at the
+                                                                 pins by 47 cycles and the stay in a skid
+                                                                 entry by 95 (specification, section 6.7).
+Mutants                             With release 1.0's bench, 2  At the top a credit count's bit 9, a drain
+                                    of 30 and 1 of 20 control    counter's bit 13 and the BIST enable; at the
+                                    survive at the top, 2 and 2  slice a BIST address bit, a collar's compare
+                                    at the slice                 enable and two of the control draw. Later
+                                                                 bench cases catch all at the top and all
+                                                                 but two at the slice (records R22, R23).
 =================================== ============================ =============================================

@@ -71,3 +71,4 @@ The records are the following, one a section of its own.
 - R20, Findings settled: the phase mutant, the arbiter's wait, S5, R7 and R05
 - R21, Clean rebuild and the release runs
 - R22, Bench cases for the surviving mutants
+- R23, Response arbiter change by ECO on the routed top

@@ -34,3 +34,22 @@ igu_top,setup_slack_ns,0.018
 igu_top,synth_cells,31699
 igu_top,timed_endpoints,118651
 igu_top,wire_length_um,1.00767e+06
+igu_top-eco,bench_conflict_free_elements_per_cycle,8
+igu_top-eco,bench_cycles,4198
+igu_top-eco,bench_measure_end_ns,2708
+igu_top-eco,bench_measure_start_ns,890
+igu_top-eco,bench_random_elements_per_cycle,7.39
+igu_top-eco,bench_rsp_pin_wait,0
+igu_top-eco,cell_area_um2,9952.73
+igu_top-eco,core_area_um2,105650
+igu_top-eco,die_area_um2,107313
+igu_top-eco,excepted_endpoints,416
+igu_top-eco,exceptions,13
+igu_top-eco,hold_slack_ns,0.007037
+igu_top-eco,max_delays_ns,10.909
+igu_top-eco,period_ns,0.909
+igu_top-eco,power_mw,304.822
+igu_top-eco,setup_slack_ns,0.016805
+igu_top-eco,synth_cells,32367
+igu_top-eco,timed_endpoints,118651
+igu_top-eco,wire_length_um,1.02045e+06

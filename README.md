@@ -28,6 +28,21 @@ report with its bad case changed. The release note,
 open items. The commits after the release add two bench cases (record R22),
 which no whole sign-off run has included yet.
 
+**Release 1.1** is in progress and not yet released. It bounds the wait of
+a bank response that does not answer its slice's head slot: at most 47
+cycles at the pins and 95 in a skid entry, derived in the specification
+(section 6.7), against 1,023 in release 1.0. The change is confined to the
+response arbiter's starting point, and it reaches the layout as a functional
+ECO on release 1.0's routed top (record R23). The slice and release 1.0's
+databases are unchanged, and `make signoff` rebuilds release 1.0 before it
+applies the ECO. The ECO top's whole sign-off run (R23, on the layout and
+sources of commit `37e52db`) passes every check but two: the IR check,
+with the same fault of the check as release 1.0's top, and the skid-stay
+goal, which no run can measure. It ends in SIGNOFF FAIL rather than OPEN,
+because the IR row of the pending list named only `igu_top`; a row for
+`igu_top-eco` has been added since and not yet run. No clean rebuild
+of release 1.1 has been run yet, so release 1.1 is not marked.
+
 The slice is **signed off**: its whole run ends in SIGNOFF PASS, and so does
 its run with the release bars. The top ends in **SIGNOFF OPEN**, with one
 open item: the IR check, a fault of the check shown from its own output
@@ -74,6 +89,27 @@ estimate.
 | Power at the workload | | 33.4 mW | 304.4 mW, of which 267.0 mW in the slices | R21 |
 | Cells | about 21,000 and 17,000 | 14,884 synthesized | 31,699 synthesized | R10 |
 
+The ECO top of release 1.1 against the same targets is given below, from
+its whole sign-off run and the project's own checks on its layout (record
+R23). Every other figure of the table above is release 1.0's.
+
+| Target | Limit | Top after the ECO (R23) |
+|---|---|---|
+| Setup, all four modes, SS | met | +16.8 ps, sign-off (release 1.0: +18.0) |
+| Hold, all four modes and corners | met | +7.0 ps (FF), sign-off (release 1.0: +7.3) |
+| Route faults, LVS, DRC, slew, capacitance | none, met | 0 routing faults, LVS clean, DRC clean, electrical met |
+| Layout kept from release 1.0 (frozen ports, pins, pin order, outline, placement, clock tree) | unchanged | unchanged; 1,156 cells added, 140 removed and listed, 0 resized, 0 moved, 3,959 nets rerouted |
+| Equivalence with the patched synthesis, and with the patched RTL | pass | pass, pass |
+| Wait at the pins, non-head response | at most 64 cycles, asserted | derived 47; longest seen 9 (`FIGURE rsp_pin_wait`) |
+| Stay in a skid entry | at most 128 cycles, asserted | derived 95; asserted in the RTL's watch, not printed (open) |
+| Head response, west pins to east edge | at most 9 cycles | asserted as before |
+| Conflict-free and random throughput | 8.0, and within 1% of 7.39 | 8.00, 7.39 |
+| Static IR drop | 1.6% top | sign-off 3.72% VDD, 2.96% VSS (fault of the check); own check IR_SPREAD |
+| Clock skew across the levels | within 45.5 ps of the mean | 30.7 ps slow, 20.3 ps fast |
+| Flat timing across the levels | met | setup +14.0 ps (func, slow), hold +8.5 ps (capture, fast) |
+| Scan, BIST, four-state run, layout figures | pass | 36 of 36 chains; 24 of 24 with macro 13 named; 0 unknown; 3 of 3 met |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (bench before the BIST fault run) |
+
 Runs are recorded in [runs/](runs/README.rst), and the sign-off figures of
 each level's recorded run in [runs/signoff.csv](runs/signoff.csv).
 
@@ -115,26 +151,38 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
 - The top's IR check reads 3.72% VDD and 2.96% VSS against 1.6%, because it
   feeds each slice's current at one point; the check's own output shows it
   (records R18, R21). The project's check ir_spread stands in and passes.
-- The response arbiter's rotation is not fair: a non-head response can wait
-  up to 512 cycles at the pins while head responses keep winning (record
-  R20). It cannot starve, and the RTL is frozen.
+- Release 1.0's response arbiter is not fair: a non-head response can wait
+  up to 1,023 cycles at the pins while head responses keep winning. Its
+  documents gave 512, which left out the cycles that other slices' heads
+  take at the port (specification, section 6.7). Release 1.1 fixes it, and
+  is not yet released.
+- Release 1.1's skid-stay goal has no figure: the stay cannot be seen at the
+  top's pins, and the bench may not reach inside the design. A watch in the
+  RTL's assertion section fails any stay over 128 cycles, and failed on
+  release 1.0 (record R23).
+- Release 1.1's mutant draw leaves two survivors in the response crossbar,
+  one in the new logic (a port's valid bits read from the port two away)
+  and one in release 1.0's kept-entry logic (record R23).
 - Mutants that survive release 1.0's bench: at the top a 12-bit credit
   count's bit 9, a drain counter's bit 13, and the BIST enable (control
   draw); at the slice a BIST address bit, a collar's compare enable, and two
-  of the control draw. Two bench cases added after the release catch the
-  top's first two (30 of 30, record R22), judged by the sign-off command's
-  bench, coverage, gate-level and mutants checks alone; no whole run has
-  included them yet. The BIST mutants need a planted macro fault, which the
-  sign-off's bench may not reach in to make, and the other two are argued
-  equivalent at the ports, not proved.
+  of the control draw. Bench cases added after the release catch all three
+  at the top and the collar's compare enable and `bist_re` at the slice
+  (records R22 and R23; the bist run now plants stuck bits through the
+  macro model), judged by `--only` runs of the sign-off's function checks.
+  Slice mutant 98 is proved equivalent at the ports in two parts joined by
+  one step read from the RTL; slice mutant 2 changes the macro's read
+  address and is not equivalent at the slice's ports, and no bench case
+  catches it (tools/README.rst).
 - The constraint audits take about an hour a mode on the flat top, from the
   audit's searches over 10 million paths, so the sign-off file doubles the
   time-out (record R19).
 - The slice's whole run in the clean rebuild read `N/A` for the lock, since
   the lock was not yet visible to the clone; its release run compared it.
-- The views' manifests of the rebuild name the commit `28cb61d-dirty`,
+  The views' manifests of that rebuild name the commit `28cb61d-dirty`,
   because the rebuild had written the top's chain map and the run table into
-  the clone before the views were made.
+  the clone before the views were made. `make signoff` now makes the views
+  before any step writes a tracked file; no clean rebuild has run since.
 - The slice is 14,884 cells against an estimate of 21,000 at the largest
   accepted window depth, and the top 31,699 against 17,000 (specification,
   section 1.1).
@@ -151,13 +199,18 @@ Everything is built by `make` from the committed files into `build/`:
 | `make top-final` | the top to GDS, `build/flow/igu_top/` |
 | `make top-bump-sources` | the bumps' feed points of the top's grid written into its sign-off file |
 | `make floorplan-check` | floorplan and scan targets of both placed levels |
-| `make views` | the hand-off views of both levels with their manifests, `build/views/` |
+| `make eco-src`, `make eco-base` | release 1.1's patched copy of the sources, and release 1.0's RTL with only the bench patches, `build/eco/` |
+| `make eco-bench`, `make eco-base-bench` | the bench on each copy (the new checks must fail on the second) |
+| `make eco-final` | release 1.1's top: the arbiter ECO on release 1.0's routed top, `build/flow/igu_top_eco/` |
+| `make eco-frozen` | the ECO sign-off file's frozen table, from the ECO's list of removed cells |
+| `make mutant-proof` | equivalence proofs of the described mutants at a level's ports |
+| `make views` | the hand-off views of the slice and of release 1.1's top with their manifests, `build/views/` |
 | `make chain-maps` | the chain maps of both final layouts, `doc/chain_map_*.tsv` |
 | `make pictures` | the picture above |
 | `make bench` | the twelve testbench runs (eleven in release 1.0) |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, the views, the chain maps and the project's own checks |
+| `make signoff` | release 1.0 rebuilt and checked against its checksums, the ECO applied, the views, the sign-off command on the slice and the ECO top, the chain maps and the project's own checks |
 | `checks/port_margins.sh` | each interface's worst port slack in the flat timing of both levels, for the integration notes |
 | `make bad-cases` | the project's own checks on their bad inputs, each of which must fail |
 | `make ci` | the landing checks |
