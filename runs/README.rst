@@ -40,6 +40,7 @@ R16 igu_top   routed (flow)    -12.3    -14.4    met  n/a               0   n/a
 R17 igu_top   routed, sign-off +14.1    0        met  n/a               0   9,916
 R18 igu_top   routed, partial  +18.0    0        met  n/a               0   n/a
 R18 igu_top   routed, sign-off +18.0    0        met  n/a               0   9,860 [4]
+R23 igu_top   ECO, sign-off    +16.8    0        met  n/a               0   9,953 [5]
 === ========= ================ ======== ======== ==== ================= === ==========
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -50,6 +51,8 @@ cannot follow the divider's clock mux; every core-clock path met.
 [3] Tracks over the adjusted capacity after the global-route stage's repair.
 
 [4] The clean rebuild of commit 28cb61d, release 1.0 (record R21).
+
+[5] Release 1.1's top, the arbiter ECO on R18 (record R23).
 
 The records are the following, one a section of its own.
 

@@ -187,7 +187,7 @@ through all 36 chains with a capture cycle (563 of 661 gates closed, as the
 map gives), BIST 24 of 24 with macro 13 named in the injected-fault case,
 the four-state run with 0 unknown outputs, the layout figures (3 of 3),
 cross-level skew, flat timing and the port margins. ir_spread reads
-IR_SPREAD_LINE. The top's chain map traced from the ECO layout differs from
+VDD 1.32% and VSS 1.05% against 1.6% (release 1.0: 1.32%, 1.04%). The top's chain map traced from the ECO layout differs from
 release 1.0's only in chain 0's repeater count (2,264 against 2,204),
 because the ECO's repair buffered register outputs that also feed the
 chain.

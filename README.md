@@ -104,7 +104,7 @@ R23). Every other figure of the table above is release 1.0's.
 | Stay in a skid entry | at most 128 cycles, asserted | derived 95; asserted in the RTL's watch, not printed (open) |
 | Head response, west pins to east edge | at most 9 cycles | asserted as before |
 | Conflict-free and random throughput | 8.0, and within 1% of 7.39 | 8.00, 7.39 |
-| Static IR drop | 1.6% top | sign-off 3.72% VDD, 2.96% VSS (fault of the check); own check IR_SPREAD |
+| Static IR drop | 1.6% top | sign-off 3.72% VDD, 2.96% VSS (fault of the check); own check ir_spread 1.32% VDD, 1.05% VSS |
 | Clock skew across the levels | within 45.5 ps of the mean | 30.7 ps slow, 20.3 ps fast |
 | Flat timing across the levels | met | setup +14.0 ps (func, slow), hold +8.5 ps (capture, fast) |
 | Scan, BIST, four-state run, layout figures | pass | 36 of 36 chains; 24 of 24 with macro 13 named; 0 unknown; 3 of 3 met |
