@@ -26,7 +26,7 @@ two, only documents, records, the pending row's wording and the port margin
 report with its bad case changed. The release note,
 [Mullet-IGU release 1.0](doc/release_1.0.rst), lists its views, figures and
 open items. The commits after the release add two bench cases (record R22),
-which no whole sign-off run has included yet.
+which the ECO top's whole run R23 included.
 
 **Release 1.1** is in progress and not yet released. It bounds the wait of
 a bank response that does not answer its slice's head slot: at most 47
