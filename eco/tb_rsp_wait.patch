@@ -69,7 +69,7 @@
    localparam int  ROTATION_WAIT_LIMIT = 7 + 1;
  
    function automatic logic [11:0] reg_addr(input int s, input logic [11:0] offset);
-@@ -1724,6 +1722,291 @@
+@@ -1724,6 +1722,362 @@
      // No count may stay raised: a START after one more core reset runs.
      core_reset(MIN_RESET_CYCLES);
      check_function(130);
@@ -81,6 +81,8 @@
 +    wait_case_e3();
 +    wait_case_e4();
 +    wait_case_e5();
++    wait_case_empty_port();
++    wait_case_kept_head();
 +  endtask
 +
 +  // ==========================================================================
@@ -358,10 +360,79 @@
 +    queue_response(6, 0);
 +    wait_release(8'hFF);
 +    wait_case_end("review case E5", 8'h73, 400);
++  endtask
++
++  // An empty port never counts in a rotation, whatever slice its idle skid
++  // entry names. Slice 4 first takes one response from port 2, which then
++  // stays empty with entry 0 naming slice 4, and the slice's rotation starts
++  // at port 3. Ports 3 to 7 then offer 160 responses of the slice and port 0
++  // five. A rotation that counted port 2 would wait on it and serve port 0
++  // only after ports 3 to 7 ran dry.
++  task automatic wait_case_empty_port();
++    int unsigned port_wait;
++    wait_desc[4] = wait_stream(4, 256, 3'd3, 1, 154);
++    wait_case_start(8'h10);
++    queue_response(4, 1);
++    wait_release(8'h04);
++    repeat (12)
++      @(posedge core_clk);
++
++    @(negedge core_clk);
++    for (int p = 7; p < 40; p += 8)
++      queue_response(4, p);
++    for (int p = 2; p < 256; p++)
++      if (p % 8 >= 2 && p % 8 <= 6)
++        queue_response(4, p);
++    wait_release(8'hF9);
++    wait_case_end("empty port case", 8'h10, 600);
++
++    port_wait = 0;
++    for (int p = 7; p < 40; p += 8)
++      if (u_banks.tag_wait[wait_tag(4, p)] > port_wait)
++        port_wait = u_banks.tag_wait[wait_tag(4, p)];
++    $display("RESULT empty port case: longest wait at bank port 0 %0d cycles", port_wait);
++    if (port_wait == 0)
++      fail("empty port case: no response of port 0 waited behind its two skid entries");
++  endtask
++
++  // A head response that waits with bank_rsp_ready low goes through the kept
++  // entry. Slice 3 first takes one response from port 4, so that its
++  // rotation reaches port 4 last, and ports 5 to 3 then offer its responses
++  // while port 4 offers two more and then the head of slice 5. Through the
++  // skid entries the head would wait for port 4's turn and leave 13 cycles
++  // after it was offered.
++  task automatic wait_case_kept_head();
++    logic [10:0] head_tag;
++    wait_desc[3] = wait_stream(3, 64, 3'd3, 0, 155);
++    wait_desc[5] = wait_stream(5, 1, 3'd3, 4, 156);
++    wait_case_start(8'h28);
++    queue_response(3, 4);
++    wait_release(8'h10);
++    repeat (12)
++      @(posedge core_clk);
++
++    @(negedge core_clk);
++    for (int p = 1; p < 64; p++)
++      if (p % 8 != 4)
++        queue_response(3, p);
++    queue_response(3, 12);
++    queue_response(3, 20);
++    queue_response(5, 0);
++    wait_release(8'hFF);
++    wait_case_end("kept head case", 8'h28, 400);
++
++    head_tag = wait_tag(5, 0);
++    if (u_banks.tag_wait[head_tag] == 0)
++      fail("kept head case: slice 5's head was taken at once, with room in the skid entries");
++    else if (u_sinks.head_position[5] != 0)
++      fail("kept head case: slice 5's head element was not judged against the 9-cycle bound");
++    else
++      $display("RESULT kept head case: slice 5's head waited %0d cycles at the pins and left %0d cycles after it was offered",
++               u_banks.tag_wait[head_tag], u_sinks.head_latency[5]);
    endtask
  
    task automatic run_joint_reset();
-@@ -1938,7 +2221,7 @@
+@@ -1997,7 +2351,7 @@
      $display("RESULT bank requests %0d responses %0d, index reads %0d beats %0d, elements %0d",
               u_banks.requests_accepted, u_banks.responses_returned, u_idx.reads_accepted,
               u_idx.beats_returned, u_sinks.elements_total);

@@ -204,7 +204,13 @@ Open
 
 - The skid-stay goal has no figure (``signoff/pending``), and the IR check
   stays a 'tool:' row.
-- Mutants 2 and 23 of the draw need bench cases.
+- Mutants 2 and 23 of the draw each have a bench case since the run: an
+  empty port whose stale entry names the slice ("empty port case", mutant 2
+  waits 160 cycles at port 0 and fails the 64-cycle bound) and a head that
+  must go through the kept entry ("kept head case", mutant 23 leaves after
+  13 cycles and fails the 9-cycle bound). Both were checked on hand-made
+  copies of the mutations in the bench's own script (all 12 runs pass
+  unmutated, 28.0 s); no sign-off mutant run has included them yet.
 - No clean rebuild of release 1.1 has run, so the run above is not yet a
   release run, and the ECO's scripts have run step by step rather than
   through ``make signoff``.

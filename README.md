@@ -160,9 +160,11 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
   top's pins, and the bench may not reach inside the design. A watch in the
   RTL's assertion section fails any stay over 128 cycles, and failed on
   release 1.0 (record R23).
-- Release 1.1's mutant draw leaves two survivors in the response crossbar,
+- Release 1.1's mutant draw (R23) left two survivors in the response crossbar,
   one in the new logic (a port's valid bits read from the port two away)
-  and one in release 1.0's kept-entry logic (record R23).
+  and one in release 1.0's kept-entry logic. Two bench cases added since
+  catch hand-made copies of both; no sign-off mutant run has included them
+  yet (record R23).
 - Mutants that survive release 1.0's bench: at the top a 12-bit credit
   count's bit 9, a drain counter's bit 13, and the BIST enable (control
   draw); at the slice a BIST address bit, a collar's compare enable, and two
