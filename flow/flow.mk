@@ -211,12 +211,15 @@ chain-map-bad: $(CHAIN_MAP_BAD_LAYOUT) $(CHAIN_MAP_SLICE_LAYOUT)
 	  tail -n 3 $(CHAIN_MAP_LOGS)/gate_on_scan_mode.log; echo "chain map failed, but not for the clock gate"; exit 1; \
 	fi
 
-# The pictures come from the open tool, which reads the DEF.
-flow-pictures: $(SLICE_RESULTS)/final.odb $(TOP_RESULTS)/final.odb
+# The pictures come from the open tool, which reads the DEF. The top's is
+# release 1.1's, the top after the arbiter ECO.
+PICTURE_TOP_RESULTS ?= $(FLOW_BUILD)/igu_top_eco
+
+flow-pictures: $(SLICE_RESULTS)/final.odb $(PICTURE_TOP_RESULTS)/final.def
 	@mkdir -p $(PICTURES)
 	$(SLICE_ENV) PICTURE_DEF=$(SLICE_RESULTS)/final.def PICTURE_PNG=$(PICTURES)/igu_slice_routed.png PICTURE_ROUTED=1 \
 	  PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PICTURES)/igu_slice.log 2>&1
-	$(TOP_ENV) PICTURE_DEF=$(TOP_RESULTS)/final.def PICTURE_PNG=$(PICTURES)/igu_top_routed.png PICTURE_ROUTED=1 \
+	$(TOP_ENV) PICTURE_DEF=$(PICTURE_TOP_RESULTS)/final.def PICTURE_PNG=$(PICTURES)/igu_top_routed.png PICTURE_ROUTED=1 \
 	  PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PICTURES)/igu_top.log 2>&1
 
 # -----------------------------------------------------------------------------
