@@ -41,6 +41,7 @@ R17 igu_top   routed, sign-off +14.1    0        met  n/a               0   9,91
 R18 igu_top   routed, partial  +18.0    0        met  n/a               0   n/a
 R18 igu_top   routed, sign-off +18.0    0        met  n/a               0   9,860 [4]
 R23 igu_top   ECO, sign-off    +16.8    0        met  n/a               0   9,953 [5]
+R24 igu_top   ECO, sign-off    +16.8    0        met  n/a               0   9,953 [6]
 === ========= ================ ======== ======== ==== ================= === ==========
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -53,6 +54,9 @@ cannot follow the divider's clock mux; every core-clock path met.
 [4] The clean rebuild of commit 28cb61d, release 1.0 (record R21).
 
 [5] Release 1.1's top, the arbiter ECO on R18 (record R23).
+
+[6] The clean rebuild of commit e6b72e1, release 1.1, whose ECO top is the
+same file as R23's (record R24).
 
 The records are the following, one a section of its own.
 
@@ -75,3 +79,4 @@ The records are the following, one a section of its own.
 - R21, Clean rebuild and the release runs
 - R22, Bench cases for the surviving mutants
 - R23, Response arbiter change by ECO on the routed top
+- R24, Clean rebuild of release 1.1
