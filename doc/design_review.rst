@@ -100,7 +100,7 @@ S5  medium   With ``scan_mode`` as the test enable of The test enable is ``scan_
              the clock gates, every gate is open in   gate follows its functional enable in    with a capture cycle,
              every capture cycle, so a stuck enable   capture.                                 and the chain map's
              escapes test.                                                                     gate trace, run R17
-E1  high     A rotation that waits on any entry that  Only the entry that a port offers        review case E1 in the  open
+E1  high     A rotation that waits on any entry that  Only the entry that a port offers        review case E1 in the  closed
              a port holds locks two slices. Port 1    without a head entry, its older skid     ``port_drain`` run,
              holds Y (slice 1, older) and R (slice    entry or its only one, counts in a       pin-wait assertion,
              0), port 3 holds X (slice 0, older) and  slice's rotation.                        reference model
@@ -109,13 +109,13 @@ E1  high     A rotation that waits on any entry that  Only the entry that a port
              which offers X, while banks 2 and 4 keep
              both slices busy, so neither port frees
              for up to about 250 cycles.
-E2  medium   An older entry of another slice ahead at The stay in a skid entry has its own     review case E2 in the  open
+E2  medium   An older entry of another slice ahead at The stay in a skid entry has its own     review case E2 in the  closed
              the same port adds its own wait. Port 5  target of 128 cycles, and its derivation ``port_drain`` run,
              holds A (slice 2, older) and B (slice    counts the older entry ahead: 2W + 1 =   skid-stay assertion
              3), and B stays about 96 cycles in its   95 cycles.
              skid entry, above the pin-wait target of
              64.
-E3  medium   The plan claimed that the older entry is The offer order stays. A waiting port's  review case E3 in the  open
+E3  medium   The plan claimed that the older entry is The offer order stays. A waiting port's  review case E3 in the  closed
              offered at least one cycle in three. A   turn is derived as at most six cycles,   ``port_drain`` run,
              skid head of another slice, the kept     and the model's search of one port finds pin-wait assertion,
              entry and a second skid head can take    none longer.                             reference model
@@ -123,7 +123,7 @@ E3  medium   The plan claimed that the older entry is The offer order stays. A w
              a row, and no fourth, because the kept
              entry is filled only after ready was low
              in the cycle before.
-E4  medium   The plan gave a skid entry's stay as the W, the most cycles in which an older     skid-stay assertion on open
+E4  medium   The plan gave a skid entry's stay as the W, the most cycles in which an older     skid-stay assertion on closed
              older entry's wait plus one rotation.    entry is passed over, is 47, from eight  the directed and
              Once it is the older entry it waits like turns of at most six cycles. The wait at random runs, reference
              any other. With heads of its slice in    the pins is at most W and the stay in a  model
@@ -131,7 +131,7 @@ E4  medium   The plan gave a skid entry's stay as the W, the most cycles in whic
              offering, it is taken in cycle 10, above
              one rotation of 8, and up to W with lost
              offers.
-E5  medium   The plan did not say whether the         The starting point moves up to the       review case E5 in the  open
+E5  medium   The plan did not say whether the         The starting point moves up to the       review case E5 in the  closed
              starting point moves up to the waiting   waiting port in every cycle that has     ``port_drain`` run,
              port. If it does not, a port between     one, and stays there until the rotation  pin-wait assertion,
              them whose older entry starts to count   serves it.                               reference model
@@ -140,8 +140,12 @@ E5  medium   The plan did not say whether the         The starting point moves u
 === ======== ======================================== ======================================== ====================== =====
 
 The state of a finding becomes closed when the run that covers it passes.
-The bench runs passed on the RTL of the commit that closed them, both in
-Verilator and in the four-state simulator.
+For R1 to R10 and S1 to S5, the bench runs passed on the RTL of the commit
+that closed them, both in Verilator and in the four-state simulator. E1 to
+E5 are closed by the whole sign-off run of release 1.1's clean rebuild
+(record R24), in which ``port_drain`` with its directed cases passed on the
+patched RTL, with the pin-wait bound and the skid-stay watch asserted, and
+on the synthesized and final netlists of the ECO top.
 
 R7 was closed by the top's whole sign-off run R13. Its timing check times
 every register port against ``csr_clk`` at the pin, with the outside delay

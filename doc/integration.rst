@@ -24,6 +24,15 @@ the top of run R18 (layout commit fded811), each in a table that names its
 run. The slice is signed off. The top's sign-off ends open on one item, the
 static-drop check, which section 10 lists with its cause.
 
+Release 1.1's top, the same top after the response arbiter's ECO, keeps
+release 1.0's ports, pins, outline, placement, clock tree and slices. Its
+figures come from the clean rebuild of commit e6b72e1 (run record R24), and
+differ from release 1.0's only where this document says so: setup +16.8 ps
+and hold +7.0 ps at sign-off, flat timing +14.0 ps and +8.5 ps, skew across
+the levels 30.7 ps and 20.3 ps, power 304.8 mW, and ir_spread 1.32% VDD and
+1.05% VSS. Its sign-off ends open on the static-drop check and on the
+skid-stay goal, which no run can measure at the pins.
+
 2 Clocks
 ========
 
@@ -200,6 +209,26 @@ to its budget. The element stream's input ends at each slice's
 ``elem_ready`` pin, whose timing view holds the path to the output
 register's enable. The TAP's output leaves on the falling edge of TCK, which
 sets its margins.
+
+Release 1.1's top keeps every budget. Its margins, from the same report on
+the ECO top of the clean rebuild (R24), are given in the following table.
+Every margin under 100 ps moves by at most 1.3 ps from release 1.0's, and
+the others by at most 7.9 ps (the resets' setup, with over 500 ps to spare),
+since the ECO's new cells and rerouted nets lie beside the response
+arbiter.
+
+=========================== ========== ========== ========= =========
+Interface                   Setup in   Setup out  Hold in   Hold out
+                            (ps, R24)  (ps, R24)  (ps, R24) (ps, R24)
+=========================== ========== ========== ========= =========
+Bank requests and responses +14.0      +125.3     +18.2     +58.3
+Index read port             +22.8      +229.1     +23.3     +73.7
+Element streams             +24.8      +278.8     +12.7     +66.5
+Descriptor registers        +20.3      +198.9     +65.6     +41.6
+TAP                         +11,502.1  +1,755.8   +15.4     +10,071.2
+Scan                        +3,486.0   +4,636.7   +22.4     +44.8
+Resets                      +507.3
+=========================== ========== ========== ========= =========
 
 The budgets assume every input driven by ``BUFx4_ASAP7_75t_R`` and 10 fF on
 every output, with 4 fF on the element outputs, since the execution array

@@ -587,6 +587,12 @@ BIST, one fault macro 13 (slice 4, even reorder), with read bit 17 stuck at 0, i
 Testbench BIST  the testbench's own BIST run passes
 =============== ==================================================================
 
+The same runs on release 1.1's top, the ECO top of the clean rebuild of
+commit ``e6b72e1`` (run record R24, Clean rebuild of release 1.1), give the
+same results. Its chain map differs from release 1.0's only in chain 0's
+count of repeaters (2,264 against 2,204), since the ECO's repair buffered
+register outputs that also feed that chain.
+
 The scan shift check, reading the chain maps traced from the same layouts,
 again shifts 36 of 36 top chains and 4 of 4 slice chains. It fails on a map
 with two neighbouring flops swapped and on a map with a chain one flop
