@@ -16,7 +16,8 @@ release 1.0's levels from the committed files, held them to release 1.0's
 checksums, applied the arbiter ECO to release 1.0's routed top, wrote the
 views of both levels, ran the sign-off command on the slice and on the ECO
 top with ``--record``, traced the chain maps and ran the project's own
-checks. Every step passed, in 185 minutes.
+checks. Every step passed, in 185 minutes. Both levels were then run with
+the release bars on the rebuilt layouts.
 
 Rebuild against the build of record R23
 =======================================
@@ -175,6 +176,21 @@ without the ports' driving cells. The slice's views, which the top reads,
 give a clock-to-output of 356.7, 250.5 and 190.3 ps at the slow, typical and
 fast corners on the first rising-edge arc, so the fast view does not carry
 the slow corner's delays.
+
+Release runs
+============
+
+Both levels were then run with the release bars, which let nothing stay
+open, on the rebuilt layouts in the same clone, each into a folder of its
+own. The slice passes in 32 minutes, and its record item compares its
+figures with ``runs/signoff.csv``. The ECO top fails only on its two listed
+rows, the IR check's 'tool:' row and the skid-stay goal, in 133 minutes;
+its record item passes too.
+
+.. code-block:: text
+
+   SIGNOFF PASS igu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL igu_top-eco (not signed off): 29 passed; failed: ir, goals; not applicable: antenna, rebuilt, faults
 
 Open
 ====

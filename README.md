@@ -17,7 +17,7 @@ top holds the request and response crossbars, the bank allocator, the index
 port arbiter, the AXI4-Lite descriptor registers, the TAP and the memory
 BIST controller. The unit has 24 register-file macros, three in each slice.
 
-![Routed slice (left) and top (right), clean rebuild of commit 28cb61d (runs R16 and R18)](doc/pictures/routed.png)
+![Routed slice (left) and release 1.1's top after the ECO (right), clean rebuild of commit e6b72e1 (runs R16 and R24)](doc/pictures/routed.png)
 
 **Release 1.0** is commit `99cbbec`. Its design, constraints, flow and
 sign-off files are those of commit `28cb61d`, which `make signoff` rebuilt
@@ -26,28 +26,34 @@ two, only documents, records, the pending row's wording and the port margin
 report with its bad case changed. The release note,
 [Mullet-IGU release 1.0](doc/release_1.0.rst), lists its views, figures and
 open items. The commits after the release add two bench cases (record R22),
-which the ECO top's whole run R23 included.
+which the whole runs of release 1.1 included (records R23, R24).
 
-**Release 1.1** is in progress and not yet released. It bounds the wait of
-a bank response that does not answer its slice's head slot: at most 47
-cycles at the pins and 95 in a skid entry, derived in the specification
-(section 6.7), against 1,023 in release 1.0. The change is confined to the
-response arbiter's starting point, and it reaches the layout as a functional
-ECO on release 1.0's routed top (record R23). The slice and release 1.0's
-databases are unchanged, and `make signoff` rebuilds release 1.0 before it
-applies the ECO. The ECO top's whole sign-off run (R23, on the layout and
-sources of commit `37e52db`) passes every check but two: the IR check,
-with the same fault of the check as release 1.0's top, and the skid-stay
-goal, which no run can measure. It ends in SIGNOFF FAIL rather than OPEN,
-because the IR row of the pending list named only `igu_top`; a row for
-`igu_top-eco` has been added since and not yet run. No clean rebuild
-of release 1.1 has been run yet, so release 1.1 is not marked.
+**Release 1.1** is being marked. Its design, patches, constraints, flow
+and sign-off files are those of commit `e6b72e1`, which `make signoff`
+rebuilt from a fresh clone with an empty build and HOME, every step passing
+in 185 minutes (record R24). It bounds the wait of a bank response that does
+not answer its slice's head slot: at most 47 cycles at the pins and 95 in a
+skid entry, derived in the specification (section 6.7), against 1,023 in
+release 1.0. The change is confined to the response arbiter's starting
+point, and it reaches the layout as a functional ECO on release 1.0's routed
+top (record R23). The slice, its views and release 1.0's databases are
+unchanged, and `make signoff` rebuilds release 1.0 and checks it against its
+checksums before it applies the ECO. The ECO top's whole run ends in SIGNOFF
+OPEN with two open items: the IR check, with the same fault of the check as
+release 1.0's top, and the skid-stay goal, which no run can measure at the
+pins; with the release bars it fails on those two listed rows alone, and
+the slice passes. Since `e6b72e1` only documents, records, the pending
+list's wording, the top's chain map and the picture rule have changed. The
+release note, [Mullet-IGU release 1.1](doc/release_1.1.rst), says what
+changed and how each release is built.
 
-The slice is **signed off**: its whole run ends in SIGNOFF PASS, and so does
-its run with the release bars. The top ends in **SIGNOFF OPEN**, with one
-open item: the IR check, a fault of the check shown from its own output
-(records R18 and R21). With the release bars the top fails on that listed
-'tool:' row alone. The project's own static-drop check, which stands in for
+The slice is **signed off**: its whole run ends in SIGNOFF PASS, in both
+releases' clean rebuilds (records R21, R24), and so does its run with the
+release bars. Release 1.0's top ends in **SIGNOFF OPEN**, with one open
+item: the IR check, a fault of the check shown from its own output (records
+R18 and R21). With the release bars it fails on that listed 'tool:' row
+alone. Release 1.1's top ends in **SIGNOFF OPEN** with that row and the
+skid-stay goal's row (record R24). The project's own static-drop check, which stands in for
 it, passes. The RTL is frozen at commit `683465e`, with one later change to
 the slices' assertions that failing gate-level runs called for
 (specification, section 13).
@@ -90,10 +96,12 @@ estimate.
 | Cells | about 21,000 and 17,000 | 14,884 synthesized | 31,699 synthesized | R10 |
 
 The ECO top of release 1.1 against the same targets is given below, from
-its whole sign-off run and the project's own checks on its layout (record
-R23). Every other figure of the table above is release 1.0's.
+its whole sign-off run and the project's own checks on its layout in the
+clean rebuild of commit `e6b72e1` (record R24), whose layout is the same
+file as that of record R23. Every other figure of the table above is
+release 1.0's, and the slice's figures are the same in both rebuilds.
 
-| Target | Limit | Top after the ECO (R23) |
+| Target | Limit | Top after the ECO (R24) |
 |---|---|---|
 | Setup, all four modes, SS | met | +16.8 ps, sign-off (release 1.0: +18.0) |
 | Hold, all four modes and corners | met | +7.0 ps (FF), sign-off (release 1.0: +7.3) |
@@ -108,7 +116,9 @@ R23). Every other figure of the table above is release 1.0's.
 | Clock skew across the levels | within 45.5 ps of the mean | 30.7 ps slow, 20.3 ps fast |
 | Flat timing across the levels | met | setup +14.0 ps (func, slow), hold +8.5 ps (capture, fast) |
 | Scan, BIST, four-state run, layout figures | pass | 36 of 36 chains; 24 of 24 with macro 13 named; 0 unknown; 3 of 3 met |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 (bench before the BIST fault run) |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 (slice in the same rebuild: 29 of 30 and 19 of 20) |
+| Coverage, lines and branches | 90% each | 99.5%, 97.5% (slice 99.4%, 99.3%) |
+| Gate-level runs, synthesized and final netlists | pass | 24 of 24 (slice 24 of 24) |
 
 Runs are recorded in [runs/](runs/README.rst), and the sign-off figures of
 each level's recorded run in [runs/signoff.csv](runs/signoff.csv).
@@ -133,8 +143,16 @@ Closed:
   straps offset from the slices' pins (R18). Its whole run passes every check
   but IR, in every mode and corner, the four constraint audits included.
 - `make signoff` from a fresh clone with an empty build and HOME: every step
-  passes in 211 minutes, and the rebuild equals the build that the records
-  read, file for file (record R21).
+  passes, in 211 minutes for release 1.0 (record R21) and 185 for release
+  1.1 (record R24), and each rebuild equals the build that the records read,
+  file for file. In release 1.1's rebuild every sign-off run compared the
+  lock, the slice's included, and the views' manifests name the exact
+  commit.
+- Release 1.1: the response arbiter's starting point, as patches on a copy
+  of the sources, and the ECO on release 1.0's routed top, with its own
+  sign-off file. Its frozen check holds release 1.0's ports, pins, outline,
+  placement and clock tree; equivalence with the patched synthesis and RTL
+  passes; every release 1.0 target holds (record R24).
 - The project's own checks on the rebuilt netlists and layouts: scan shift
   through all 36 chains with a capture cycle, the clock gates' test enables
   traced to `scan_en`, memory BIST through the TAP with and without an
@@ -154,37 +172,24 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
 - Release 1.0's response arbiter is not fair: a non-head response can wait
   up to 1,023 cycles at the pins while head responses keep winning. Its
   documents gave 512, which left out the cycles that other slices' heads
-  take at the port (specification, section 6.7). Release 1.1 fixes it, and
-  is not yet released.
+  take at the port (specification, section 6.7). Release 1.1 fixes it.
 - Release 1.1's skid-stay goal has no figure: the stay cannot be seen at the
   top's pins, and the bench may not reach inside the design. A watch in the
-  RTL's assertion section fails any stay over 128 cycles, and failed on
-  release 1.0 (record R23).
-- Release 1.1's mutant draw (R23) left two survivors in the response crossbar,
-  one in the new logic (a port's valid bits read from the port two away)
-  and one in release 1.0's kept-entry logic. Two bench cases added since
-  catch hand-made copies of both; no sign-off mutant run has included them
-  yet (record R23).
-- Mutants that survive release 1.0's bench: at the top a 12-bit credit
-  count's bit 9, a drain counter's bit 13, and the BIST enable (control
-  draw); at the slice a BIST address bit, a collar's compare enable, and two
-  of the control draw. Bench cases added after the release catch all three
-  at the top and the collar's compare enable and `bist_re` at the slice
-  (records R22 and R23; the bist run now plants stuck bits through the
-  macro model), judged by `--only` runs of the sign-off's function checks.
-  Slice mutant 98 is proved equivalent at the ports in two parts joined by
-  one step read from the RTL; slice mutant 2 changes the macro's read
-  address and is not equivalent at the slice's ports, and no bench case
+  RTL's assertion section fails any stay over 128 cycles in every run, and
+  failed on release 1.0 (record R23); the specification derives at most 95.
+- Mutants: release 1.1's whole runs (record R24) catch 30 of 30 and 20 of 20
+  at the top, with release 1.1's two crossbar survivors of R23 and release
+  1.0's three top survivors now caught. At the slice 29 of 30 and 19 of 20
+  are caught. Slice mutant 98 is proved equivalent at the ports in two parts
+  joined by one step read from the RTL; slice mutant 2 changes the macro's
+  read address and is not equivalent at the slice's ports, and no bench case
   catches it (tools/README.rst).
 - The constraint audits take about an hour a mode on the flat top, from the
   audit's searches over 10 million paths, so the sign-off file doubles the
   time-out (record R19).
-- The slice's whole run in the clean rebuild read `N/A` for the lock, since
-  the lock was not yet visible to the clone; its release run compared it.
-  The views' manifests of that rebuild name the commit `28cb61d-dirty`,
-  because the rebuild had written the top's chain map and the run table into
-  the clone before the views were made. `make signoff` now makes the views
-  before any step writes a tracked file; no clean rebuild has run since.
+- Release 1.0's clean rebuild (R21) read `N/A` for the slice's lock, and
+  its views' manifests name `28cb61d-dirty`. Release 1.1's rebuild (R24)
+  has neither fault; release 1.0's views stay as built.
 - The slice is 14,884 cells against an estimate of 21,000 at the largest
   accepted window depth, and the top 31,699 against 17,000 (specification,
   section 1.1).
