@@ -28,7 +28,7 @@ report with its bad case changed. The release note,
 open items. The commits after the release add two bench cases (record R22),
 which the whole runs of release 1.1 included (records R23, R24).
 
-**Release 1.1** is being marked. Its design, patches, constraints, flow
+**Release 1.1** is commit `856b0cc`. Its design, patches, constraints, flow
 and sign-off files are those of commit `e6b72e1`, which `make signoff`
 rebuilt from a fresh clone with an empty build and HOME, every step passing
 in 185 minutes (record R24). It bounds the wait of a bank response that does
