@@ -79,6 +79,15 @@ $(ECO_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src/patched
 	  { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|synth.tcl:" $(@D)/synth.log
 
+# The same sources synthesized at the 1.2 GHz grade's period
+GRADE_SYNTH_DIR := $(BUILD)/eco/synth_1200
+
+$(GRADE_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src/patched
+	@mkdir -p $(@D)
+	cd $(BUILD)/eco/src && CORE_PERIOD=833 $(SYNTH) $(CURDIR)/tools/synth.tcl $* $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 || \
+	  { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|synth.tcl:" $(@D)/synth.log
+
 # ----------------------------------------------------------------------------
 # Equivalence of surviving mutants with the RTL
 # ----------------------------------------------------------------------------
