@@ -50,15 +50,15 @@ if [[ " $only " == *" release_1_0 "* ]]; then
 fi
 
 # ----------------------------------------------------------------------------
-# Flat timing: core clock tightened from 909 to 700 ps
+# Flat timing: core clock tightened from its functional period to 700 ps
 # ----------------------------------------------------------------------------
 if [[ " $only " == *" flat_timing "* ]]; then
-  sed 's/10000\.0 : 909\.0/10000.0 : 700.0/' "$FLAT_TOP_SDC" > "$bad_dir/igu_top_700ps.sdc"
+  sed 's/^set func_period [0-9.]*$/set func_period 700.0/' "$FLAT_TOP_SDC" > "$bad_dir/igu_top_700ps.sdc"
   if cmp -s "$FLAT_TOP_SDC" "$bad_dir/igu_top_700ps.sdc"; then
     missed+=(flat_timing)
     echo "flat_timing: the core period was not found in $FLAT_TOP_SDC"
   else
-    FLAT_TOP_SDC=$bad_dir/igu_top_700ps.sdc FLAT_REPORT=$bad_dir/flat_timing \
+    CORE_PERIOD=700 FLAT_TOP_SDC=$bad_dir/igu_top_700ps.sdc FLAT_REPORT=$bad_dir/flat_timing \
       expect_fail flat_timing "^flat_timing: FAIL, worst setup -" checks/flat_timing.sh
   fi
 fi

@@ -20,7 +20,16 @@ set scan_test [expr {$mode in {shift capture}}]
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set core_period [expr {$scan_test ? 10000.0 : 909.0}]
+# The functional period is 909 ps (release 1.1, 1.1 GHz) unless CORE_PERIOD
+# (a Tcl or environment variable, in ps) gives a speed grade's, such as 833
+# for release 1.2. The scan modes keep 10 ns.
+set func_period 909.0
+if {[info exists ::CORE_PERIOD]} {
+  set func_period [expr {double($::CORE_PERIOD)}]
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set func_period [expr {double($::env(CORE_PERIOD))}]
+}
+set core_period [expr {$scan_test ? 10000.0 : $func_period}]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
@@ -72,10 +81,13 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 # ----------------------------------------------------------------------------
 # The top's share of each boundary path, derived from its floorplan in the
 # specification. West and north links are register to register across a
-# trunk of up to 580 um and take 60% of the period. The east stream takes the
-# unit's 320 ps budget and 60 ps for the top's port buffer.
+# trunk of up to 580 um. In the functional modes the top's share is absolute:
+# 454 ps of trunk and 91 ps of clock-to-output, setup and skew between the
+# levels, 545 ps at any period (60% of 909 ps). The scan modes keep 60% of
+# their 10 ns. The east stream takes the unit's 320 ps budget and 60 ps for
+# the top's port buffer.
 set outside    [at_mean_arrival core_clk]
-set west_delay [expr {round(0.6 * $core_period)}]
+set west_delay [expr {$scan_test ? round(0.6 * $core_period) : 545}]
 set east_delay 380
 
 # West edge: index link, allocation, requests, responses, descriptor, status, BIST, reset

@@ -20,7 +20,16 @@ set scan_test [expr {$mode in {shift capture}}]
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set core_period [expr {$scan_test ? 10000.0 : 909.0}]
+# The functional period is 909 ps (release 1.1, 1.1 GHz) unless CORE_PERIOD
+# (a Tcl or environment variable, in ps) gives a speed grade's, such as 833
+# for release 1.2. The scan modes keep 10 ns.
+set func_period 909.0
+if {[info exists ::CORE_PERIOD]} {
+  set func_period [expr {double($::CORE_PERIOD)}]
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set func_period [expr {double($::env(CORE_PERIOD))}]
+}
+set core_period [expr {$scan_test ? 10000.0 : $func_period}]
 set tck_period  20000.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
