@@ -21,7 +21,7 @@ ECO_COPY_FILES := $(RTL_FILES) $(wildcard tb/*) $(wildcard macros/*) $(wildcard 
 
 .PHONY: eco-src eco-base eco-bench eco-base-bench
 
-eco-src:  $(ECO_SRC)/patched $(ECO_DIR)/design.json
+eco-src:  $(ECO_SRC)/patched $(ECO_DIR)/design.json $(ECO_DIR)/design-1200.json $(ECO_DIR)/design_slice-1200.json
 eco-base: $(ECO_BASE)/patched
 
 # A copy of the sources with the given patches applied; patch stops on any
@@ -43,6 +43,13 @@ $(ECO_BASE)/patched: $(ECO_TB_PATCH) $(ECO_COPY_FILES) eco/eco.mk
 # The patched design's description, with its paths from the project's root
 $(ECO_DIR)/design.json: $(ECO_SRC)/patched eco/design_json.py
 	python3 eco/design_json.py $(ECO_SRC) $@
+
+# The 1.2 GHz grade's descriptions of both levels, at 833 ps
+$(ECO_DIR)/design-1200.json: $(ECO_SRC)/patched eco/design_json.py
+	python3 eco/design_json.py $(ECO_SRC) $@ --period 0.833
+
+$(ECO_DIR)/design_slice-1200.json: $(ECO_SRC)/patched eco/design_json.py designs/igu_slice.json
+	python3 eco/design_json.py $(ECO_SRC) $@ --base designs/igu_slice.json --period 0.833
 
 # The bench on each copy, with the bench's own script
 eco-bench: $(ECO_SRC)/patched

@@ -4,7 +4,7 @@
 # Release 1.1's top: release 1.0's routed top with the response arbiter's
 # change copied in by the ECO, against the patched copy of the sources.
 
-include = ["signoff/igu_top.limits.toml", "signoff/igu_top.common.toml", "signoff/igu_top-eco.frozen.toml"]
+include = ["signoff/igu_top.limits.toml", "signoff/igu_top.common.toml", "signoff/igu_top.grade_1100.toml", "signoff/igu_top-eco.frozen.toml"]
 name    = "igu_top-eco"
 design  = "build/eco/design.json"
 

@@ -2,7 +2,7 @@
 # igu_top.toml : sign-off of the top level
 # ============================================================================
 
-include = ["signoff/igu_top.limits.toml", "signoff/igu_top.common.toml"]
+include = ["signoff/igu_top.limits.toml", "signoff/igu_top.common.toml", "signoff/igu_top.grade_1100.toml"]
 design  = "design.json"
 
 # Each mode's constraint audit searches every path from each of the 950
