@@ -31,9 +31,11 @@ bench:
 # Pictures for the documents
 # ----------------------------------------------------------------------------
 # The routed slice and top side by side, drawn from the final databases.
-pictures: doc/pictures/routed.png
+PICTURE_DOC ?= doc/pictures/routed.png
 
-doc/pictures/routed.png: flow-pictures
+pictures: $(PICTURE_DOC)
+
+$(PICTURE_DOC): flow-pictures
 	convert $(PICTURES)/igu_slice_routed.png -resize 400x $(PICTURES)/slice_small.png
 	convert $(PICTURES)/igu_top_routed.png -resize x600 $(PICTURES)/top_small.png
 	convert $(PICTURES)/slice_small.png $(PICTURES)/top_small.png -background white -gravity center +append $@
@@ -54,6 +56,7 @@ bad-cases:
 	tests/cases/scan_shift_bad/run.sh
 	tests/cases/mbist_fault_missing/run.sh
 	tests/cases/four_state_x_output/run.sh
+	tests/cases/dropin_lef_bad/run.sh
 	@mkdir -p $(BUILD)/mutant_proof
 	$(MAKE) mutant-proof-bad
 

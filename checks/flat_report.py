@@ -122,6 +122,13 @@ def timing(report_dir, modes, clocks):
     passed &= not missing
     verdict = "PASS" if passed else "FAIL"
     detail = f"; {len(faults)} faults, first: {faults[0]}" if faults else ""
+    gaps = []
+    for folder in sorted(report_dir.iterdir()):
+        log = folder / "session.log"
+        if folder.is_dir() and log.is_file():
+            gaps += [int(n) for n in re.findall(r"^FLAT-ESTIMATE: (\d+) ", log.read_text(errors="replace"), re.M)]
+    if gaps:
+        detail += f"; wires estimated from placement, up to {max(gaps)} drivers timed without wire"
     print(f"flat_timing: {verdict}, {', '.join(words)}, {len(modes) * len(CORNERS) - len({key[:2] for key in missing})} "
           f"of {len(modes) * len(CORNERS)} sessions read, clocks {clocks}{detail}")
     return passed

@@ -141,6 +141,16 @@ foreach name $unannotated {
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {[llength $loads] > 0} {
-    fail "$name drives [llength $loads] pins without parasitics"
+    if {[info exists ::env(FLAT_ESTIMATED_WIRES)]} {
+      incr ::estimate_gaps
+    } else {
+      fail "$name drives [llength $loads] pins without parasitics"
+    }
   }
+}
+
+# The placer's wire estimate leaves out clock, tie and some repair nets, which
+# are then timed without wire. Only a judgement before routing takes it.
+if {[info exists ::env(FLAT_ESTIMATED_WIRES)]} {
+  puts "FLAT-ESTIMATE: [expr {[info exists ::estimate_gaps] ? $::estimate_gaps : 0}] drivers timed without wire"
 }

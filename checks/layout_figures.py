@@ -46,6 +46,16 @@ def settings(level):
     found = {}
     for name, value in re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", path.read_text(), re.M):
         found[name] = value.strip("{}").split()
+
+    # A speed grade's settings override the level's, inside a block for it.
+    grade = os.environ.get("FLOW_GRADE_SETTINGS")
+    if grade:
+        if not Path(grade).is_file():
+            raise Unreadable(f"cannot read {grade}")
+        block = re.search(r'^if \{\$design eq "' + level + r'"\} \{\n(.*?)^\}', Path(grade).read_text(), re.M | re.S)
+        if block:
+            for name, value in re.findall(r"^\s+set\s+(\w+)\s+(\{[^}]*\}|\S+)", block.group(1), re.M):
+                found[name] = value.strip("{}").split()
     return found
 
 

@@ -60,6 +60,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 set tap_master TAPCELL_ASAP7_75t_R
 
+# Hold repair in the functional mode may add buffers up to this share of the
+# cells.
+set hold_buffer_percent 20
+
 # -----------------------------------------------------------------------------
 # Stage hand-over
 # -----------------------------------------------------------------------------
@@ -134,7 +138,7 @@ proc read_mode {mode} {
 # the register clock bypasses the divider, so that the scan enable and the
 # scan inputs of every flop get the margin too.
 proc repair_hold_all_modes {margin} {
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
   read_mode capture
   repair_timing -hold -hold_margin $margin
   read_mode func

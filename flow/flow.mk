@@ -3,6 +3,34 @@
 # =============================================================================
 # PNR runs one Tcl script in the router and exits with its status.
 
+# -----------------------------------------------------------------------------
+# Speed grades
+# -----------------------------------------------------------------------------
+# GRADE 1100 is release 1.1's 909 ps. GRADE 1200 implements release 1.1's
+# sources (the patched copy) again at 833 ps, in a build folder of its own,
+# with the grade's settings on top of each level's.
+GRADE ?= 1100
+ifeq ($(GRADE),1200)
+FLOW_BUILD          := $(BUILD)/flow_1200
+SYNTH_BUILD         := $(BUILD)/eco/synth_1200
+# The slice keeps release 1.1's synthesis and closes by threshold swaps in
+# layout: synthesized at 833 ps it took 0.5% more area, and the routed slice
+# missed its utilization (record R26).
+SLICE_NETLIST       := $(BUILD)/eco/synth/igu_slice/synth.v
+CORE_PERIOD         := 833
+FLOW_GRADE_SETTINGS := flow/grade_1200.tcl
+export CORE_PERIOD FLOW_GRADE_SETTINGS
+PICTURE_TOP_RESULTS := $(FLOW_BUILD)/igu_top
+PICTURE_DOC         := doc/pictures/routed_1200.png
+CHAIN_MAP_DIR       := doc/grade_1200
+VIEWS_DIR           := $(BUILD)/views_1200
+VIEWS_TOP_RESULTS   := $(FLOW_BUILD)/igu_top
+VIEWS_TOP_CONFIG    := signoff/igu_top-1200.toml
+TOP_SIGNOFF_REPORT  := $(BUILD)/signoff/igu_top-1200/report.json
+else ifneq ($(GRADE),1100)
+$(error unknown GRADE $(GRADE), 1100 or 1200)
+endif
+
 ROUTER        ?= openroad
 PNR           ?= $(ROUTER) -exit
 OPENROAD      ?= openroad
@@ -18,18 +46,19 @@ TOP_SDC       ?= constraints/igu_top.sdc
 
 SLICE_RESULTS := $(FLOW_BUILD)/igu_slice
 TOP_RESULTS   := $(FLOW_BUILD)/igu_top
-SLICE_VIEW_FILES := $(SLICE_RESULTS)/igu_slice.lef \
-                    $(foreach corner,slow typical fast,$(SLICE_RESULTS)/igu_slice_$(corner).lib)
+SLICE_VIEWS_DIR ?= $(SLICE_RESULTS)
+SLICE_VIEW_FILES := $(SLICE_VIEWS_DIR)/igu_slice.lef \
+                    $(foreach corner,slow typical fast,$(SLICE_VIEWS_DIR)/igu_slice_$(corner).lib)
 PICTURES      := $(FLOW_BUILD)/pictures
 
 FLOW_COMMON   := flow/common.tcl flow/scan.tcl
-SLICE_SCRIPTS := $(FLOW_COMMON) flow/slice/settings.tcl
-TOP_SCRIPTS   := $(FLOW_COMMON) flow/top/settings.tcl
+SLICE_SCRIPTS := $(FLOW_COMMON) flow/slice/settings.tcl $(FLOW_GRADE_SETTINGS)
+TOP_SCRIPTS   := $(FLOW_COMMON) flow/top/settings.tcl $(FLOW_GRADE_SETTINGS)
 
 SLICE_ENV = FLOW_HOME=$(FLOW_HOME) ROUTER_HOOKS=$(ROUTER_HOOKS) DESIGN_NAME=igu_slice RESULTS_DIR=$(SLICE_RESULTS) \
             SYNTH_NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC)
 TOP_ENV   = FLOW_HOME=$(FLOW_HOME) ROUTER_HOOKS=$(ROUTER_HOOKS) DESIGN_NAME=igu_top RESULTS_DIR=$(TOP_RESULTS) \
-            SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_RESULTS)
+            SYNTH_NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS_DIR)
 
 .PHONY: slice-floorplan slice-place slice-final slice-views top-floorplan top-bump-sources top-place top-final flow-final \
         flow-place floorplan-check floorplan-check-slice floorplan-check-top floorplan-check-bad \
@@ -76,6 +105,12 @@ $(SLICE_RESULTS)/igu_slice_%.lib: flow/slice/11_views.tcl $(SLICE_RESULTS)/final
 	$(SLICE_ENV) FLOW_CORNER=$* $(PNR) $< > $(@D)/11_views_$*.log 2>&1
 
 $(SLICE_RESULTS)/igu_slice.lef: $(SLICE_RESULTS)/igu_slice_slow.lib
+
+# Views of the placed slice, after its tree, on wires estimated from placement
+$(SLICE_RESULTS)/7_cts_views/igu_slice_%.lib: flow/slice/11_views.tcl $(SLICE_RESULTS)/7_cts.odb
+	$(SLICE_ENV) VIEWS_STAGE=7_cts FLOW_CORNER=$* $(PNR) $< > $(SLICE_RESULTS)/7_cts_views_$*.log 2>&1
+
+$(SLICE_RESULTS)/7_cts_views/igu_slice.lef: $(SLICE_RESULTS)/7_cts_views/igu_slice_slow.lib
 
 slice-floorplan: $(SLICE_RESULTS)/2_pdn.odb
 slice-place:     $(SLICE_RESULTS)/6_detail_place.odb
@@ -133,6 +168,37 @@ flow-place: slice-place top-place
 flow-final: slice-final slice-views top-final
 
 # -----------------------------------------------------------------------------
+# Flat timing before routing
+# -----------------------------------------------------------------------------
+# The top is placed and its tree built on the placed slice's views, and both
+# levels are then timed flat on wires estimated from placement, before either
+# is routed.
+PLACED_TOP_RESULTS := $(FLOW_BUILD)/igu_top_placed
+PLACED_FLAT        := $(FLOW_BUILD)/placed_flat
+PLACED_VIEWS       := $(SLICE_RESULTS)/7_cts_views
+
+.PHONY: flat-placed
+
+ifneq ($(TOP_RESULTS),$(PLACED_TOP_RESULTS))
+$(PLACED_TOP_RESULTS)/7_cts.odb: $(SLICE_RESULTS)/7_cts.odb $(TOP_NETLIST) $(TOP_SCRIPTS) $(wildcard flow/top/[1-7]_*.tcl)
+	$(MAKE) TOP_RESULTS=$(PLACED_TOP_RESULTS) SLICE_VIEWS_DIR=$(PLACED_VIEWS) $(PLACED_TOP_RESULTS)/7_cts.odb
+endif
+
+$(PLACED_FLAT)/%/SS.spef: flow/placed_parasitics.tcl
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=$* RESULTS_DIR=$(if $(filter igu_slice,$*),$(SLICE_RESULTS),$(PLACED_TOP_RESULTS)) \
+	  SDC_FILE=$(if $(filter igu_slice,$*),$(SLICE_SDC),$(TOP_SDC)) SLICE_VIEWS=$(PLACED_VIEWS) \
+	  PARASITICS_STAGE=7_cts PARASITICS_DIR=$(@D) $(PNR) $< > $(@D)/parasitics.log 2>&1
+
+$(PLACED_FLAT)/igu_slice/SS.spef: $(SLICE_RESULTS)/7_cts.odb
+$(PLACED_FLAT)/igu_top/SS.spef: $(PLACED_TOP_RESULTS)/7_cts.odb
+
+flat-placed: $(PLACED_FLAT)/igu_slice/SS.spef $(PLACED_FLAT)/igu_top/SS.spef
+	FLAT_ESTIMATED_WIRES=1 FLAT_SLICE_NETLIST=$(SLICE_RESULTS)/7_cts.v FLAT_TOP_NETLIST=$(PLACED_TOP_RESULTS)/7_cts.v \
+	  FLAT_SLICE_SPEF_DIR=$(PLACED_FLAT)/igu_slice FLAT_TOP_SPEF_DIR=$(PLACED_FLAT)/igu_top \
+	  FLAT_REPORT=$(PLACED_FLAT)/flat_timing checks/flat_timing.sh
+
+# -----------------------------------------------------------------------------
 # Checks and pictures
 # -----------------------------------------------------------------------------
 floorplan-check: floorplan-check-slice floorplan-check-top
@@ -150,6 +216,25 @@ floorplan-check-bad:
 	else \
 	  echo "floorplan check failed the bad floorplan, as it must"; \
 	fi
+
+# The top's abstract is held to release 1.1's, kept as a table because the
+# release 1.1 views are not built in a fresh checkout.
+.PHONY: dropin-check dropin-floorplan
+dropin-check:
+	python3 checks/dropin_lef.py flow/grade_1200/igu_top_abstract_1_1.tsv $(TOP_HANDOFF)/igu_top.lef
+
+# The same on the top's grid stage, built on the placed slice's views, which
+# takes minutes where the routed top takes an hour
+ifneq ($(TOP_RESULTS),$(PLACED_TOP_RESULTS))
+$(PLACED_TOP_RESULTS)/2_pdn.odb: $(SLICE_RESULTS)/7_cts.odb $(PLACED_VIEWS)/igu_slice_slow.lib \
+                                $(TOP_NETLIST) $(TOP_SCRIPTS) flow/top/1_floorplan.tcl flow/top/2_pdn.tcl
+	$(MAKE) TOP_RESULTS=$(PLACED_TOP_RESULTS) SLICE_VIEWS_DIR=$(PLACED_VIEWS) $(PLACED_TOP_RESULTS)/2_pdn.odb
+endif
+
+dropin-floorplan: $(PLACED_TOP_RESULTS)/2_pdn.odb flow/top/grid_abstract.tcl
+	$(TOP_ENV) RESULTS_DIR=$(PLACED_TOP_RESULTS) SLICE_VIEWS=$(PLACED_VIEWS) ABSTRACT_LEF=$(PLACED_TOP_RESULTS)/grid_abstract.lef \
+	  $(PNR) flow/top/grid_abstract.tcl > $(PLACED_TOP_RESULTS)/grid_abstract.log 2>&1
+	python3 checks/dropin_lef.py flow/grade_1200/igu_top_abstract_1_1.tsv $(PLACED_TOP_RESULTS)/grid_abstract.lef
 
 # The chain maps are traced in the final layouts and kept with the documents.
 # The top's map takes each slice chain from the slice's map.

@@ -133,3 +133,10 @@ set route_time_limit       1200
 set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                             FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set cell_gds               [lmap vt $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

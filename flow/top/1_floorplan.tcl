@@ -62,6 +62,11 @@ proc cell_area {insts} {
 set cell_area [cell_area [$block getInsts]]
 set west_column [expr {max($min_west_column, $cell_area / ($column_height * $column_utilization))}]
 set west_column [expr {ceil($west_column / $site_width) * $site_width}]
+
+# A speed grade keeps release 1.1's outline, whatever its own cell area.
+if {$west_column_width ne ""} {
+  set west_column $west_column_width
+}
 set core_height   [expr {ceil(($column_height + $north_band) / $row_height) * $row_height}]
 set core_width    [expr {ceil(($west_column + $slice_width + $east_gap) / $site_width) * $site_width}]
 

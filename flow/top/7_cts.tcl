@@ -225,11 +225,17 @@ set balance_corner [lindex $stage_corners 0]
 set balance_mean   [mean_clock_arrival core_clk $balance_corner]
 set balance_nets   [tree_nets]
 
-# Gates on the core clock, by the mean arrival at their registers
+# Gates on the core clock, by the mean arrival at their registers. The gates
+# are listed first, because a move can remove tree buffers.
+set clock_gates {}
 foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+foreach inst $clock_gates {
   set clock_pin [$inst findITerm CLK]
-  if {![string match ICG* [[$inst getMaster] getName]] ||
-      ![string match clknet_*_core_clk [[$clock_pin getNet] getName]]} {
+  if {![string match clknet_*_core_clk [[$clock_pin getNet] getName]]} {
     continue
   }
   set arrivals {}

@@ -7,6 +7,7 @@
 # -----------------------------------------------------------------------------
 set die_margin             1.08
 set min_west_column        40.0
+set west_column_width      ""
 set column_utilization     0.20
 set north_band             24.3
 set slice_channel          10.8
@@ -140,7 +141,47 @@ proc pins_matching {patterns} {
   return $names
 }
 
+# A speed grade places every signal pin where release 1.1 has it, from a
+# table of name, layer and rectangle (um).
+set pin_table              ""
+
+proc place_pins_from_table {} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$block getDbUnitsPerMicron]
+  set table [open $::pin_table]
+  set placed 0
+  while {[gets $table line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "place_pins_from_table: no pin $name in the design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  close $table
+  set signal_pins [llength [pins_matching *]]
+  if {$placed != $signal_pins} {
+    error "place_pins_from_table: $placed pins in $::pin_table, $signal_pins signal pins in the design"
+  }
+  puts "Pins: $placed placed from $::pin_table"
+}
+
 proc place_top_pins {} {
+  if {$::pin_table ne ""} {
+    place_pins_from_table
+    return
+  }
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set core  [$block getCoreArea]
@@ -223,3 +264,10 @@ set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_7
 set cell_gds               [concat \
   [lmap vt $vt_tags {string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}] \
   [list $::env(SLICE_VIEWS)/final.gds]]
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

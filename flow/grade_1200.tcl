@@ -1,0 +1,33 @@
+# =============================================================================
+# grade_1200.tcl : settings of the 1.2 GHz speed grade
+# =============================================================================
+# Sourced after each level's own settings. The core clock's period of 833 ps
+# comes from CORE_PERIOD in the constraints.
+
+set grade_dir [file join [file dirname [file normalize [info script]]] grade_1200]
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+# Release 1.1's outline and pins, so that the grade drops into its place
+if {$design eq "igu_top"} {
+  set west_column_width    54.324
+  set pin_table            $grade_dir/igu_top_pins.tsv
+
+  # The functional hold pass reached its buffer cap at 20%, and the capture
+  # pass, which times setup at 10 ns, then delayed the bank inputs into the
+  # skid clock gates' enables.
+  set hold_buffer_percent  50
+
+  # Scan flops and clock gates may change threshold and size, though only
+  # the scan stages and synthesis place them.
+  set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+}
+
+# -----------------------------------------------------------------------------
+# Slice
+# -----------------------------------------------------------------------------
+# The die goal holds the outline, so utilization has no point to spare.
+if {$design eq "igu_slice"} {
+  set utilization_limits   {0.50 0.545}
+}
