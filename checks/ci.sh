@@ -49,6 +49,19 @@ step top_early      signoff run signoff/igu_top.toml --early build/synth/igu_top
 step floorplan      make floorplan-check-slice
 step floorplan_bad  make floorplan-check-bad
 
+# The 1.2 GHz grade: its function at 833 ps, its constraints and taps before
+# routing, its slice's floorplan, and the top's outline, pins and bump straps
+# against release 1.1's, on the grid stage
+step grade_slice_function signoff run signoff/igu_slice-1200.toml --only lock,design,bench --out "$log_dir/grade_slice_function" -j 4
+step grade_top_function   signoff run signoff/igu_top-1200.toml   --only lock,design,bench --out "$log_dir/grade_top_function" -j 4
+step grade_slice_place    make GRADE=1200 slice-place
+step grade_slice_early    signoff run signoff/igu_slice-1200.toml --early build/flow_1200/igu_slice/6_detail_place.def --out "$log_dir/grade_slice_early"
+step grade_top_synth      make GRADE=1200 build/eco/synth_1200/igu_top/synth.v
+step grade_top_early      signoff run signoff/igu_top-1200.toml --early build/eco/synth_1200/igu_top/synth.v --out "$log_dir/grade_top_early"
+step grade_floorplan      make GRADE=1200 floorplan-check-slice
+step grade_dropin         make GRADE=1200 dropin-floorplan
+step grade_dropin_bad     env DROPIN_CANDIDATE_LEF=build/flow_1200/igu_top_placed/grid_abstract.lef tests/cases/dropin_lef_bad/run.sh
+
 echo "ci: ${missed[*]:-nothing} missed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,16 +1,19 @@
 #!/usr/bin/env bash
 # ============================================================================
-# release_1_0.sh : release 1.0's layouts and slice views, unchanged
+# release_1_0.sh : an earlier release's files, unchanged
 # ============================================================================
 # Every file listed in the sum file must exist in the build and equal its
-# recorded checksum. A missing file or line that cannot be read fails.
+# recorded checksum. A missing file or line that cannot be read fails. The
+# sum file is release 1.0's unless RELEASE_SUMS names another, such as
+# runs/release_1_1.sha256.
 set -u
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build}
 sums=${RELEASE_SUMS:-runs/release_1_0.sha256}
+release=$(basename "$sums" .sha256)
 if [ ! -s "$sums" ]; then
-  echo "release_1_0: FAIL, no sum file $sums"
+  echo "$release: FAIL, no sum file $sums"
   exit 1
 fi
 
@@ -33,8 +36,8 @@ while read -r sum path; do
 done < "$sums"
 
 if [ ${#failed[@]} -eq 0 ] && [ $checked -gt 0 ]; then
-  echo "release_1_0: PASS, $checked files equal release 1.0's"
+  echo "$release: PASS, $checked files equal the recorded ones"
 else
-  echo "release_1_0: FAIL, ${failed[*]:-no file listed} ($checked listed)"
+  echo "$release: FAIL, ${failed[*]:-no file listed} ($checked listed)"
   exit 1
 fi
