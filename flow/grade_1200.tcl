@@ -22,6 +22,12 @@ if {$design eq "igu_top"} {
   # Scan flops and clock gates may change threshold and size, though only
   # the scan stages and synthesis place them.
   set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+  # The response skid and beat gates drive 80 to 260 registers each. Their
+  # clocks ran 186 ps ahead of the port registers' mean, which left the bank
+  # inputs no time into their enables, and the beat registers 100 ps behind
+  # it, launching late into the slices (record R25).
+  set clock_gate_sinks     24
 }
 
 # -----------------------------------------------------------------------------

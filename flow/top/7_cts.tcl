@@ -10,6 +10,95 @@ set stage_corners {slow fast}
 load_stage 6_detail_place
 
 # -----------------------------------------------------------------------------
+# Clock gate copies
+# -----------------------------------------------------------------------------
+# A gate with many registers heads a subtree of its own, so the tree takes its
+# clock far ahead of the registers and leaves little time for its enable. A
+# gate with more than clock_gate_sinks registers is therefore copied, one copy
+# for each cluster of its registers, placed at the cluster's centre. The
+# clusters halve the registers along the wider spread until each is small
+# enough.
+proc sink_clusters {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set points {}
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    lappend points [list $sink $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [sink_clusters [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_centre {inst sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  $inst setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  $inst setPlacementStatus PLACED
+}
+
+proc copy_clock_gates {limit} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isClocked]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] <= $limit} {
+      continue
+    }
+    set clusters [sink_clusters $sinks $limit]
+    place_at_centre $gate [lindex $clusters 0]
+    set index 0
+    foreach cluster [lrange $clusters 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach sink $cluster {
+        $sink disconnect
+        $sink connect $net
+      }
+      place_at_centre $copy $cluster
+      incr copies
+    }
+    puts "7_cts: [$gate getName] drives [llength $sinks] registers, in [llength $clusters] gates"
+  }
+  puts "7_cts: $copies clock gate copies"
+}
+
+if {$clock_gate_sinks > 0} {
+  copy_clock_gates $clock_gate_sinks
+  global_connect
+  detailed_placement
+}
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 # The platform's clock wire value is that of thin layers; the tree runs on M5

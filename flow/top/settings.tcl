@@ -237,6 +237,9 @@ set clock_cluster_size     24
 # the registers' mean arrival move to a tree net within clock_balance_reach
 # (um) that has fewer than clock_balance_fanout loads.
 set clock_balance_limit    8.0
+# Clock gates with more registers than this are copied before the tree, one
+# copy for each cluster of their registers (0 copies none).
+set clock_gate_sinks       0
 set clock_balance_reach    30.0
 set clock_balance_fanout   32
 set setup_margin           10
