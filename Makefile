@@ -5,7 +5,7 @@
 BUILD   ?= build
 THREADS ?= 4
 
-.PHONY: all bench pictures signoff bad-cases ci clean
+.PHONY: all bench pictures signoff signoff-1.1 release-1.1 release-1.0 bad-cases ci clean
 
 # A stage that fails leaves no database for the next one to take.
 .DELETE_ON_ERROR:
@@ -46,8 +46,23 @@ $(PICTURE_DOC): flow-pictures
 ci:
 	checks/ci.sh
 
+# Release 1.2 is the newest. Releases 1.1 and 1.0 are rebuilt at the head by
+# targets of their own, and their files compared with their recorded sums.
 signoff:
 	ROUTER=$(ROUTER) checks/signoff.sh
+
+release-1.1:
+	$(MAKE) synth slice-final slice-views top-final eco-src $(BUILD)/eco/synth/igu_top/synth.v eco-final views-files
+	checks/release_1_0.sh
+	RELEASE_SUMS=runs/release_1_1.sha256 checks/release_1_0.sh
+
+release-1.0:
+	$(MAKE) synth slice-final slice-views top-final $(SLICE_HANDOFF_FILES)
+	checks/release_1_0.sh
+
+# Release 1.1's whole sign-off and own checks, as its clean rebuild ran them
+signoff-1.1:
+	ROUTER=$(ROUTER) checks/signoff_1_1.sh
 
 # The project's own checks, each on its bad inputs, which it must fail
 bad-cases:

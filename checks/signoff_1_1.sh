@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff.sh : rebuild both levels and run the sign-off and own checks
+# signoff_1_1.sh : rebuild release 1.1 and run its sign-off and checks
 # ============================================================================
 # Release 1.0's levels are rebuilt, and the arbiter ECO on its routed top
 # makes release 1.1's top. Steps that read different results run side by
@@ -79,6 +79,7 @@ step eco_layout   make eco-final
 # manifests name the commit that built them
 step views_files  make views-files
 step release_1_0  checks/release_1_0.sh
+step release_1_1  env RELEASE_SUMS=runs/release_1_1.sha256 checks/release_1_0.sh
 
 # Both levels' sign-off side by side, beside the chain maps and the netlist
 # simulations, which read the layout databases and netlists but no sign-off
