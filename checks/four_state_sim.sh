@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 . checks/netsim_common.sh
 
 name=four_state_sim
-out=${NETSIM_OUT:-${BUILD:-build}/netsim/$name}
+out=${NETSIM_OUT:-$NETSIM_DIR/$name}
 tests=${FOUR_STATE_TESTS:-workload reset_min}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/summary.txt
@@ -15,7 +15,8 @@ rm -f "$out"/*.log "$out"/summary.txt
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" tb/igu_tb.f tb/igu_control_monitor.sv
+need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" "$BENCH_DIR/igu_tb.f" "$BENCH_DIR/igu_control_monitor.sv"
+check_period
 [ -x "$SIMULATOR_RUN" ] || missing+=("$SIMULATOR_RUN")
 cell_model_list "$out/cells"
 stop_if_missing "$name" "$out"
@@ -26,8 +27,8 @@ stop_if_missing "$name" "$out"
   echo "$MACRO_MODEL"
   echo "$SLICE_NETLIST"
   echo "$TOP_NETLIST"
-  grep "^tb/" tb/igu_tb.f
-  echo tb/igu_control_monitor.sv
+  bench_list
+  echo "$BENCH_DIR/igu_control_monitor.sv"
 } > "$out/files.f"
 
 # ----------------------------------------------------------------------------
@@ -38,7 +39,7 @@ figures=()
 for test in $tests; do
   start=$SECONDS
   log=$out/$test.log
-  "$SIMULATOR_RUN" "$out/files.f" igu_tb,igu_control_monitor 1 +test="$test" +period_ns=0.909 > "$log" 2>&1
+  "$SIMULATOR_RUN" "$out/files.f" igu_tb,igu_control_monitor 1 +test="$test" +period_ns="$PERIOD_NS" > "$log" 2>&1
   status=$?
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)
   control=$(grep -E "^CONTROL (PASS|FAIL)" "$log" | tail -n 1)

@@ -13,13 +13,22 @@ IR_SLICE_VIEWS=${IR_SLICE_VIEWS:-$BUILD/flow/igu_slice}
 IR_SOURCES=${IR_SOURCES:-$IR_TOP/bump_sources.txt}
 IR_OUT=${IR_OUT:-$BUILD/ir_spread}
 IR_ACTIVITY=${IR_ACTIVITY:-}
+IR_SLICE_RUN=${IR_SLICE_RUN:-igu_slice}
+IR_SLICE_REPORT=${IR_SLICE_REPORT:-}
 limits=signoff/igu_top.limits.toml
+slice_limits=signoff/igu_slice.limits.toml
 run_table=runs/signoff.csv
 sdc=constraints/igu_top.sdc
 
 # The slice's power figure comes from its sign-off, which takes power at the
 # typical corner, so the drop is judged there too.
 IR_CORNER=${IR_CORNER:-typical}
+
+# The activity run takes the period in ns and the constraints in ps, and
+# both must give the same clock.
+PERIOD_NS=${PERIOD_NS:-0.909}
+CORE_PERIOD=${CORE_PERIOD:-909}
+export PERIOD_NS CORE_PERIOD
 
 fail() {
   echo "ir_spread: FAIL, $*"
@@ -32,17 +41,78 @@ fail() {
 missing=()
 for file in "$IR_TOP/final.odb" "$IR_TOP/final.spef" "$IR_SOURCES" \
             "$IR_SLICE_VIEWS/igu_slice_$IR_CORNER.lib" "$IR_SLICE_VIEWS/igu_slice.lef" \
-            "$sdc" "$limits" "$run_table" "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"; do
+            "$sdc" "$limits" "$slice_limits" "$run_table" "$FLOW_HOME/platforms/asap7/rcx_patterns.rules" \
+            ${IR_SLICE_REPORT:+"$IR_SLICE_REPORT"}; do
   [ -r "$file" ] || missing+=("$file")
 done
 [ ${#missing[@]} -eq 0 ] || fail "cannot read ${missing[*]}"
+awk -v ns="$PERIOD_NS" -v ps="$CORE_PERIOD" 'BEGIN { exit !(ns > 0 && (1000 * ns - ps) ^ 2 < 0.25) }' ||
+  fail "PERIOD_NS $PERIOD_NS ns and CORE_PERIOD $CORE_PERIOD ps give different periods"
 
 limit=$(awk -F= '/^ir_drop_pct/ {gsub(/[ \t]/, "", $2); print $2}' "$limits")
-slice_mw=${IR_SLICE_MW:-$(awk -F, '$1 == "igu_slice" && $2 == "power_mw" {print $3}' "$run_table")}
+slice_limit=$(awk -F= '/^ir_drop_pct/ {gsub(/[ \t]/, "", $2); print $2}' "$slice_limits")
+signoff_slice_mw=${IR_SLICE_MW:-$(awk -F, -v run="$IR_SLICE_RUN" '$1 == run && $2 == "power_mw" {print $3}' "$run_table")}
 number='^[0-9]+([.][0-9]+)?$'
 [[ $limit =~ $number ]] || fail "no ir_drop_pct in $limits"
-[[ $slice_mw =~ $number ]] && awk -v power="$slice_mw" 'BEGIN {exit !(power > 0)}' ||
-  fail "no igu_slice power_mw above 0 in $run_table"
+[[ $slice_limit =~ $number ]] || fail "no ir_drop_pct in $slice_limits"
+[[ $signoff_slice_mw =~ $number ]] && awk -v power="$signoff_slice_mw" 'BEGIN {exit !(power > 0)}' ||
+  fail "no $IR_SLICE_RUN power_mw above 0 in $run_table"
+
+# ----------------------------------------------------------------------------
+# Macro power
+# ----------------------------------------------------------------------------
+# The locked limits fix each macro at the sign-off's figure, which a speed
+# grade cannot set again. A grade passes its own figure in IR_MACRO_MW (2.18
+# mW at 1.2 GHz), and each slice then draws the difference for every macro
+# in its netlist on top of its sign-off power.
+macro_master=fakeregfile_128x64
+signoff_macro_mw=$(awk -F= -v master="$macro_master" '
+  /^\[/ { inside = ($0 ~ /^\[power\.macro_mw\]/) }
+  inside && $1 ~ "^[ \t]*" master "[ \t]*$" { gsub(/[ \t]/, "", $2); print $2 }' "$slice_limits")
+[[ $signoff_macro_mw =~ $number ]] || fail "no macro_mw of $macro_master in $slice_limits"
+IR_MACRO_MW=${IR_MACRO_MW:-$signoff_macro_mw}
+[[ $IR_MACRO_MW =~ $number ]] || fail "IR_MACRO_MW is '$IR_MACRO_MW', not a power in mW"
+slice_mw=$signoff_slice_mw
+macro_note=""
+if awk -v own="$IR_MACRO_MW" -v locked="$signoff_macro_mw" 'BEGIN { exit !(own != locked) }'; then
+  [ -r "$IR_SLICE_VIEWS/final.v" ] || fail "cannot read $IR_SLICE_VIEWS/final.v to count its macros"
+  macros=$(grep -c "^[[:space:]]*$macro_master[[:space:]]" "$IR_SLICE_VIEWS/final.v")
+  [ "$macros" -gt 0 ] || fail "no $macro_master in $IR_SLICE_VIEWS/final.v"
+  slice_mw=$(awk -v power="$signoff_slice_mw" -v count="$macros" -v own="$IR_MACRO_MW" -v locked="$signoff_macro_mw" \
+    'BEGIN { printf "%.3f", power + count * (own - locked) }')
+  macro_note=", slices at $slice_mw mW ($macros macros at $IR_MACRO_MW mW)"
+  echo "macro power: each slice draws $slice_mw mW, $IR_SLICE_RUN's $signoff_slice_mw mW with $macros macros at $IR_MACRO_MW mW in place of $signoff_macro_mw"
+fi
+factor=$(awk -v own="$slice_mw" -v power="$signoff_slice_mw" 'BEGIN { print own / power }')
+
+# ----------------------------------------------------------------------------
+# Slice's own drop
+# ----------------------------------------------------------------------------
+# With the slice's sign-off report, its drop on each rail is scaled by the
+# slice's current, which follows its power at a fixed supply, and added to
+# the top's at 1.25 times the workload's power, where both levels together
+# must stay within 3%.
+slice_drops=""
+if [ -n "$IR_SLICE_REPORT" ]; then
+  slice_drops=$(python3 - "$IR_SLICE_REPORT" <<'PYTHON'
+import json
+import re
+import sys
+report = json.load(open(sys.argv[1]))
+drops = {}
+for item in report["checks"]["ir"]["items"]:
+    found = re.match(r"drop/(VDD|VSS)$", item["name"])
+    if found:
+        drops[found.group(1)] = float(item["text"].split()[0])
+print(drops["VDD"], drops["VSS"], report["checks"]["power"]["figures"]["power_mw"]["value"])
+PYTHON
+  ) || fail "no drop on both rails and no power in $IR_SLICE_REPORT"
+  read -r _ _ report_mw <<< "$slice_drops"
+  # The report and the recorded power must be the same slice's.
+  awk -v report="$report_mw" -v recorded="$signoff_slice_mw" \
+    'BEGIN { exit !(report > 0 && (report - recorded) ^ 2 <= (0.02 * recorded) ^ 2) }' ||
+    fail "$IR_SLICE_REPORT gives $report_mw mW, $run_table's $IR_SLICE_RUN $signoff_slice_mw mW"
+fi
 
 rm -rf "$IR_OUT"
 mkdir -p "$IR_OUT"
@@ -94,7 +164,8 @@ top_mw=$(awk '$1 == "Total" && NF >= 5 {printf "%.1f", 1000 * $5}' "$IR_OUT/powe
 # The router joins each slice's pins at one node, so its vias must carry
 # exactly its own current, over more than one via. More would be the top's
 # current passing through the joined pins, which flatters the grid.
-cat "$IR_OUT"/VDD.log "$IR_OUT"/VSS.log | awk -v limit="$limit" -v top_mw="$top_mw" '
+cat "$IR_OUT"/VDD.log "$IR_OUT"/VSS.log | awk -v limit="$limit" -v top_mw="$top_mw" -v note="$macro_note" \
+  -v slice_drops="$slice_drops" -v slice_limit="$slice_limit" -v factor="$factor" '
   /^IR-ACTIVITY / {
     pins[$2] = $4
     unannotated[$2] = $6
@@ -150,7 +221,18 @@ cat "$IR_OUT"/VDD.log "$IR_OUT"/VSS.log | awk -v limit="$limit" -v top_mw="$top_
       verdict = "FAIL"
       print "ir_spread: pin current differs from the slice current:" spread
     }
-    printf "ir_spread: %s, VDD %.2f%% (%.2f mV at %s), VSS %.2f%% (%.2f mV at %s), limit %s%%, slices %.2f to %.2f %%, top cells %s mW at the workload'"'"'s activity\n",
-      verdict, share["VDD"], worst["VDD"], place["VDD"], share["VSS"], worst["VSS"], place["VSS"], limit, low, high, top_mw
+    if (slice_drops != "") {
+      split(slice_drops, signed)
+      own["VDD"] = signed[1] * factor
+      own["VSS"] = signed[2] * factor
+      for (net in own) {
+        both[net] = 1.25 * (own[net] + share[net])
+        if (own[net] > slice_limit || both[net] > 3.0) verdict = "FAIL"
+      }
+      printf "ir_spread: slice VDD %.2f%%, VSS %.2f%% (sign-off %.2f%%, %.2f%% times %.4f), limit %s%%; both levels at 1.25 times VDD %.2f%%, VSS %.2f%%, limit 3%%\n",
+        own["VDD"], own["VSS"], signed[1], signed[2], factor, slice_limit, both["VDD"], both["VSS"]
+    }
+    printf "ir_spread: %s, VDD %.2f%% (%.2f mV at %s), VSS %.2f%% (%.2f mV at %s), limit %s%%, slices %.2f to %.2f %%, top cells %s mW at the workload'"'"'s activity%s\n",
+      verdict, share["VDD"], worst["VDD"], place["VDD"], share["VSS"], worst["VSS"], place["VSS"], limit, low, high, top_mw, note
     exit (verdict == "PASS" ? 0 : 1)
   }'

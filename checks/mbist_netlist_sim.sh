@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 . checks/netsim_common.sh
 
 name=mbist_netlist_sim
-out=${NETSIM_OUT:-${BUILD:-build}/netsim/$name}
+out=${NETSIM_OUT:-$NETSIM_DIR/$name}
 fault_macro=${FAULT_MACRO:-13}
 fault_inject=${MBIST_FAULT_INJECT:-1}
 mkdir -p "$out"
@@ -16,8 +16,9 @@ rm -f "$out"/*.log "$out"/*.tsv "$out"/summary.txt
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-bench_files=(tb/igu_tb_pkg.sv tb/igu_tap_driver.sv tb/igu_mbist_tb.sv)
-need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" design.json tb/igu_tb.f "${bench_files[@]}"
+bench_files=("$BENCH_DIR/igu_tb_pkg.sv" "$BENCH_DIR/igu_tap_driver.sv" "$BENCH_DIR/igu_mbist_tb.sv")
+need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" "$NETSIM_DESIGN" "$BENCH_DIR/igu_tb.f" "${bench_files[@]}"
+check_period
 [ -x "$SIMULATOR_RUN" ] || missing+=("$SIMULATOR_RUN")
 cell_model_list "$out/cells"
 stop_if_missing "$name" "$out"
@@ -37,7 +38,7 @@ stop_if_missing "$name" "$out"
   echo "$MACRO_MODEL"
   echo "$SLICE_NETLIST"
   echo "$TOP_NETLIST"
-  grep "^tb/" tb/igu_tb.f
+  bench_list
 } > "$out/bench.f"
 
 failed=0
@@ -56,7 +57,7 @@ macro_report() {
 # Pass case: every macro passes
 # ----------------------------------------------------------------------------
 start=$SECONDS
-"$SIMULATOR_RUN" "$out/mbist.f" igu_mbist_tb 1 > "$out/pass.log" 2>&1
+"$SIMULATOR_RUN" "$out/mbist.f" igu_mbist_tb 1 +period_ns="$PERIOD_NS" > "$out/pass.log" 2>&1
 status=$?
 failing=$(macro_report "$out/pass.log" "$out/report_pass.tsv")
 reported=$(($(wc -l < "$out/report_pass.tsv") - 1))
@@ -71,7 +72,7 @@ fi
 # Fault case: one stuck read-data bit, and the report must name that macro
 # ----------------------------------------------------------------------------
 start=$SECONDS
-fault_options=(+expect_fail="$fault_macro")
+fault_options=(+period_ns="$PERIOD_NS" +expect_fail="$fault_macro")
 [ "$fault_inject" = 1 ] && fault_options+=(+macro_fault="$fault_macro" +macro_fault_bit=17 +macro_fault_value=0)
 "$SIMULATOR_RUN" "$out/mbist.f" igu_mbist_tb 1 "${fault_options[@]}" > "$out/fault.log" 2>&1
 status=$?
@@ -89,14 +90,22 @@ fi
 # ----------------------------------------------------------------------------
 # The testbench's own BIST run
 # ----------------------------------------------------------------------------
-# The sign-off's bist run, with its planted fault
+# The sign-off's bist run, with its planted fault, at the period that the
+# design description gives the core clock, which must be PERIOD_NS
 start=$SECONDS
-read -r -a bist_plusargs <<< "$(sed -n 's/^ *"\(+test=bist[^"]*\)",*$/\1/p' design.json)"
+read -r -a bist_plusargs <<< "$(sed -n 's/^ *"\(+test=bist[^"]*\)",*$/\1/p' "$NETSIM_DESIGN")"
+design_period=$(python3 -c 'import json, sys
+clocks = json.load(open(sys.argv[1])).get("clocks", [])
+print(*[clock.get("period_ns") for clock in clocks if clock.get("port") == "core_clk"])' "$NETSIM_DESIGN" 2>/dev/null)
 if [ ${#bist_plusargs[@]} -eq 0 ]; then
-  echo "no bist run in design.json" > "$out/bench_bist.log"
+  echo "no bist run in $NETSIM_DESIGN" > "$out/bench_bist.log"
+  status=1
+elif ! awk -v design="$design_period" -v period="$PERIOD_NS" 'BEGIN { exit !(design != "" && design + 0 == period + 0) }'; then
+  echo "$NETSIM_DESIGN gives core_clk ${design_period:-no period}, and PERIOD_NS is $PERIOD_NS ns" > "$out/bench_bist.log"
+  cat "$out/bench_bist.log"
   status=1
 else
-  "$SIMULATOR_RUN" "$out/bench.f" igu_tb 1 "${bist_plusargs[@]}" +period_ns=0.909 > "$out/bench_bist.log" 2>&1
+  "$SIMULATOR_RUN" "$out/bench.f" igu_tb 1 "${bist_plusargs[@]}" +period_ns="$PERIOD_NS" > "$out/bench_bist.log" 2>&1
   status=$?
 fi
 verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/bench_bist.log" | tail -n 1)

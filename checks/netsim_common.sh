@@ -1,8 +1,8 @@
 # ============================================================================
 # netsim_common.sh : inputs shared by the netlist simulation checks
 # ============================================================================
-# Sourced from the repository root by scan_shift_sim.sh, mbist_netlist_sim.sh
-# and four_state_sim.sh.
+# Sourced from the repository root by scan_shift_sim.sh, mbist_netlist_sim.sh,
+# four_state_sim.sh and top_activity.sh.
 
 # ----------------------------------------------------------------------------
 # Netlists and chain maps
@@ -14,11 +14,29 @@ SLICE_NETLIST=${SLICE_NETLIST:-$FLOW_BUILD/igu_slice/$NETLIST_STAGE.v}
 TOP_NETLIST=${TOP_NETLIST:-$FLOW_BUILD/igu_top/$NETLIST_STAGE.v}
 # The chain maps are those kept with the documents, traced in the final
 # layouts, so a netlist that no longer matches them fails the scan check.
-SLICE_CHAIN_MAP=${SLICE_CHAIN_MAP:-doc/chain_map_igu_slice.tsv}
-TOP_CHAIN_MAP=${TOP_CHAIN_MAP:-doc/chain_map_igu_top.tsv}
+# A speed grade keeps its own maps in a folder of their own.
+CHAIN_MAP_DIR=${CHAIN_MAP_DIR:-doc}
+SLICE_CHAIN_MAP=${SLICE_CHAIN_MAP:-$CHAIN_MAP_DIR/chain_map_igu_slice.tsv}
+TOP_CHAIN_MAP=${TOP_CHAIN_MAP:-$CHAIN_MAP_DIR/chain_map_igu_top.tsv}
 MACRO_MODEL=${MACRO_MODEL:-macros/fakeregfile_128x64.v}
 CELL_MODELS=${CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
 SIMULATOR_RUN=${SIMULATOR_RUN:-tools/netlist_sim_run.sh}
+
+# ----------------------------------------------------------------------------
+# Bench and period
+# ----------------------------------------------------------------------------
+# The bench files and the design description whose bist run is repeated.
+# The core clock's period in the functional and mbist runs is that of the
+# release (0.909 ns) or of a speed grade (0.833 ns).
+BENCH_DIR=${BENCH_DIR:-tb}
+NETSIM_DESIGN=${NETSIM_DESIGN:-design.json}
+PERIOD_NS=${PERIOD_NS:-0.909}
+NETSIM_DIR=${NETSIM_DIR:-${BUILD:-build}/netsim}
+
+# The bench's own list with its files taken from BENCH_DIR
+bench_list() {
+  grep "^tb/" "$BENCH_DIR/igu_tb.f" | sed "s|^tb/|$BENCH_DIR/|"
+}
 
 # ----------------------------------------------------------------------------
 # Missing inputs
@@ -78,12 +96,23 @@ cell_model_list() {
   done
 }
 
-# The netlists named in the summary lines
+# The netlists named in the summary lines, with the period where it is not
+# the release's
 netlist_label() {
+  local label
   if [ "$SLICE_NETLIST" = "$FLOW_BUILD/igu_slice/$NETLIST_STAGE.v" ] &&
      [ "$TOP_NETLIST" = "$FLOW_BUILD/igu_top/$NETLIST_STAGE.v" ]; then
-    echo "stage $NETLIST_STAGE"
+    label="stage $NETLIST_STAGE"
+    [ "$FLOW_BUILD" = build/flow ] || label="$label of $FLOW_BUILD"
   else
-    echo "netlists $SLICE_NETLIST $TOP_NETLIST"
+    label="netlists $SLICE_NETLIST $TOP_NETLIST"
   fi
+  [ "$PERIOD_NS" = 0.909 ] || label="$label, period $PERIOD_NS ns"
+  echo "$label"
+}
+
+# A period in ns that the simulator can take
+check_period() {
+  [[ $PERIOD_NS =~ ^[0-9]+([.][0-9]+)?$ ]] && awk -v period="$PERIOD_NS" 'BEGIN { exit !(period > 0) }' ||
+    missing+=("a period above 0 in PERIOD_NS (given '$PERIOD_NS')")
 }

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 . checks/netsim_common.sh
 
 name=scan_shift_sim
-out=${NETSIM_OUT:-${BUILD:-build}/netsim/$name}
+out=${NETSIM_OUT:-$NETSIM_DIR/$name}
 levels=${LEVELS:-igu_slice igu_top}
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/summary.txt
@@ -19,7 +19,7 @@ gate_libraries=()
 for threshold in RVT LVT SLVT; do
   gate_libraries+=("$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_${threshold}_TT_nldm_220123.lib")
 done
-need_file "$SLICE_NETLIST" "$SLICE_CHAIN_MAP" "$MACRO_MODEL" tb/igu_scan_tb.sv checks/scan_chain_trace.py \
+need_file "$SLICE_NETLIST" "$SLICE_CHAIN_MAP" "$MACRO_MODEL" "$BENCH_DIR/igu_scan_tb.sv" checks/scan_chain_trace.py \
   checks/clock_gate_probes.py "${gate_libraries[@]}"
 case " $levels " in
   *" igu_top "*) need_file "$TOP_NETLIST" "$TOP_CHAIN_MAP" ;;
@@ -75,7 +75,7 @@ for level in $levels; do
       echo "+define+SCAN_TOP"
     fi
     echo "+incdir+$out/$level"
-    echo tb/igu_scan_tb.sv
+    echo "$BENCH_DIR/igu_scan_tb.sv"
   } > "$list"
 
   if [ ! -s "$out/expect_$level.txt" ]; then

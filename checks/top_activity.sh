@@ -21,8 +21,9 @@ fail() {
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" tb/igu_tb.f tb/igu_activity_dump.sv \
+need_file "$SLICE_NETLIST" "$TOP_NETLIST" "$MACRO_MODEL" "$BENCH_DIR/igu_tb.f" "$BENCH_DIR/igu_activity_dump.sv" \
   checks/top_activity.py
+check_period
 [ -x "$SIMULATOR_RUN" ] || missing+=("$SIMULATOR_RUN")
 need_command python3
 cell_model_list "$out/cells"
@@ -33,8 +34,8 @@ stop_if_missing "$name" "$out"
   echo "$MACRO_MODEL"
   echo "$SLICE_NETLIST"
   echo "$TOP_NETLIST"
-  grep "^tb/" tb/igu_tb.f
-  echo tb/igu_activity_dump.sv
+  bench_list
+  echo "$BENCH_DIR/igu_activity_dump.sv"
 } > "$out/files.f"
 
 # ----------------------------------------------------------------------------
@@ -42,7 +43,7 @@ stop_if_missing "$name" "$out"
 # ----------------------------------------------------------------------------
 start=$SECONDS
 log=$out/$test.log
-"$SIMULATOR_RUN" "$out/files.f" igu_tb,igu_activity_dump 1 +test="$test" +period_ns=0.909 \
+"$SIMULATOR_RUN" "$out/files.f" igu_tb,igu_activity_dump 1 +test="$test" +period_ns="$PERIOD_NS" \
   +activity_vcd="$out/nets.vcd" > "$log" 2>&1
 status=$?
 run_seconds=$((SECONDS - start))

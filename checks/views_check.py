@@ -22,10 +22,14 @@ VIEWS_DIR = Path(os.environ.get("VIEWS_DIR", f"{BUILD}/views"))
 SLICE_RESULTS = Path(os.environ.get("VIEWS_SLICE_RESULTS", f"{FLOW_BUILD}/igu_slice"))
 SIGNOFF_REPORT = Path(os.environ.get("VIEWS_SIGNOFF_REPORT", f"{BUILD}/signoff/igu_top/report.json"))
 TOP_CONFIG = Path(os.environ.get("VIEWS_TOP_CONFIG", "signoff/igu_top.toml"))
+# The functional period in ps, 909 or a speed grade's, as the constraints take it
+CORE_PERIOD = os.environ.get("CORE_PERIOD", "909")
 
 LEVELS = ("igu_slice", "igu_top")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift", "capture", "mbist")
+FUNCTION_MODES = ("func", "mbist")
+CORE_CLOCK = re.compile(r"^create_clock -name core_clk -period ([\d.]+)", re.M)
 
 
 class Unreadable(Exception):
@@ -373,6 +377,11 @@ def check_headers(findings, level, folder):
         text = (folder / f"{level}_{mode}.sdc").read_text()
         if f"current_design {level}" not in text or "create_clock" not in text:
             findings.append(f"{level}: {level}_{mode}.sdc names no clock of {level}")
+        elif mode in FUNCTION_MODES:
+            periods = CORE_CLOCK.findall(text)
+            if len(periods) != 1 or float(periods[0]) != float(CORE_PERIOD):
+                findings.append(f"{level}: {level}_{mode}.sdc gives core_clk {' '.join(periods) or 'no period'}, "
+                                f"not the {CORE_PERIOD} ps of CORE_PERIOD")
 
 
 def check_slice_sources(findings):

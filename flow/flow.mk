@@ -248,7 +248,7 @@ CHAIN_MAPS             := $(CHAIN_MAP_DIR)/chain_map_igu_slice.tsv $(CHAIN_MAP_D
 chain-maps: $(CHAIN_MAPS)
 
 $(CHAIN_MAP_DIR)/chain_map_igu_slice.tsv: flow/chain_map.tcl flow/common.tcl $(CHAIN_MAP_SLICE_LAYOUT)
-	@mkdir -p $(CHAIN_MAP_LOGS)
+	@mkdir -p $(CHAIN_MAP_LOGS) $(@D)
 	FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=igu_slice RESULTS_DIR=$(dir $(CHAIN_MAP_SLICE_LAYOUT)) SDC_FILE=$(SLICE_SDC) \
 	  SDC_MODE=func CHAIN_LAYOUT=$(CHAIN_MAP_SLICE_LAYOUT) CHAIN_MAP=$@ \
 	  $(PNR) flow/chain_map.tcl > $(CHAIN_MAP_LOGS)/igu_slice.log 2>&1
