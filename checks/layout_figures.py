@@ -185,7 +185,7 @@ def utilization(report_dir):
     passed = low <= share <= high
     print(f"slice_utilization: {'PASS' if passed else 'FAIL'}, {100 * share:.1f}% of the {core:.1f} um2 core "
           f"({count['cells']} cells, taps and {count['macros']} macros, fill and decaps left out), "
-          f"target {100 * target:.0f}%, limits {100 * low:.0f}% to {100 * high:.0f}% ({STAGE})")
+          f"target {100 * target:.0f}%, limits {100 * low:.1f}% to {100 * high:.1f}% ({STAGE})")
     return passed
 
 
