@@ -31,7 +31,7 @@ synth: $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/synth.v)
 
 $(SYNTH_DIR)/%/synth.v: tools/synth.tcl constraints/%.sdc $(RTL_FILES)
 	@mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	env -u CORE_PERIOD $(SYNTH) tools/synth.tcl $* $(@D) > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|synth.tcl:" $(@D)/synth.log
 
 # ----------------------------------------------------------------------------
@@ -75,11 +75,13 @@ ECO_SYNTH_DIR := $(BUILD)/eco/synth
 
 $(ECO_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src/patched
 	@mkdir -p $(@D)
-	cd $(BUILD)/eco/src && $(SYNTH) $(CURDIR)/tools/synth.tcl $* $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 || \
+	cd $(BUILD)/eco/src && env -u CORE_PERIOD $(SYNTH) $(CURDIR)/tools/synth.tcl $* $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 || \
 	  { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|synth.tcl:" $(@D)/synth.log
 
-# The same sources synthesized at the 1.2 GHz grade's period
+# Release 1.0's and 1.1's netlists are synthesized at 909 ps, also under
+# GRADE=1200, which exports the grade's period to every recipe. The same
+# sources synthesized at the 1.2 GHz grade's period:
 GRADE_SYNTH_DIR := $(BUILD)/eco/synth_1200
 
 $(GRADE_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src/patched
