@@ -13,11 +13,13 @@ Mullet-IGU design review
 The plan of Mullet-IGU was reviewed before design work by working concrete
 cases through it, and every fault that could be shown with a failing case was
 fixed in the Mullet-IGU specification. Findings R1 to R10 come from the first
-review, S1 to S5 from a second review of the fixed plan, and E1 to E5 from
-the review of release 1.1's change to the response arbiter, which waits on
-an older entry's port (specification, section 6.7). Each fix is built
-as the specification describes, and each is covered by the testbench run or
-run record named. The findings are given in the following table.
+review, S1 to S5 from a second review of the fixed plan, E1 to E5 from the
+review of release 1.1's change to the response arbiter, which waits on an
+older entry's port (specification, section 6.7), and G1 to G5 from the
+review of release 1.2, the 1.2 GHz speed grade (specification, section 14).
+Each fix is built as the specification describes, and each is covered by the
+testbench run or run record named. The findings are given in the following
+table.
 
 === ======== ======================================== ======================================== ====================== =====
 Id  Severity Failing case                             Fix                                      Covered by             State
@@ -137,6 +139,50 @@ E5  medium   The plan did not say whether the         The starting point moves u
              them whose older entry starts to count   serves it.                               reference model
              later becomes the waiting port, and the
              wait can restart.
+G1  high     At 833 ps a boundary span has 806 ps     The slice's side is derived again as 261 flat timing at 833 ps  open
+             after uncertainty. The top's side keeps  ps behind the unchanged trunk, and the   on release 1.1's
+             454 ps of trunk and 91 ps of             grade uses it. About 300 ps would need a layouts (record R25)
+             clock-to-output, setup and skew between  trunk of about 415 ps. The slice's       and on the grade's
+             the levels, which do not shrink with the constraints keep 545 ps on the top's     placed and routed
+             period, so 300 ps on the slice's side    side at any period. Flat timing runs on  databases (record
+             need 845 ps, 39 ps too many. Flat        both placed databases before routing,    R26), the slice's
+             timing, +14.0 ps at 909 ps, falls to     and a trunk register stage comes last,   budgets in the
+             about -62 ps, the largest miss, and a    because it spends the head bound's spare specification
+             slice signed off against 300 ps fails    cycle.
+             only when both levels are routed.
+G2  medium   Integration was told that only the       The drop-in covers the outline, pin      the grade's            open
+             timing views change. The workload's      positions, pin layers, bumps and the     integration notes and
+             power rises from 304.8 mW to about 332   behaviour in cycles that the testbench   power figure (records
+             mW through the same bumps. An index      checks. The integration notes give the   R26, R27)
+             memory that answers in 88 ns is 97       power at 1.2 GHz, the index-port latency
+             cycles at 909 ps but 106 at 833 ps, past bound in ns and cycles (83.3 ns, 100
+             the bound of 100 cycles, so 8.0 elements cycles) and the head latency in cycles.
+             a cycle are no longer assured on the
+             grade alone, and the testbench, which
+             sets the latency in cycles, cannot show
+             it. A spare stage moves the head latency
+             from 8 to 9 cycles.
+G3  medium   The grade restated the random throughput Random throughput is at least 7.32. A    ``workload`` and       open
+             goal as at least 6.0 while claiming      stage on the grant loop makes the        ``conflict_free`` on
+             every target of release 1.1. Release     request FIFO's depth derived again, and  the grade's RTL and
+             1.1's goal is within 1% of 7.39, at      eight entries cover one trunk stage.     netlists (records R26,
+             least 7.32, so a grade at 7.2 would pass                                          R27)
+             the restated goal and fail release
+             1.1's.
+G4  medium   The locked limits fix a macro's power at The project's own IR figures for the     the grade's own IR     open
+             2.0 mW, and a configuration cannot set   grade count 2.18 mW a macro and are      figures, the slice
+             it again, so the grade's sign-off IR     taken from the closed databases. The     scaled, ir_spread and
+             figure leaves out 0.18 mW a macro, 4.4   sign-off figure is stated as counting    both levels at 1.25
+             mW in all. The slice's drop is expected  2.0 mW.                                  times (record R26)
+             near 0.73% on VDD and 0.77% on VSS
+             against its 0.8%.
+G5  medium   A tolerance of one point on utilization  No tolerance. The outline stays and      the floorplan check's  open
+             would let the grade's slice carry 75 um2 utilization stays at 54%, below 54.5%.   utilization and the
+             more cells (2.3%) on the same outline    Vt swaps, which keep the footprint, come die-area goal in the
+             and report 55% against 54%. A larger     first, and area added by upsizing is     grade's slice run
+             outline of about 7,640 um2 breaks the    recovered by downsizing elsewhere. A     (record R26)
+             locked die-area goal of 7,500 um2, which miss is listed with its figure.
+             binds the grade too.
 === ======== ======================================== ======================================== ====================== =====
 
 The state of a finding becomes closed when the run that covers it passes.
@@ -145,7 +191,9 @@ that closed them, both in Verilator and in the four-state simulator. E1 to
 E5 are closed by the whole sign-off run of release 1.1's clean rebuild
 (record R24), in which ``port_drain`` with its directed cases passed on the
 patched RTL, with the pin-wait bound and the skid-stay watch asserted, and
-on the synthesized and final netlists of the ECO top.
+on the synthesized and final netlists of the ECO top. G1 to G5 stay open until
+the runs of records R25 and R26 and the grade's clean rebuild, record R27,
+have passed.
 
 R7 was closed by the top's whole sign-off run R13. Its timing check times
 every register port against ``csr_clk`` at the pin, with the outside delay

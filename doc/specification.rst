@@ -17,7 +17,8 @@ gather stream, and the top logic that joins them to eight scratchpad bank
 ports, one AXI4 index read port, eight element streams and an AXI4-Lite
 register port. The unit delivers up to eight 64-bit elements a cycle. Its
 ports, registers and port behaviour are given in the Mullet-IGU interface,
-which this document does not repeat.
+which this document does not repeat. Release 1.2 is a speed grade of the
+same design at 833 ps (section 14).
 
 1.1 Levels
 ----------
@@ -962,3 +963,299 @@ aabb41d The assertions of the issue window, index fetch,  Every gate-level run o
         unit's reset has been seen low once (check-only   two registers without reset, which start
         bit, no design logic)                             in any state (record R10)
 ======= ================================================= ==========================================
+
+14 Release 1.2 speed grade
+==========================
+
+Release 1.2 is release 1.1's design built again for a core clock of 833 ps
+(1.2 GHz at the slow corner). Its RTL, ports, registers and behaviour in
+cycles are release 1.1's. Both levels are placed and routed again at the new
+period inside release 1.1's outlines, with release 1.1's pin positions, pin
+layers and bump grid, so that the grade takes release 1.1's place in the chip
+with new timing and power views. Release 1.1 stays the 1.1 GHz product, and
+both are built from the same checkout.
+
+14.1 Clocks
+-----------
+
+The clocks of the grade are given in the following table against those of
+release 1.1.
+
+================== ================ ============ ============
+Clock              Modes            Release 1.1  Release 1.2
+================== ================ ============ ============
+core_clk           func, mbist      909 ps       833 ps
+reg_clk, csr_clk   func, mbist      1,818 ps     1,666 ps
+core_clk, reg_clk  shift, capture   10 ns        10 ns
+tck                all              20 ns        20 ns
+================== ================ ============ ============
+
+The uncertainty stays at 27 ps for setup and 8 ps for hold on every clock,
+and the derates at 5%, with 10% on the register-file macros. The locked
+limits give each period as the longest allowed, so the same limits bind the
+grade at 833 ps. The register clock is still the core clock divided by two,
+so a crossing between the two clocks remains a single-cycle path at the core
+period and has 806 ps after uncertainty. Paths within the register domain
+have 1,639 ps. The minimum reset lengths and the release order of section 4.3
+are counted in core cycles and do not change. One TCK cycle is now 24 core
+cycles, which still covers the TAP's two-flop crossing.
+
+14.2 Port windows
+-----------------
+
+The outside delays of the bank, index and element ports are wire across the
+cluster, which does not scale with the clock, so they stay as given in
+section 8.1 and the window left inside the unit loses the whole 76 ps. The
+north ports keep their percentages of their own clock's period, and the
+register port's 50% becomes 833 ps. The windows after uncertainty are given
+in the following table.
+
+====================================== ============= ========= =========
+Path                                   Outside delay 909 ps    833 ps
+====================================== ============= ========= =========
+Register to register, core clock                     882 ps    806 ps
+Crossings of core and register clocks                882 ps    806 ps
+Bank request and response ports        500 ps        382 ps    306 ps
+Index read port                        410 ps        472 ps    396 ps
+Element streams                        320 ps        562 ps    486 ps
+Register port, 50% of ``csr_clk``      909, 833 ps   882 ps    806 ps
+====================================== ============= ========= =========
+
+The TAP and scan ports are timed on clocks that do not change, and keep
+their windows.
+
+Release 1.1's layouts lose 76 ps on every path timed at the core period.
+Their expected worst slack at 833 ps, before a clock tree or placement is
+built for the grade, is given in the following table with the figures of
+those layouts timed at 833 ps (record R25).
+
+============================== ============ =============== ==================
+Figure                         909 ps (R24) 833 ps, derived 833 ps (R25)
+============================== ============ =============== ==================
+Setup, top                     +16.8 ps     -59.2 ps        -59.2 ps
+Setup, slice                   +35.7 ps     -40.3 ps        -40.3 ps
+Flat timing of both levels     +14.0 ps     -62.0 ps        -62.0 ps
+============================== ============ =============== ==================
+
+The top's worst path at 909 ps runs from ``bank_rsp_valid[1]`` into the
+enable of a response skid entry's clock gate, on a port window that shrinks
+from 382 ps to 306 ps.
+
+14.3 Slice port budgets
+-----------------------
+
+A boundary span is one wire between a register on each level (section 8.2),
+and at 833 ps it has 806 ps after uncertainty. The top's side takes 545 ps.
+Of these, 454 ps are the trunk of up to about 580 um, and 91 ps are the
+clock-to-output of the launching register, the setup of the capturing one
+and the clock skew between the levels. The 91 ps do not shrink with the
+period. Behind the unchanged trunk, the slice's side is therefore 806 - 545 =
+261 ps, against 337 ps at 909 ps. A trunk of about 415 ps, with stronger
+repeaters and its registers placed again, would leave about 300 ps to the
+slice, and 300 ps on the slice's side behind the unchanged trunk would need
+845 ps, 39 ps more than the span has.
+
+The grade uses the unchanged trunk, and the slice's side is 261 ps. The
+slice's constraints keep 545 ps as the outside delay of the west ports in
+the functional modes at any period, so the slice is timed against exactly
+this share. A faster trunk is taken only if the slice cannot meet 261 ps,
+and the slice's outside delay is then derived again from the trunk that the
+top's layout reaches. Flat timing of both levels runs on their placed
+databases before either is routed, because a span can fail only where both
+of its sides are joined.
+
+``elem_ready`` leaves 833 - 320 - 27 = 486 ps from the east pin to the
+enable of the slice's output register. The top's port buffer keeps its 60
+ps, so the slice's outside delay on the element stream stays at 380 ps and
+its own side becomes 426 ps. The slice's budgets at 833 ps are given in the
+following table.
+
+.. table:: Slice port budgets at 833 ps
+
+   ============ ======================================== ========================= ======================
+   Group        Path                                     Outside delay             Slice's side (909 ps)
+   ============ ======================================== ========================= ======================
+   West inputs  top register to slice register           545 ps, 6,000 ps in scan  261 ps (337 ps)
+   West outputs slice register to top register           545 ps, 6,000 ps in scan  261 ps (337 ps)
+   Scan         register to register, scan modes         6,000 ps                  unchanged
+   East outputs slice register to the east pin           380 ps                    426 ps (502 ps)
+   East input   east pin to the output register's enable 380 ps                    426 ps (502 ps)
+   ============ ======================================== ========================= ======================
+
+The margin is taken from the implementation first, in the following order:
+
+- SLVT cells on the critical paths, since they keep the footprint,
+- sizing,
+- the skid entries' clock gates or enable registers placed at the west pins,
+- the placement of the port registers and of the trunk repeaters.
+
+Useful skew at the port registers is limited by the clocks check, which
+holds them within 5% of the period from the mean clock arrival, 41.7 ps at
+833 ps (release 1.1: 26.6 ps against 45.5 ps). The RTL is changed only where a
+report shows that no placement or sizing closes a path, and the change must
+keep release 1.1's behaviour at the pins in every cycle that the testbench
+checks. A register stage on the trunk comes last, because it spends the head
+bound's spare cycle.
+
+14.4 Latency and depths
+-----------------------
+
+The head-response table of section 5 holds unchanged in cycles. The bound
+is 9 cycles, now 7.50 ns, and the longest head response, on the waiting
+path, takes 8 cycles. One added stage on the response trunk takes the waiting
+path to 9 cycles, exactly the bound, and any second stage on that path
+breaks it. Section 5 keeps the one spare cycle for that trunk stage.
+
+The request FIFO covers the grant loop of section 6.1. A trunk stage adds
+one edge on the way to the slice and one on the way back, as the following
+table gives, with the grant decided in cycle 0.
+
+==== ============================== ==============================
+Edge Without a trunk stage          With one trunk stage
+==== ============================== ==============================
+1    top grant register             top grant register
+2    slice grant register           trunk stage
+3    slice request register         slice grant register
+4    top input register             slice request register
+5    FIFO write                     trunk stage
+6    FIFO pop, credit freed         top input register
+7                                   FIFO write
+8                                   FIFO pop, credit freed
+==== ============================== ==============================
+
+The credit is held until the FIFO write and one edge more for the pop, so
+the loop needs six entries without a trunk stage and eight with one. The
+FIFO keeps its eight entries in the grade. Each further register on
+this loop needs one entry more, and the depth is derived again whenever one
+is added.
+
+The index-port latency bound of section 6.3 is counted in cycles. The
+derivation leaves 102 cycles to the index memory, and the bound is stated
+as 100 cycles. The testbench sets the index latency in cycles, so it cannot
+show a memory whose latency is fixed in nanoseconds crossing the bound at
+the faster clock. The bound and an example are given in the following
+table.
+
+========================================== ============ ============
+Figure                                     909 ps       833 ps
+========================================== ============ ============
+Index-port latency bound, 100 cycles       90.9 ns      83.3 ns
+Index memory that answers in 88 ns         97 cycles    106 cycles
+Head-response bound, 9 cycles              8.18 ns      7.50 ns
+========================================== ============ ============
+
+Eight elements a cycle therefore need the index memory to answer within
+100 cycles of the grade's clock, that is 83.3 ns. A memory that met the
+bound at 909 ps with 88 ns misses it at 833 ps.
+
+14.5 Power and static drop
+--------------------------
+
+Release 1.1's workload power is 304.8 mW (record R24). Its sign-off power
+report gives 3.3 mW of it as leakage, nearly all of it in the 24 macros,
+and 301.5 mW as dynamic power. Dynamic power scales with the clock, by 1.2 /
+1.1 = 1.09, to 328.9 mW, so the workload's power at the grade is about 332
+mW before the grade's own resizing. Each macro counts 2.0 x 1.2 / 1.1 = 2.18
+mW. At the typical corner, at which power is analysed, an SLVT cell leaks
+about 10 nW against 0.15 nW for an RVT cell, so even the 32% cap on SLVT
+cells adds less than 0.5 mW.
+
+The locked limits fix the macro power of the sign-off check at 2.0 mW, and
+a configuration cannot set it again. The sign-off IR figure of the grade
+therefore counts 0.55 mW a slice too little, 4.4 mW over the unit, and is
+stated as counting 2.0 mW a macro. The project's own figures count 2.18 mW:
+the slice's sign-off drop scaled by the ratio of its current with 2.18 mW
+macros to its current with 2.0 mW macros, the top's drop from ir_spread,
+and both levels together at 1.25 times the workload's power. All three are
+taken from the closed databases of both levels. The top's sign-off check
+keeps the fault of release 1.1 (it feeds each slice's current at the
+slice's centre), so ir_spread stands in for it as before.
+
+The shares of section 9 stay at 0.8% inside the slice and 1.6% at the top
+at the workload's power, and both levels together at most 3% at 1.25 times
+it. Static drop scales with current, so release 1.1's figures give the
+expected drops in the following table.
+
+================================ ====== ============== ==============
+Figure                           Limit  Release 1.1    Expected, 1.2
+                                        (VDD, VSS)     (VDD, VSS)
+================================ ====== ============== ==============
+Slice, sign-off                  0.8%   0.67%, 0.71%   0.73%, 0.77%
+Top, ir_spread                   1.6%   1.32%, 1.05%   1.44%, 1.15%
+Both levels at 1.25 times        3%     2.49%, 2.19%   2.72%, 2.39%
+================================ ====== ============== ==============
+
+The slice's VSS rail is expected closest to its share, at 0.77% against
+0.8%.
+
+14.6 Utilization and threshold voltages
+---------------------------------------
+
+The locked die-area goal of 7,500 um2 binds the grade's slice too. Release
+1.1's slice is 122.04 x 61.02 um (7,446.9 um2), and a pair of rows would add
+65.9 um2 and make 7,512.8 um2, so the outline cannot grow. It stays release
+1.1's, and so does the slice column of the top.
+
+Utilization stays at 54%, that is below 54.5%, with no tolerance. Release
+1.1's slice is at 54.3% of a core of 7,056.1 um2, so the grade can add
+about 14 um2 of cells in all. Vt swaps keep the footprint and cost no area,
+so they come first, and cell area added by upsizing is recovered by
+downsizing paths with slack elsewhere in the slice. SLVT cells stay at most
+32% of the cells of each level (release 1.1: 3.1% in the slice, 17.4% at the
+top and 8.0% over the whole design). A miss is listed with its figure.
+
+14.7 Implementation
+-------------------
+
+Both levels are built by release 1.1's flow scripts from release 1.1's
+sources (the patched copy), with the grade's settings in a file of their
+own. The constraint files are release 1.1's, with the period given by the
+variable ``CORE_PERIOD``. The differences from release 1.1 are given in the
+following table, each with the run that justifies it.
+
+================================ ========================== =========================================
+Item                             Release 1.1                Release 1.2
+================================ ========================== =========================================
+Slice netlist                    synthesized at 909 ps      the same netlist; the layout swaps
+                                                            thresholds (synthesized at 833 ps, the
+                                                            routed slice held 54.5% of its core,
+                                                            record R26)
+Top netlist                      release 1.0's, with the    the patched sources synthesized at
+                                 arbiter change by ECO      833 ps
+Top outline and signal pins      from the floorplan         release 1.1's west column (54.324 um)
+                                                            and pin table
+Scan flops and clock gates       RVT, size 1, as placed     may change threshold and size in repair
+Hold buffers, functional pass    at most 20% of the cells   at most 50% of the cells
+Clock gates                      one for each RTL gate      one copy for each cluster of at most 24
+                                                            of its registers (198 copies)
+================================ ========================== =========================================
+
+The clock-gate copies close the largest class of record R25. A gate that
+drives 80 to 260 registers heads a subtree of its own, so its clock ran
+186 ps ahead of the port registers and left the bank inputs no time into
+its enable. Each copy drives one cluster, placed at the cluster's centre,
+and its clock arrives close to its registers'. The copies have the same
+enable and test enable, so the gated clocks are unchanged. The top needs no
+register stage on the trunk and no RTL change, so the head latency and the
+request FIFO's depth are release 1.1's.
+
+14.8 Sign-off and tests
+-----------------------
+
+The grade has its own sign-off configurations, ``igu_slice-1200`` and
+``igu_top-1200``. They include the same locked limits and add a goal on the
+period of at most 0.8334 ns. The top's configuration reads the grade's
+slice, whose own whole run must pass.
+
+The testbench, release 1.1's two bench patches and release 1.1's run list
+are used unchanged, at 833 ps. Every target of release 1.1 holds at 833 ps:
+setup and hold in all four modes, the SLVT share, utilization, static drop,
+chain balance, the scan and BIST simulations on the final netlists, the
+four-state run, mutants, coverage, the head bound, the pin wait and the skid
+stay, flat timing, skew and the port margins. The throughput goals are 8.0
+elements a cycle conflict-free and at least 7.32 on random indices, which is
+within 1% of release 1.1's 7.39 and above the 6.0 of section 11.
+
+``make signoff`` builds and signs off the newest release. Releases 1.0 and
+1.1 keep targets that rebuild them at the head, and their files still equal
+their recorded checksums.

@@ -103,5 +103,5 @@ wait
 # ----------------------------------------------------------------------------
 python3 flow/measure/classify.py "$report_dir" --periods "$periods" --levels "$levels" --modes "$modes" \
   --setup-window "$setup_window" --hold-window "$hold_window" \
-  --slice-def "$RELEASE_BUILD/signoff/igu_slice/layout/final.def" \
-  --top-def "$RELEASE_BUILD/signoff/igu_top-eco/layout/final.def"
+  --slice-def "${MEASURE_SLICE_DEF:-$RELEASE_BUILD/signoff/igu_slice/layout/final.def}" \
+  --top-def "${MEASURE_TOP_DEF:-$RELEASE_BUILD/signoff/igu_top-eco/layout/final.def}"
