@@ -4,7 +4,7 @@
 # ============================================================================
 # Release 1.2 is the 1.2 GHz grade: release 1.1's patched sources laid out
 # again at 833 ps in a build folder of their own. Steps that read different
-# results run side by side: both levels' sign-off and the netlist
+# results run side by side: the slice's sign-off and the netlist
 # simulations. The top's sign-off takes 8 cores and the other steps 4 each,
 # so that the machine (15 cores, 47 GB) is busy but not oversubscribed.
 set -u
@@ -92,12 +92,11 @@ step dropin_grid  $grade dropin-floorplan
 step views_files  $grade views-files
 step dropin_views $grade dropin-check
 
-# Both levels' sign-off side by side, beside the chain maps and the netlist
-# simulations, which read the layout databases and netlists but no sign-off
-# report. The simulations and figures take the grade's period, layouts, chain
-# maps and settings.
+# The slice's sign-off, beside the chain maps and the netlist simulations,
+# which read the layout databases and netlists but no sign-off report. The
+# simulations and figures take the grade's period, layouts, chain maps and
+# settings.
 step_bg slice_signoff signoff run signoff/igu_slice-1200.toml -j 4 $RECORD
-step_bg top_signoff signoff run signoff/igu_top-1200.toml -j "$SIGNOFF_JOBS" $RECORD
 step chain_maps $grade chain-maps CHAIN_MAP_TOP_LAYOUT=$grade_top/final.odb
 sims="FLOW_BUILD=build/flow_1200 FLOW_GRADE_SETTINGS=flow/grade_1200.tcl CHAIN_MAP_DIR=doc/grade_1200
       PERIOD_NS=0.833 NETSIM_DESIGN=build/eco/design-1200.json NETSIM_DIR=build/netsim_1200
@@ -113,6 +112,12 @@ for check in scan_shift_sim mbist_netlist_sim four_state_sim layout_figures; do
 done
 wait_steps
 verdict slice_signoff
+
+# The top's power and IR checks read the slice's own run, so the top's
+# sign-off starts once that run has ended. Side by side, the top reached its
+# power check 33 minutes in, before the slice's run had written its report
+# (record R27).
+step top_signoff signoff run signoff/igu_top-1200.toml -j "$SIGNOFF_JOBS" $RECORD
 verdict top_signoff
 
 # The views held to what sign-off read

@@ -4,7 +4,7 @@
 # ============================================================================
 # Release 1.0's levels are rebuilt, and the arbiter ECO on its routed top
 # makes release 1.1's top. Steps that read different results run side by
-# side: both levels' sign-off and the netlist simulations. The top's sign-off
+# side: the slice's sign-off and the netlist simulations. The top's sign-off
 # takes 8 cores and the other steps 4 each, so that the machine (15 cores,
 # 47 GB) is busy but not oversubscribed.
 set -u
@@ -81,11 +81,9 @@ step views_files  make views-files
 step release_1_0  checks/release_1_0.sh
 step release_1_1  env RELEASE_SUMS=runs/release_1_1.sha256 checks/release_1_0.sh
 
-# Both levels' sign-off side by side, beside the chain maps and the netlist
-# simulations, which read the layout databases and netlists but no sign-off
-# report
+# The slice's sign-off, beside the chain maps and the netlist simulations,
+# which read the layout databases and netlists but no sign-off report
 step_bg slice_signoff signoff run signoff/igu_slice.toml -j 4 $RECORD
-step_bg top_signoff signoff run signoff/igu_top-eco.toml -j "$SIGNOFF_JOBS" $RECORD
 step chain_maps make chain-maps CHAIN_MAP_TOP_LAYOUT=$eco_top/final.odb
 for check in scan_shift_sim mbist_netlist_sim four_state_sim layout_figures; do
   if [ -x "checks/$check.sh" ]; then
@@ -98,6 +96,12 @@ for check in scan_shift_sim mbist_netlist_sim four_state_sim layout_figures; do
 done
 wait_steps
 verdict slice_signoff
+
+# The top's power and IR checks read the slice's own run, so the top's
+# sign-off starts once that run has ended. Side by side, the top reached its
+# power check 33 minutes in, before the slice's run had written its report
+# (record R27).
+step top_signoff signoff run signoff/igu_top-eco.toml -j "$SIGNOFF_JOBS" $RECORD
 verdict top_signoff
 
 # The views held to what sign-off read
