@@ -139,7 +139,7 @@ E5  medium   The plan did not say whether the         The starting point moves u
              them whose older entry starts to count   serves it.                               reference model
              later becomes the waiting port, and the
              wait can restart.
-G1  high     At 833 ps a boundary span has 806 ps     The slice's side is derived again as 261 flat timing at 833 ps  open
+G1  high     At 833 ps a boundary span has 806 ps     The slice's side is derived again as 261 flat timing at 833 ps  closed
              after uncertainty. The top's side keeps  ps behind the unchanged trunk, and the   on release 1.1's
              454 ps of trunk and 91 ps of             grade uses it. About 300 ps would need a layouts (record R25)
              clock-to-output, setup and skew between  trunk of about 415 ps. The slice's       and on the grade's
@@ -150,7 +150,7 @@ G1  high     At 833 ps a boundary span has 806 ps     The slice's side is derive
              about -62 ps, the largest miss, and a    because it spends the head bound's spare specification
              slice signed off against 300 ps fails    cycle.
              only when both levels are routed.
-G2  medium   Integration was told that only the       The drop-in covers the outline, pin      the grade's            open
+G2  medium   Integration was told that only the       The drop-in covers the outline, pin      the grade's            closed
              timing views change. The workload's      positions, pin layers, bumps and the     integration notes and
              power rises from 304.8 mW to about 332   behaviour in cycles that the testbench   power figure (records
              mW through the same bumps. An index      checks. The integration notes give the   R26, R27)
@@ -162,21 +162,21 @@ G2  medium   Integration was told that only the       The drop-in covers the out
              sets the latency in cycles, cannot show
              it. A spare stage moves the head latency
              from 8 to 9 cycles.
-G3  medium   The grade restated the random throughput Random throughput is at least 7.32. A    ``workload`` and       open
+G3  medium   The grade restated the random throughput Random throughput is at least 7.32. A    ``workload`` and       closed
              goal as at least 6.0 while claiming      stage on the grant loop makes the        ``conflict_free`` on
              every target of release 1.1. Release     request FIFO's depth derived again, and  the grade's RTL and
              1.1's goal is within 1% of 7.39, at      eight entries cover one trunk stage.     netlists (records R26,
              least 7.32, so a grade at 7.2 would pass                                          R27)
              the restated goal and fail release
              1.1's.
-G4  medium   The locked limits fix a macro's power at The project's own IR figures for the     the grade's own IR     open
+G4  medium   The locked limits fix a macro's power at The project's own IR figures for the     the grade's own IR     closed
              2.0 mW, and a configuration cannot set   grade count 2.18 mW a macro and are      figures, the slice
              it again, so the grade's sign-off IR     taken from the closed databases. The     scaled, ir_spread and
              figure leaves out 0.18 mW a macro, 4.4   sign-off figure is stated as counting    both levels at 1.25
              mW in all. The slice's drop is expected  2.0 mW.                                  times (record R26)
              near 0.73% on VDD and 0.77% on VSS
              against its 0.8%.
-G5  medium   A tolerance of one point on utilization  No tolerance. The outline stays and      the floorplan check's  open
+G5  medium   A tolerance of one point on utilization  No tolerance. The outline stays and      the floorplan check's  closed
              would let the grade's slice carry 75 um2 utilization stays at 54%, below 54.5%.   utilization and the
              more cells (2.3%) on the same outline    Vt swaps, which keep the footprint, come die-area goal in the
              and report 55% against 54%. A larger     first, and area added by upsizing is     grade's slice run
@@ -191,9 +191,22 @@ that closed them, both in Verilator and in the four-state simulator. E1 to
 E5 are closed by the whole sign-off run of release 1.1's clean rebuild
 (record R24), in which ``port_drain`` with its directed cases passed on the
 patched RTL, with the pin-wait bound and the skid-stay watch asserted, and
-on the synthesized and final netlists of the ECO top. G1 to G5 stay open until
-the runs of records R25 and R26 and the grade's clean rebuild, record R27,
-have passed.
+on the synthesized and final netlists of the ECO top. G1 to G5 are
+closed by the grade's runs. G1: flat timing of both levels ran on their
+placed databases before either was routed (-1.5 ps on wires estimated from
+placement), and on the routed levels passes at 833 ps, setup +3.2 ps and
+hold +7.2 ps (record R26); no register stage was added to the trunk. G2:
+the integration notes give the grade's power (333.9 mW with 2.18 mW macros,
+329.6 mW in the sign-off check), the index-port bound of 100 cycles as
+83.3 ns, and the head latency (Mullet-IGU integration notes, section 11;
+record R27). G3: the locked bench on the grade's RTL at 833 ps gives 8.00
+elements a cycle conflict-free and 7.39 on random indices, against 7.32, in
+the slice's whole run of record R27. G4: the project's own figures with
+2.18 mW macros are 0.72% and 0.77% in the slice, 1.44% and 1.24% at the top
+and 2.71% and 2.52% for both levels at 1.25 times (record R26). G5: the
+routed slice holds 54.1% of its core, below 54.5%, on release 1.1's
+outline, and the die-area goal passes in the slice's whole run (7,446.9
+um2, record R27).
 
 R7 was closed by the top's whole sign-off run R13. Its timing check times
 every register port against ``csr_clk`` at the pin, with the outside delay

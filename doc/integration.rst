@@ -33,6 +33,10 @@ the levels 30.7 ps and 20.3 ps, power 304.8 mW, and ir_spread 1.32% VDD and
 1.05% VSS. Its sign-off ends open on the static-drop check and on the
 skid-stay goal, which no run can measure at the pins.
 
+Release 1.2 is a speed grade of release 1.1 at 1.2 GHz, built again at both
+levels and placed in the chip as a drop-in for it. Section 11 gives what
+differs for integration.
+
 2 Clocks
 ========
 
@@ -423,3 +427,114 @@ Mutants                             With release 1.0's bench, 2  At the top a cr
                                                                  bench cases catch all at the top and all
                                                                  but two at the slice (records R22, R23).
 =================================== ============================ =============================================
+
+11 Release 1.2
+==============
+
+11.1 Drop-in
+------------
+
+Release 1.2 is release 1.1 placed and routed again at both levels for a core
+clock of 833 ps (1.2 GHz). It takes release 1.1's place in the chip without
+a change to the chip's floorplan. Its outline (181.818 x 590.220 um), pin
+positions, pin layers, supply straps and bump grid equal release 1.1's, and
+its ports behave in every core cycle as release 1.1's do. The module names
+stay ``igu_top`` and ``igu_slice``. Its timing, power and layout views are
+new, since both levels are laid out again.
+
+What the chip must change for the grade is given in the sections below: the
+clocks, the power drawn through the same bumps, and the index memory's
+latency, which is bounded in core cycles and so becomes shorter in
+nanoseconds.
+
+11.2 Clocks and budgets
+-----------------------
+
+The unit's clocks at the grade are given in the following table.
+
+============ ===== ====================== ==================== ===========================
+Port         Dir   func and mbist         shift and capture    Relation
+============ ===== ====================== ==================== ===========================
+core_clk     in    833 ps (1.2 GHz)       10 ns                the unit's clock
+csr_clk      out   1,666 ps (600 MHz)     10 ns, as core_clk   ``core_clk`` divided by
+                                                               two, synchronous
+tap_tck      in    20 ns                  20 ns                asynchronous to both
+============ ===== ====================== ==================== ===========================
+
+The register clock's phase follows section 2.2, and crossings between the
+register and core clocks are single-cycle paths of 833 ps. The minimum
+reset lengths and the release order of section 3 are counted in core
+cycles and do not change, so eight core cycles are now 6.7 ns. Memory BIST
+runs with ``core_clk`` at 833 ps.
+
+The outside delays of section 4 hold in picoseconds: 500 ps at the bank
+ports, 410 ps at the index port and 320 ps at the element streams. The
+chip's paths to these ports must therefore fit the same delays within the
+shorter period. The register port's delay stays at 50% of ``csr_clk``,
+which is 833 ps, and the TAP's and scan ports' delays are unchanged.
+
+11.3 Power
+----------
+
+The workload's power at 1.2 GHz is 333.9 mW (release 1.1: 304.8 mW at 1.1
+GHz), counting each of the 24 macros at 2.18 mW, its 2.0 mW at 1.1 GHz
+scaled with the clock. The sign-off power check, which counts the locked
+2.0 mW a macro, reads 329.6 mW, and 24 times 0.18 mW comes on top (record
+R27). It is drawn through the bumps of section 6.1, so the
+mean current of a VDD bump is 14.5 mA (release 1.1: 13.2 mA). Both
+levels together drop 2.71% on VDD and 2.52% on VSS at 1.25 times this
+power, against 3% (record R26). The top's sign-off check of static drop keeps release 1.1's fault (section
+10), and the project's own check stands in for it.
+
+11.4 Latency
+------------
+
+The unit delivers eight elements a cycle while the index memory returns
+each beat within 100 core cycles of the acceptance of its read address.
+This bound is set in cycles, so it shortens in nanoseconds at the grade, as
+the following table gives.
+
+======================================= ================ ================
+Figure                                  Release 1.1      Release 1.2
+                                        (909 ps)         (833 ps)
+======================================= ================ ================
+Index-port latency bound, 100 cycles    90.9 ns          83.3 ns
+Index memory that answers in 88 ns      97 cycles        106 cycles
+Head-response bound, 9 cycles           8.18 ns          7.50 ns
+======================================= ================ ================
+
+An index memory that answers in 88 ns therefore meets release 1.1's bound
+and misses the grade's, and eight elements a cycle are then not assured.
+
+A response that answers its slice's head slot is taken at the east edge
+within 9 core cycles of the first edge at which its ``bank_rsp_valid`` is
+high. The grade's RTL is release 1.1's, whose longest head response takes 8 core
+cycles (record R03), and every run of the grade's bench asserts the bound. The bounds that a bank sees hold in cycles as in
+release 1.1, at most 47 cycles of wait at the pins and 95 cycles of stay in
+a skid entry.
+
+11.5 Views
+----------
+
+The grade's views are the set of section 8, written by ``make GRADE=1200
+views`` into ``build/views_1200/igu_slice/`` and ``build/views_1200/igu_top/``,
+and each file is named after its level with the corner or mode appended. They are
+given in the following table against release 1.1's.
+
+========== ===================================================================
+View       Release 1.2
+========== ===================================================================
+GDS        new layout of both levels, in release 1.1's outline
+LEF        outline, pins and supply straps equal to release 1.1's (the top's
+           abstract is byte for byte release 1.1's, record R26)
+Liberty    new, timed at 833 ps, at the slow, typical and fast corners
+Netlist    new, with the power netlist
+SPEF       new, one file a corner
+SDC        new, ``core_clk`` at 833 ps in func and mbist, one file a mode
+Manifest   every file of the folder with its checksum and the grade's commit
+========== ===================================================================
+
+The cell names are ``igu_top`` and ``igu_slice`` as in release 1.1, so the
+grade's views replace release 1.1's one for one, and a chip reads one
+release or the other. Timing through the register-file macros remains an
+estimate, as section 8 says.

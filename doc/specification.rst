@@ -1186,7 +1186,11 @@ Both levels at 1.25 times        3%     2.49%, 2.19%   2.72%, 2.39%
 ================================ ====== ============== ==============
 
 The slice's VSS rail is expected closest to its share, at 0.77% against
-0.8%.
+0.8%. The grade's layouts measure as expected: the workload's power is
+333.9 mW with 2.18 mW macros (329.6 mW in the sign-off check at 2.0 mW), the
+slice drops 0.72% on VDD and 0.77% on VSS, the top 1.44% and 1.24%, and
+both levels at 1.25 times the workload's power 2.71% and 2.52% (records R26
+and R27, whose layouts are the same files).
 
 14.6 Utilization and threshold voltages
 ---------------------------------------
