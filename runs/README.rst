@@ -42,6 +42,12 @@ R18 igu_top   routed, partial  +18.0    0        met  n/a               0   n/a
 R18 igu_top   routed, sign-off +18.0    0        met  n/a               0   9,860 [4]
 R23 igu_top   ECO, sign-off    +16.8    0        met  n/a               0   9,953 [5]
 R24 igu_top   ECO, sign-off    +16.8    0        met  n/a               0   9,953 [6]
+R25 igu_slice R24's, at 833 ps -40.3    -358     met  n/a               0   2,962 [7]
+R25 igu_top   R24's, at 833 ps -59.2    -38,620  met  n/a               0   9,953 [7]
+R26 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,944 [8]
+R26 igu_top   routed, sign-off +5.0     0        met  n/a               0   9,794 [8]
+R27 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,944 [9]
+R27 igu_top   routed, partial  +5.0     0        met  n/a               0   9,794 [10]
 === ========= ================ ======== ======== ==== ================= === ==========
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -57,6 +63,20 @@ cannot follow the divider's clock mux; every core-clock path met.
 
 [6] The clean rebuild of commit e6b72e1, release 1.1, whose ECO top is the
 same file as R23's (record R24).
+
+[7] Release 1.1's routed layouts timed at 833 ps by the project's own
+sessions, not laid out again (record R25).
+
+[8] Release 1.2 at 833 ps, sign-off timing alone (``--only``), with the
+slice on release 1.1's netlist and the top's clock gates copied (record
+R26).
+
+[9] The clean rebuild of commit d1d831a, release 1.2, whose layouts are the
+same files as R26's (record R27).
+
+[10] The clean rebuild's top, the same layout as R26's, whose sign-off
+figure this is; its whole run passed the slack check, and its power check
+ended in error (record R27).
 
 The records are the following, one a section of its own.
 
@@ -80,3 +100,6 @@ The records are the following, one a section of its own.
 - R22, Bench cases for the surviving mutants
 - R23, Response arbiter change by ECO on the routed top
 - R24, Clean rebuild of release 1.1
+- R25, Release 1.1's layouts timed at 833 ps
+- R26, Release 1.2: both levels at 833 ps
+- R27, Clean rebuild of release 1.2

@@ -1,0 +1,187 @@
+..
+   ===========================================================================
+   release_1.2.rst : what release 1.2 of the block contains
+   ===========================================================================
+
+==========================================
+Mullet-IGU release 1.2
+==========================================
+
+1 Release
+=========
+
+Release 1.2 of Mullet-IGU is a 1.2 GHz speed grade of release 1.1: the same
+function, ports and cycle behaviour, with both levels placed and routed
+again for a core clock of 833 ps at the slow corner (SS, 0.63 V, 100 C). Release
+1.1 stays the 1.1 GHz product, and releases 1.0 and 1.1 are rebuilt at the
+head by targets of their own.
+
+Release 1.2 is **not yet released**. ``make signoff`` rebuilt it at commit
+``d1d831a`` in a fresh clone with an empty build and HOME (run record R27):
+every build, layout, drop-in, view and netlist simulation step passed, the
+layouts equal those of record R26 file for file, and the slice's whole run
+ends in SIGNOFF PASS. The top's whole run ran beside the slice's, and its
+power check read the slice's report before that run had written it, so the
+check ended in error (record R27). Run again once the report stood, the
+power check passed and the IR check stayed open on its listed row. The
+sign-off script now starts the top's run after the slice's. The release is
+marked once a clean rebuild's whole runs end in SIGNOFF PASS, or OPEN with
+only the IR row and release 1.1's skid-stay row.
+
+The grade is a drop-in for release 1.1. Its top's outline (181.818 x 590.22
+um), pin positions, pin layers, supply straps and bump grid are release
+1.1's: the top's abstract is byte for byte release 1.1's, and the project's
+drop-in check passes on the grid stage and on the routed top.
+
+2 What changed since release 1.1
+================================
+
+The RTL, the testbench and its two patches, the run list and the
+constraint files are release 1.1's. The constraints take the period from
+the variable ``CORE_PERIOD`` (833 for the grade, 909 by default), and the
+slice's west ports keep the top's absolute share of 545 ps, so the slice's
+side of a boundary span is 261 ps behind the unchanged trunk (Mullet-IGU
+specification, section 14). The layouts differ from release 1.1's as
+follows.
+
+- The slice is release 1.1's netlist, laid out again at 833 ps; the flow's
+  repair closes it by threshold swaps and sizing, at 54.1% of its core.
+  Synthesized at 833 ps it held 54.5% and failed its limit (record R26).
+- The top is the patched sources synthesized at 833 ps, laid out again on
+  the grade's slice, inside release 1.1's west column and with release 1.1's
+  pin table.
+- Repair may change the threshold and size of the top's scan flops and
+  clock gates, and the functional hold pass may add buffers up to 50% of
+  the cells, so that the capture-mode pass no longer delays functional
+  paths.
+- Every clock gate of the top that drives more than 24 registers is copied
+  before the tree, one copy for each cluster of its registers (198 copies).
+  The gates' clocks no longer run 186 ps ahead of the port registers.
+
+No register stage was added and no RTL changed, so the head bound (8
+cycles measured against 9), the request FIFO's depth, the wait at the pins
+(derived 47 cycles) and the stay in a skid entry (derived 95) are release
+1.1's.
+
+3 How each release is built
+===========================
+
+The three releases are built from the same checkout.
+
+================ ====================== ===================================================
+Release          Target                 What it runs
+================ ====================== ===================================================
+1.2              ``make signoff``       the grade's synthesis, both levels at 833 ps in
+                                        ``build/flow_1200``, the drop-in and floorplan
+                                        checks, the views, the sign-off command on
+                                        ``igu_slice-1200`` and ``igu_top-1200`` with
+                                        ``--record``, the chain maps, the netlist
+                                        simulations at 833 ps and the project's own checks
+1.1              ``make release-1.1``   release 1.0's levels, the patched copy, the ECO top
+                                        and the views, compared with the checksums of
+                                        release 1.1's clean rebuild (R24, 39 files) and of
+                                        release 1.0's (R21, 24 files)
+1.1, signed off  ``make signoff-1.1``   the same, with release 1.1's whole sign-off runs
+                                        and own checks
+1.0              ``make release-1.0``   release 1.0's levels and slice views, compared with
+                                        release 1.0's checksums
+================ ====================== ===================================================
+
+``make release-1.1`` ran at commit ``d9da683`` in a fresh clone with an
+empty build and HOME, in 21 minutes: both comparisons passed, 39 and 24
+files (record R27).
+
+4 Views
+=======
+
+``make GRADE=1200 views`` writes the grade's views into ``build/views_1200``,
+one folder a level, with a manifest of every file, its size, its checksum
+and the commit that built it. In the clean rebuild both manifests name
+``d1d831a`` with no local change. The set is release 1.1's: GDS, LEF, Liberty at
+the slow, typical and fast corners (each written in a session of its own
+from an SDC without the ports' driving cells), the netlist with and without
+supply pins, SPEF a corner and SDC a mode, with ``core_clk`` at 833 ps in
+the functional and BIST modes. The views check, which holds them to what the top's sign-off read, follows
+the top's run and is still to run on the grade.
+
+5 Figures
+=========
+
+The main figures of release 1.2 are given in the following table, beside
+release 1.1's. Release 1.2's come from its clean rebuild (record R27) and
+release 1.1's from its own (record R24).
+
+=============================================== ================ ================
+Figure                                          Release 1.1      Release 1.2
+                                                (R24)            (R26, R27)
+=============================================== ================ ================
+Period of ``core_clk``                          909 ps           833 ps
+Setup slack, every mode, SS, slice / top        +35.7 / +16.8 ps +27.6 / +5.0 ps
+Hold slack, every mode and corner, slice / top  +11.4 / +7.0 ps  +9.1 / +7.3 ps
+Flat timing of both levels, setup / hold        +14.0 / +8.5 ps  +3.2 / +7.2 ps
+Clock skew across the levels, slow / fast       30.7 / 20.3 ps   19.7 / 23.0 ps
+Slice utilization                               54.3%            54.1%
+SLVT share, slice / top / whole                 3.1 / 17.4 /     2.9 / 19.2 /
+                                                8.0%             8.2%
+Clock gates at the top                          229              427
+Power at the workload                           304.8 mW         329.6 mW (2.0
+                                                                 mW macros),
+                                                                 333.9 mW (2.18)
+Static drop, slice, own figure                  0.67% / 0.71%    0.72% / 0.77%
+Static drop, top, ir_spread                     1.32% / 1.05%    1.44% / 1.24%
+Both levels at 1.25 times the power             2.49% / 2.19%    2.71% / 2.52%
+Static drop, top, sign-off check (open)         3.72% / 2.96%    3.99% / 3.17%
+Conflict-free and random throughput             8.00, 7.39       8.00, 7.39
+Longest wait at the bank pins, bench            9 cycles         9 cycles
+Scan chains, shifted on the final netlist       36 of 36         36 of 36
+Memory BIST, mbist mode at the period           24 of 24, macro  24 of 24, macro
+                                                13 named         13 named
+Four-state run, unknown control outputs         0                0
+=============================================== ================ ================
+
+The setup and hold slacks of the top are those of its sign-off timing with
+``--only`` on the layouts of record R26, which the clean rebuild reproduced
+file for file; the top's whole run in the clean rebuild passed the same
+slack check (84 items). The flat, skew and static-drop figures come from the
+project's own checks on the same layouts.
+
+6 Open items
+============
+
+The open items of the release and its known weaknesses are given in the
+following table.
+
+============================= =================================================
+Item                          State
+============================= =================================================
+Release                       Not marked: the top's whole run of the clean
+                              rebuild ended its power check in error, from
+                              the script's order (record R27); the script is
+                              fixed, and a clean rebuild is to run again.
+Top static drop, sign-off     3.99% VDD against 1.6%, with the same fault of
+check                         the check as release 1.1's, and at the locked
+                              2.0 mW a macro. ir_spread, at 2.18 mW a macro,
+                              stands in and passes.
+Stay in a skid entry          No figure, as in release 1.1: the RTL's watch
+                              fails any stay over 128 cycles, and the
+                              specification derives at most 95.
+Same-edge start of a stream   START and MBIST_START on the same core edge
+and a BIST run                start both, and the stream then hangs (a
+                              scratch copy of the bench, release 1.1's RTL).
+                              The interface forbids a stream during a run,
+                              but the RTL checks each start against the other
+                              only from the cycle before. To be changed after
+                              this release.
+Index memory latency          The bound of 100 cycles is 83.3 ns at the
+                              grade; a memory that met it at 1.1 GHz with
+                              88 ns misses it (integration notes, section
+                              11.4).
+Surviving slice mutants       Mutant 2 survives, and mutant 98's joining
+                              step is read from the RTL; the equivalence
+                              checker left both undecided (tools notes).
+CI time                       38 minutes on the loaded machine, against 20.
+============================= =================================================
+
+The integration notes give the grade's clocks, power, latency bounds in
+nanoseconds and cycles, and views (Mullet-IGU integration notes, section
+11).

@@ -7,7 +7,8 @@ README.md : Mullet-IGU, what it is and where it stands
 # Mullet-IGU
 
 Mullet-IGU is the indirect gather run-ahead unit of one compute cluster of a
-sparse-tensor accelerator, in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C).
+sparse-tensor accelerator, in ASAP7 at 1.1 GHz (909 ps at SS, 0.63 V, 100 C),
+and in a 1.2 GHz speed grade (833 ps) with the same function and pins.
 It holds eight copies of one hardened slice, `igu_slice`, and the top logic
 `igu_top`. Each slice walks an index array over a shared AXI4 read port,
 turns each index into a 40-bit element address, issues the requests to eight
@@ -17,7 +18,26 @@ top holds the request and response crossbars, the bank allocator, the index
 port arbiter, the AXI4-Lite descriptor registers, the TAP and the memory
 BIST controller. The unit has 24 register-file macros, three in each slice.
 
-![Routed slice (left) and release 1.1's top after the ECO (right), clean rebuild of commit e6b72e1 (runs R16 and R24)](doc/pictures/routed.png)
+![Release 1.2 at 833 ps: routed slice (left) and top (right), build of record R26, which the clean rebuild of record R27 reproduced file for file](doc/pictures/routed_1200.png)
+
+**Release 1.2** is the 1.2 GHz speed grade of release 1.1: the same RTL,
+bench, ports and cycle behaviour, with both levels placed and routed again
+at 833 ps inside release 1.1's outline, pins and bump grid (specification,
+section 14; release note [Mullet-IGU release 1.2](doc/release_1.2.rst)).
+It is **not yet released**. `make signoff` rebuilt it in a fresh clone at
+commit `d1d831a` (record R27): every build, layout, drop-in, view and
+netlist simulation step passed, the layouts equal those of record R26 file
+for file, and the slice's whole run ends in SIGNOFF PASS. The top's whole
+run passed every check that it had finished when this README was written,
+slack and mutants among them, but its power check ended in error: the
+script ran the two levels' sign-off side by side, and the top reached its
+power check before the slice's run had written the report that the check
+reads. The script now runs the top after the slice (commit `aa09c1a`). Run
+again once the slice's report stood, the top's power check passes (329.6
+mW) and its IR check stays open on its listed row. Release 1.2 is marked
+once a clean rebuild's whole runs end as required. The grade meets 833 ps
+without an RTL change: sign-off setup +27.6 ps at the slice and +5.0 ps at
+the top, flat +3.2 ps (record R26).
 
 **Release 1.0** is commit `99cbbec`. Its design, constraints, flow and
 sign-off files are those of commit `28cb61d`, which `make signoff` rebuilt
@@ -37,8 +57,9 @@ skid entry, derived in the specification (section 6.7), against 1,023 in
 release 1.0. The change is confined to the response arbiter's starting
 point, and it reaches the layout as a functional ECO on release 1.0's routed
 top (record R23). The slice, its views and release 1.0's databases are
-unchanged, and `make signoff` rebuilds release 1.0 and checks it against its
-checksums before it applies the ECO. The ECO top's whole run ends in SIGNOFF
+unchanged, and `make signoff-1.1` (`make signoff` before release 1.2)
+rebuilds release 1.0 and checks it against its checksums before it applies
+the ECO. The ECO top's whole run ends in SIGNOFF
 OPEN with two open items: the IR check, with the same fault of the check as
 release 1.0's top, and the skid-stay goal, which no run can measure at the
 pins; with the release bars it fails on those two listed rows alone, and
@@ -49,7 +70,8 @@ changed and how each release is built.
 
 The slice is **signed off**: its whole run ends in SIGNOFF PASS, in both
 releases' clean rebuilds (records R21, R24), and so does its run with the
-release bars. Release 1.0's top ends in **SIGNOFF OPEN**, with one open
+release bars. Release 1.2's slice ends in SIGNOFF PASS at 833 ps (record
+R27). Release 1.0's top ends in **SIGNOFF OPEN**, with one open
 item: the IR check, a fault of the check shown from its own output (records
 R18 and R21). With the release bars it fails on that listed 'tool:' row
 alone. Release 1.1's top ends in **SIGNOFF OPEN** with that row and the
@@ -60,7 +82,42 @@ the slices' assertions that failing gate-level runs called for
 
 ## Targets and results
 
-The targets of the specification against the measured results are given
+The targets of release 1.2 against its measured results are given below.
+The figures come from the clean rebuild of commit `d1d831a` (record R27),
+whose layouts are those of record R26, unless the run column names another.
+Timing through the macros rests on their typical-only Liberty, so it is an
+estimate.
+
+| Target | Limit | Slice | Top | Run |
+|---|---|---|---|---|
+| Period of `core_clk`, func and mbist | at most 0.8334 ns (goal) | 0.833 ns, goal met | 0.833 ns | R27 |
+| Setup, all four modes, SS | met | +27.6 ps, sign-off | +5.0 ps, sign-off (R26); slack check passed in R27 | R27 |
+| Hold, all four modes and corners | met | +9.1 ps, sign-off | +7.3 ps (FF), sign-off (R26) | R27 |
+| Slew, capacitance, route faults, LVS, DRC | met, none | met, 0, clean, clean | met, 0 routing faults, LVS clean, DRC clean | R27 |
+| Die area, sign-off goal | 7,500 and 108,600 um2 | 7,446.9 um2 | 107,312.6 um2 | R27 |
+| Outline, pins, pin layers and bump straps of release 1.1 | equal | | equal; the abstract is byte for byte release 1.1's | R26, R27 |
+| Slice utilization, cells, taps and macros over the core | 54%, below 54.5% | 54.1% | | R27 |
+| SLVT share | at most 32% | 2.9% | 19.2% (8.2% with the slices) | R27 |
+| Static IR drop, sign-off (macros at the locked 2.0 mW) | 0.8% slice, 1.6% top | 0.76% | 3.99% VDD, 3.17% VSS at the slices' single nodes (fault of the check, open) | R27 |
+| Static IR drop, own figures (macros at 2.18 mW) | 0.8% slice, 1.6% top, 3% both at 1.25 times | 0.72% VDD, 0.77% VSS (sign-off's figure times 1.0151) | ir_spread 1.44% VDD, 1.24% VSS; both levels 2.71% VDD, 2.52% VSS (own checks on the layouts of R26 and R27, which are the same files) | R26 |
+| Port registers against the mean clock arrival | within 41.7 ps | 10.6 ps, sign-off | clocks check still to finish (R27) | R27 |
+| Clock skew across the levels | within 41.7 ps of the mean | | 19.7 ps slow, 23.0 ps fast (own check on R26's sign-off parasitics) | R26 |
+| Flat timing across the levels | met | | setup +3.2 ps (func, slow), hold +7.2 ps (capture, fast), own check on R26's sign-off parasitics | R26 |
+| Port margins | met | | every interface positive; tightest the bank inputs, +3.2 ps setup and +7.2 ps hold | R26 |
+| Longest scan chain against the mean | within 5% | 0% | 0.03% | R27 |
+| Chains shift on the final netlists, with a capture cycle | 36 chains | 4 of 4 | 36 of 36, 777 of 859 gates closed and 82 open as the map gives | R27 |
+| BIST in the mbist mode at 833 ps, with one injected fault named | pass | | 24 of 24 in 2,590 cycles, macro 13 named | R27 |
+| No control output unknown after reset, final netlists, 833 ps | pass | | 0 unknown in 639,876 samples | R27 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | check passed: 27 caught and 3 hung of 30, 19 caught and 1 hung of 20, one more proved equivalent | R27 |
+| Coverage, lines and branches | 90% each | 99.4%, 99.3% | check passed (figures in the run's report) | R27 |
+| Conflict-free and random throughput | 8.0, at least 7.32 | 8.00, 7.39 | 8.00, 7.39 | R27 |
+| Head response, west pins to east edge | at most 9 cycles | | asserted in every run; release 1.1's RTL, 8 cycles longest | R27, R03 |
+| Wait at the pins, non-head response | at most 64 cycles | | 9 cycles longest (`port_drain`), asserted | R27 |
+| Stay in a skid entry | at most 128 cycles | | derived 95; asserted by the RTL's watch, not printed (open) | R27 |
+| Power at the workload, 1.2 GHz | | 35.8 mW (macros at 2.0 mW) | 329.6 mW, sign-off, macros at 2.0 mW; 333.9 mW with 2.18 mW | R27 |
+
+
+The targets of release 1.0 against its measured results are given
 below. Every figure comes from the clean rebuild of commit `28cb61d` (record
 R21), whose layouts are R16 (slice, layout commit `f48d669`) and R18 (top,
 layout commit `fded811`), unless the record column names another run.
@@ -164,7 +221,34 @@ Closed:
 - The phase mutant of the register clock is caught, and the arbiter's wait
   bound is derived and asserted (R20).
 
+- Release 1.2's implementation at 833 ps (records R25, R26): release 1.1's
+  layouts were timed at 833 ps and their failing paths sorted by class; the
+  slice closes on release 1.1's netlist by threshold swaps (54.1%), and the
+  top after its clock gates are copied for each cluster of their registers.
+  Flat timing ran on both placed levels before either was routed. No RTL
+  changed. The drop-in check passes on the grid stage and the routed top.
+- CI covers the grade: its function at 833 ps, its early checks, the
+  slice's floorplan and the top's drop-in on its grid stage, with the
+  check's bad cases.
+
 Open, each with its figure in [signoff/pending](signoff/pending) or here:
+
+- Release 1.2 is not yet released. In its clean rebuild (record R27) the
+  top's whole run ended its power check in error. The script ran both levels' sign-off side by
+  side, and the top's power check read the slice's report before that run
+  had written it. The script now runs the top after the slice; a clean
+  rebuild with it is still to run.
+- The grade's top IR check reads 3.99% VDD and 3.17% VSS with the same fault
+  of the check as release 1.1's, and counts the locked 2.0 mW a macro;
+  ir_spread at 2.18 mW stands in and passes (record R27).
+- START and MBIST_START landing on the same core edge start a BIST run and
+  a stream together, and the stream then hangs (seen in a scratch copy of
+  the bench on release 1.1's RTL, which the grade shares). The interface
+  forbids starting a stream during a run, but the hardware checks each
+  start against the other only from the cycle before. It needs a change of
+  the RTL or the interface after release 1.2.
+- CI took 38 minutes on a loaded machine (release 1.1's: 24), against a
+  budget of 20.
 
 - The top's IR check reads 3.72% VDD and 2.96% VSS against 1.6%, because it
   feeds each slice's current at one point; the check's own output shows it
@@ -177,6 +261,13 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
   top's pins, and the bench may not reach inside the design. A watch in the
   RTL's assertion section fails any stay over 128 cycles in every run, and
   failed on release 1.0 (record R23); the specification derives at most 95.
+- Slice mutants 2 and 98 at the grade: the equivalence checker did not
+  decide mutant 2 under the BIST rule (a wrapped slice, 527 s) or the step
+  that joins mutant 98's two proofs (four runs, 268 to 1,312 s), since it
+  takes no assumption beyond constants; both stay listed
+  (tools/README.rst). Mutant 2 reorders each BIST address pair, which the
+  bench and three mid-run resets in a scratch copy of the bench could not
+  tell apart at the top's pins.
 - Mutants: release 1.1's whole runs (record R24) catch 30 of 30 and 20 of 20
   at the top, with release 1.1's two crossbar survivors of R23 and release
   1.0's three top survivors now caught. At the slice 29 of 30 and 19 of 20
@@ -217,7 +308,12 @@ Everything is built by `make` from the committed files into `build/`:
 | `make bench` | the twelve testbench runs (eleven in release 1.0) |
 | `make bench-four-state` | the same runs in the four-state simulator |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | release 1.0 rebuilt and checked against its checksums, the ECO applied, the views, the sign-off command on the slice and the ECO top, the chain maps and the project's own checks |
+| `make signoff` | release 1.2: the grade's synthesis, both levels at 833 ps, the floorplan and drop-in checks, the views, the sign-off command on `igu_slice-1200` and then `igu_top-1200`, the chain maps and the project's own checks at 833 ps |
+| `make release-1.1`, `make release-1.0` | an earlier release rebuilt at the head and compared with its recorded checksums (39 and 24 files) |
+| `make signoff-1.1` | release 1.1 rebuilt, with its whole sign-off runs and own checks |
+| `make GRADE=1200 TARGET` | the flow's targets above for the 1.2 GHz grade, into `build/flow_1200`, `build/views_1200` and `doc/grade_1200` |
+| `make GRADE=1200 flat-placed` | flat timing of both levels after their trees, before routing, on wires estimated from placement |
+| `make GRADE=1200 dropin-floorplan`, `make GRADE=1200 dropin-check` | the grade top's abstract, on its grid stage and routed, against release 1.1's |
 | `checks/port_margins.sh` | each interface's worst port slack in the flat timing of both levels, for the integration notes |
 | `make bad-cases` | the project's own checks on their bad inputs, each of which must fail |
 | `make ci` | the landing checks |
