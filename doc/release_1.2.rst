@@ -20,9 +20,10 @@ Release 1.2 is **not yet released**. ``make signoff`` rebuilt it at commit
 ``d1d831a`` in a fresh clone with an empty build and HOME (run record R27):
 every build, layout, drop-in, view and netlist simulation step passed, the
 layouts equal those of record R26 file for file, and the slice's whole run
-ends in SIGNOFF PASS. The top's whole run ran beside the slice's, and its
-power check read the slice's report before that run had written it, so the
-check ended in error (record R27). Run again once the report stood, the
+ends in SIGNOFF PASS. The top's whole run, which ran beside the slice's,
+ends in SIGNOFF FAIL with 25 checks passed: its power and levels checks read
+the slice's report before that run had written it, and ended in error
+(record R27). Run again once the report stood, the
 power check passed and the IR check stayed open on its listed row. The
 sign-off script now starts the top's run after the slice's. The release is
 marked once a clean rebuild's whole runs end in SIGNOFF PASS, or OPEN with
@@ -101,8 +102,9 @@ and the commit that built it. In the clean rebuild both manifests name
 the slow, typical and fast corners (each written in a session of its own
 from an SDC without the ports' driving cells), the netlist with and without
 supply pins, SPEF a corner and SDC a mode, with ``core_clk`` at 833 ps in
-the functional and BIST modes. The views check, which holds them to what the top's sign-off read, follows
-the top's run and is still to run on the grade.
+the functional and BIST modes. The views check holds them to the netlists, to each other and to what the
+top's sign-off read, and passes (637 slice and 2,065 top pins alike, record
+R27).
 
 5 Figures
 =========
@@ -141,8 +143,8 @@ Four-state run, unknown control outputs         0                0
 
 The setup and hold slacks of the top are those of its sign-off timing with
 ``--only`` on the layouts of record R26, which the clean rebuild reproduced
-file for file; the top's whole run in the clean rebuild passed the same
-slack check (84 items). The flat, skew and static-drop figures come from the
+file for file; the top's whole run in the clean rebuild read the same
+figures (+4.97 and +7.30 ps) and passed its slack check (84 items). The flat, skew and static-drop figures come from the
 project's own checks on the same layouts.
 
 6 Open items

@@ -17,8 +17,8 @@ of both levels, ran the sign-off command on ``igu_slice-1200`` and
 ``igu_top-1200`` with ``--record``, traced the chain maps and ran the
 project's own checks at 833 ps. Every step up to the sign-off passed in 17
 minutes, and the slice's whole run ended in SIGNOFF PASS. The top's whole
-run ended its power check in error, for the reason given below, and had not
-ended when this record was written.
+run ended in SIGNOFF FAIL after 134 minutes, on its power and levels checks,
+which ended in error for the reason given below.
 
 A first attempt at commit 75f0aca stopped after its layout steps: under
 ``GRADE=1200`` the make rule of release 1.1's slice netlist inherited the
@@ -64,7 +64,9 @@ mbist_netlist_sim   03:15:49  pass, 24 of 24, macro 13 named
 four_state_sim      03:16:11  pass, 0 unknown in 639,876 samples
 layout_figures      03:16:26  pass, 3 of 3
 slice_signoff       03:55     SIGNOFF PASS, 28 passed
-top_signoff         running   power ERROR, IR open
+top_signoff         05:29:51  SIGNOFF FAIL, 25 passed; power and
+                              levels in error, IR and goals open
+views               05:30:00  pass, views check 637 and 2,065 pins
 =================== ========= =================================================
 
 Sign-off
@@ -101,15 +103,24 @@ listed row with the same error.
    ERROR power        0 of 1 items passed, 1976 s
            error run: macro.report: there is no file build/signoff/igu_slice-1200/report.json
 
-The checks that had ended when this record was written passed: lock, size,
-structure, design, equiv, rtl, placement, bench (16 of 16), coverage,
-gatesim (24 of 24), lvs, crossings, grid, macros, parasitics, electrical
-(25 of 25), slack (84 of 84), corners, mutants, drc and routing. Its
-mutants file counts 27 caught and 3 hung of the 30 drawn, 19 caught and 1
-hung of the control draw's 20, and one more proved equivalent. The bench's
+Its levels check, which reads the same report, ended in error as well.
+Every other check passed, 25 in all:
+
+.. code-block:: text
+
+   SIGNOFF FAIL igu_top-1200 (not signed off): 25 passed; failed: power, levels; open: ir, goals
+   PASS  slack        84 of 84 items passed       setup +4.97 ps (func, SS), hold +7.30 ps (FF)
+   PASS  clocks       44 of 44 items passed       port registers within 25.6 ps of the mean
+   PASS  exceptions, constrained (33), sdc (39), crossings (11), electrical (25), corners (17)
+   PASS  bench (16), coverage (99.5% lines, 97.5% branches), gatesim (24), mutants (100%, 100%)
+   PASS  equiv, rtl, lvs, drc, routing, grid, macros, parasitics, placement, structure, size
+   OPEN  goals        5 of 6 items passed         bench_max_rsp_skid_stay: no figure (listed)
+
+Its mutants file counts 27 caught and 3 hung of the 30 drawn, 19 caught and
+1 hung of the control draw's 20, and one more proved equivalent. The bench's
 runs give 8.00 elements a cycle conflict-free, 7.39 on random indices, and a
-longest wait at the bank pins of 9 cycles. The constraint audits (sdc,
-constrained, exceptions, clocks) were still running. ``checks/signoff.sh``
+longest wait at the bank pins of 9 cycles. The goal period_ns of at most
+0.8334 passed in both runs. ``checks/signoff.sh``
 now starts the top's run after the slice's has ended (commit aa09c1a).
 
 Its power and IR checks were run again with ``--only power,ir,goals`` once
@@ -148,8 +159,8 @@ sign-off and passed, at 833 ps where a period applies.
 
 The checks that read the sign-off's netlists and parasitics (flat timing,
 clock skew across the levels, port margins and ir_spread) follow the top's
-run in the script. In this rebuild they had not run when this record
-was written. They were run on the build of record R26,
+run in the script. In this rebuild they were still running when this
+record was written. They were run on the build of record R26,
 whose layouts are the same files, with the netlists and parasitics of its
 ``--only`` sign-off runs:
 
@@ -184,9 +195,9 @@ both sum checks passed.
 Not run
 =======
 
-The top's whole run had not ended, so its verdict, its clocks check and
-constraint audits, the views check against its report and the rebuild's own
-checks on its parasitics are not in this record. A clean rebuild with the
+The rebuild's own checks on the top's sign-off parasitics (flat timing,
+skew, port margins, ir_spread) had not ended when this record was written;
+the figures above are those of the same checks on record R26's build. A clean rebuild with the
 fixed script is to run again, and release 1.2 is not marked until its whole
 runs end in SIGNOFF PASS, or OPEN with only the IR row and the skid-stay
 row. ``signoff run --release`` was not run on the grade.

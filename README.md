@@ -28,11 +28,12 @@ It is **not yet released**. `make signoff` rebuilt it in a fresh clone at
 commit `d1d831a` (record R27): every build, layout, drop-in, view and
 netlist simulation step passed, the layouts equal those of record R26 file
 for file, and the slice's whole run ends in SIGNOFF PASS. The top's whole
-run passed every check that it had finished when this README was written,
-slack and mutants among them, but its power check ended in error: the
-script ran the two levels' sign-off side by side, and the top reached its
-power check before the slice's run had written the report that the check
-reads. The script now runs the top after the slice (commit `aa09c1a`). Run
+run ends in SIGNOFF FAIL with 25 checks passed, slack (+5.0 ps setup, +7.3
+ps hold), clocks, the four constraint audits and mutants among them. Its
+power and levels checks ended in error and its IR check open: the script
+ran the two levels' sign-off side by side, and the top's power check read
+the slice's report 33 minutes in, before the slice's run had written it.
+The script now runs the top after the slice (commit `aa09c1a`). Run
 again once the slice's report stood, the top's power check passes (329.6
 mW) and its IR check stays open on its listed row. Release 1.2 is marked
 once a clean rebuild's whole runs end as required. The grade meets 833 ps
@@ -91,8 +92,8 @@ estimate.
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
 | Period of `core_clk`, func and mbist | at most 0.8334 ns (goal) | 0.833 ns, goal met | 0.833 ns | R27 |
-| Setup, all four modes, SS | met | +27.6 ps, sign-off | +5.0 ps, sign-off (R26); slack check passed in R27 | R27 |
-| Hold, all four modes and corners | met | +9.1 ps, sign-off | +7.3 ps (FF), sign-off (R26) | R27 |
+| Setup, all four modes, SS | met | +27.6 ps, sign-off | +5.0 ps, sign-off | R27 |
+| Hold, all four modes and corners | met | +9.1 ps, sign-off | +7.3 ps (FF), sign-off | R27 |
 | Slew, capacitance, route faults, LVS, DRC | met, none | met, 0, clean, clean | met, 0 routing faults, LVS clean, DRC clean | R27 |
 | Die area, sign-off goal | 7,500 and 108,600 um2 | 7,446.9 um2 | 107,312.6 um2 | R27 |
 | Outline, pins, pin layers and bump straps of release 1.1 | equal | | equal; the abstract is byte for byte release 1.1's | R26, R27 |
@@ -100,7 +101,7 @@ estimate.
 | SLVT share | at most 32% | 2.9% | 19.2% (8.2% with the slices) | R27 |
 | Static IR drop, sign-off (macros at the locked 2.0 mW) | 0.8% slice, 1.6% top | 0.76% | 3.99% VDD, 3.17% VSS at the slices' single nodes (fault of the check, open) | R27 |
 | Static IR drop, own figures (macros at 2.18 mW) | 0.8% slice, 1.6% top, 3% both at 1.25 times | 0.72% VDD, 0.77% VSS (sign-off's figure times 1.0151) | ir_spread 1.44% VDD, 1.24% VSS; both levels 2.71% VDD, 2.52% VSS (own checks on the layouts of R26 and R27, which are the same files) | R26 |
-| Port registers against the mean clock arrival | within 41.7 ps | 10.6 ps, sign-off | clocks check still to finish (R27) | R27 |
+| Port registers against the mean clock arrival | within 41.7 ps | 10.6 ps, sign-off | 25.6 ps, sign-off (clocks check, 44 items) | R27 |
 | Clock skew across the levels | within 41.7 ps of the mean | | 19.7 ps slow, 23.0 ps fast (own check on R26's sign-off parasitics) | R26 |
 | Flat timing across the levels | met | | setup +3.2 ps (func, slow), hold +7.2 ps (capture, fast), own check on R26's sign-off parasitics | R26 |
 | Port margins | met | | every interface positive; tightest the bank inputs, +3.2 ps setup and +7.2 ps hold | R26 |
@@ -109,7 +110,7 @@ estimate.
 | BIST in the mbist mode at 833 ps, with one injected fault named | pass | | 24 of 24 in 2,590 cycles, macro 13 named | R27 |
 | No control output unknown after reset, final netlists, 833 ps | pass | | 0 unknown in 639,876 samples | R27 |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | check passed: 27 caught and 3 hung of 30, 19 caught and 1 hung of 20, one more proved equivalent | R27 |
-| Coverage, lines and branches | 90% each | 99.4%, 99.3% | check passed (figures in the run's report) | R27 |
+| Coverage, lines and branches | 90% each | 99.4%, 99.3% | 99.5%, 97.5% | R27 |
 | Conflict-free and random throughput | 8.0, at least 7.32 | 8.00, 7.39 | 8.00, 7.39 | R27 |
 | Head response, west pins to east edge | at most 9 cycles | | asserted in every run; release 1.1's RTL, 8 cycles longest | R27, R03 |
 | Wait at the pins, non-head response | at most 64 cycles | | 9 cycles longest (`port_drain`), asserted | R27 |
