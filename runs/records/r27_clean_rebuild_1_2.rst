@@ -18,7 +18,10 @@ of both levels, ran the sign-off command on ``igu_slice-1200`` and
 project's own checks at 833 ps. Every step up to the sign-off passed in 17
 minutes, and the slice's whole run ended in SIGNOFF PASS. The top's whole
 run ended in SIGNOFF FAIL after 134 minutes, on its power and levels checks,
-which ended in error for the reason given below.
+which ended in error for the reason given below. The script then wrote and
+checked the views and ran the own checks on the sign-off's parasitics, and
+every one passed; ``make signoff`` ended after 170 minutes with the top's
+sign-off as its one failed step.
 
 A first attempt at commit 75f0aca stopped after its layout steps: under
 ``GRADE=1200`` the make rule of release 1.1's slice netlist inherited the
@@ -67,6 +70,8 @@ slice_signoff       03:55     SIGNOFF PASS, 28 passed
 top_signoff         05:29:51  SIGNOFF FAIL, 25 passed; power and
                               levels in error, IR and goals open
 views               05:30:00  pass, views check 637 and 2,065 pins
+own checks          05:51     pass: skew, flat timing, port margins,
+                              ir_spread
 =================== ========= =================================================
 
 Sign-off
@@ -159,10 +164,8 @@ sign-off and passed, at 833 ps where a period applies.
 
 The checks that read the sign-off's netlists and parasitics (flat timing,
 clock skew across the levels, port margins and ir_spread) follow the top's
-run in the script. In this rebuild they were still running when this
-record was written. They were run on the build of record R26,
-whose layouts are the same files, with the netlists and parasitics of its
-``--only`` sign-off runs:
+run in the script, and all four passed in this rebuild, with the same
+figures as on the build of record R26:
 
 .. code-block:: text
 
@@ -195,9 +198,8 @@ both sum checks passed.
 Not run
 =======
 
-The rebuild's own checks on the top's sign-off parasitics (flat timing,
-skew, port margins, ir_spread) had not ended when this record was written;
-the figures above are those of the same checks on record R26's build. A clean rebuild with the
-fixed script is to run again, and release 1.2 is not marked until its whole
+``make signoff`` ended after 170 minutes with one failed step, the top's
+sign-off (``signoff: 1 failed: top_signoff``); every other step passed. A
+clean rebuild with the fixed script is to run again, and release 1.2 is not marked until its whole
 runs end in SIGNOFF PASS, or OPEN with only the IR row and the skid-stay
 row. ``signoff run --release`` was not run on the grade.
