@@ -147,8 +147,8 @@ G1  high     At 833 ps a boundary span has 806 ps     The slice's side is derive
              period, so 300 ps on the slice's side    side at any period. Flat timing runs on  databases (record
              need 845 ps, 39 ps too many. Flat        both placed databases before routing,    R26), the slice's
              timing, +14.0 ps at 909 ps, falls to     and a trunk register stage comes last,   budgets in the
-             about -62 ps, the largest miss, and a    because it spends the head bound's spare specification
-             slice signed off against 300 ps fails    cycle.
+             about -62 ps, the largest miss, and a    because the head bound has no spare      specification
+             slice signed off against 300 ps fails    cycle for it.
              only when both levels are routed.
 G2  medium   Integration was told that only the       The drop-in covers the outline, pin      the grade's            closed
              timing views change. The workload's      positions, pin layers, bumps and the     integration notes and
@@ -160,8 +160,9 @@ G2  medium   Integration was told that only the       The drop-in covers the out
              a cycle are no longer assured on the
              grade alone, and the testbench, which
              sets the latency in cycles, cannot show
-             it. A spare stage moves the head latency
-             from 8 to 9 cycles.
+             it. A trunk stage would move the head
+             latency from 9 to 10 cycles, past the
+             bound.
 G3  medium   The grade restated the random throughput Random throughput is at least 7.32. A    ``workload`` and       closed
              goal as at least 6.0 while claiming      stage on the grant loop makes the        ``conflict_free`` on
              every target of release 1.1. Release     request FIFO's depth derived again, and  the grade's RTL and

@@ -71,10 +71,10 @@ Each rising edge of ``csr_clk`` therefore follows a rising edge of
 ``core_clk``, one in every two, and each falling edge follows the rising core
 edge in between. The falling edge of ``core_clk`` is not used. Which of the
 two core edges starts a register cycle is set when a joint reset ends, since
-the first rising edge of ``csr_clk`` comes two core cycles after the first of
-the two resets is released (Mullet-IGU interface, section 5.2). The phase
-then holds through any reset of one domain alone. In the scan modes the
-divider is bypassed and ``csr_clk`` equals ``core_clk``.
+the first rising edge of ``csr_clk`` follows the third core edge after the
+first release (Mullet-IGU interface, section 5.2). The phase then holds
+through any reset of one domain alone. In the scan modes the divider is
+bypassed and ``csr_clk`` equals ``core_clk``.
 
 In the layout, ``csr_clk`` is driven by a buffer from a leaf of the register
 clock's tree, which is balanced as a gated branch of the core clock's tree
@@ -168,8 +168,9 @@ Reset          Ports                At the ports
 Joint          bank, index          The port stage is reset, its valid and ready outputs
                                     fall, and nothing is owed afterwards.
 Joint          element streams, TAP As for ``core_rst_n``.
-Joint          register port        ``csr_clk`` stops low at the first core edge and
-                                    restarts two core cycles after the first release.
+Joint          register port        ``csr_clk`` stops low at the first core edge, and
+                                    its first rising edge follows the third core edge
+                                    after the first release.
                                     The valid and ready outputs stay low as for
                                     ``csr_rst_n``.
 ============== ==================== ====================================================
@@ -508,10 +509,11 @@ and misses the grade's, and eight elements a cycle are then not assured.
 
 A response that answers its slice's head slot is taken at the east edge
 within 9 core cycles of the first edge at which its ``bank_rsp_valid`` is
-high. The grade's RTL is release 1.1's, whose longest head response takes 8 core
-cycles (record R03), and every run of the grade's bench asserts the bound. The bounds that a bank sees hold in cycles as in
-release 1.1, at most 47 cycles of wait at the pins and 95 cycles of stay in
-a skid entry.
+high. The grade's RTL is release 1.1's, whose longest head response takes 9
+core cycles, exactly the bound (Mullet-IGU specification, section 5), and
+every run of the grade's bench asserts the bound. The bounds that a bank
+sees hold in cycles as in release 1.1, at most 47 cycles of wait at the pins
+and 95 cycles of stay in a skid entry.
 
 11.5 Views
 ----------

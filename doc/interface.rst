@@ -196,7 +196,9 @@ The responses are as follows.
 - The port takes one write and one read at a time. ``csr_awready`` and
   ``csr_wready`` rise together, once both valids are high and no write
   response waits. A read and a write accepted on the same edge are ordered
-  read first, so the read returns the value before the write.
+  read first, so the read returns the value before the write. A read
+  accepted after the write transfer of an RW register returns the written
+  value.
 
 4 Streams
 =========
@@ -224,11 +226,16 @@ Writing START = 1 to an idle slice makes it busy. BUSY reads 1 on any read
 issued after the write response. The slice then loads its descriptor, which
 must not change until BUSY falls (writes are refused, as section 3 says). A
 stream of zero indices finishes at once. DONE and ERROR are cleared by START
-and set when the stream ends, as BUSY falls.
+and set when the stream ends, as BUSY falls. A stream ends once its last
+element has been taken at the east edge and, after an index error, every
+beat still owed has returned.
 
-An index beat with RRESP other than OKAY ends the stream with an error. The
-slice issues no further index reads or bank requests, delivers every element
-whose index came before the failing beat, and then sets DONE and ERROR.
+An index beat with RRESP other than OKAY ends the stream with an error.
+After the failing beat no further bank request is issued. Index reads that
+the slice requested before the beat reached it may still be issued; their
+beats are discarded, and BUSY stays 1 until they have returned. The slice
+delivers every element whose index came before the failing beat, and then
+sets DONE and ERROR.
 
 4.3 Ordering where requests meet
 --------------------------------
@@ -282,8 +289,8 @@ clock runs or not.
 ----------------------
 
 ``csr_clk`` is ``core_clk`` divided by two and runs through a reset of either
-domain alone. It stops low while both resets are asserted, and restarts with
-its first rising edge two core cycles after one of them is released. A master
+domain alone. It stops low while both resets are asserted, and its first
+rising edge follows the third core edge after the first release. A master
 that resets synchronously therefore needs ``core_rst_n`` released at least
 eight core cycles (four ``csr_clk`` edges) before ``csr_rst_n`` at power-on
 and after a joint reset. Integration must order the two releases so.
@@ -300,10 +307,11 @@ requires both ends of an interface to share one reset.
 
 Each bank response port holds two skid entries and one entry kept for a head
 response. A response that waits with ``bank_rsp_ready`` low is sampled; if it
-answers its slice's head slot, ``bank_rsp_ready`` rises in the next cycle and
-the response enters the kept entry. A response that completes its slice's
-head slot leaves on ``elem_data`` within 9 core cycles of the first edge at
-which its ``bank_rsp_valid`` is high, while ``elem_ready`` is high.
+answers its slice's head slot, ``bank_rsp_ready`` is set at the next edge,
+and the response is taken at the edge after, into the kept entry or a skid
+entry that has emptied. A response that completes its slice's head slot
+leaves on ``elem_data`` within 9 core cycles of the first edge at which its
+``bank_rsp_valid`` is high, while ``elem_ready`` is high.
 
 Any other response waits at its port with ``bank_rsp_valid`` high and
 ``bank_rsp_ready`` low for at most 47 cycles. Once accepted, it is held in a
@@ -378,11 +386,11 @@ Bits    Field             Value
 
 An Update-DR of MBIST_START with bit 0 set raises the start level for one TCK
 cycle. The BIST controller samples it through a two-flop synchronizer on
-``core_clk`` and starts a run at the next edge if it is idle and no slice is
-busy. Otherwise the start is ignored and no status bit changes. A run clears
-DONE and every FAIL bit and sets RUNNING, runs March C- with a solid and a
-checkerboard background over all 24 macros in parallel, and at its end sets
-DONE, clears RUNNING and loads the FAIL bits. The status bits are reset by
+``core_clk`` and starts a run at the next edge if it is idle and no stream
+is running. Otherwise the start is ignored and no status bit changes. A run
+clears DONE and every FAIL bit and sets RUNNING, runs March C- with a solid
+and a checkerboard background over all 24 macros in parallel, and at its end
+sets DONE, clears RUNNING and loads the FAIL bits. The status bits are reset by
 ``core_rst_n``, not by the TAP reset, and each passes a two-flop synchronizer
 on TCK before Capture-DR. The run takes the macros over, so streams must not
 be started during it, and START is refused then. The status register is
@@ -413,8 +421,8 @@ Slice Index queue, k = 0               Even reorder, k = 1              Odd reor
 7     bit 23 (macro 21)                bit 24 (macro 22)                bit 25 (macro 23)
 ===== ================================ ================================ ================================
 
-The FAIL bits are valid only while DONE is 1. The sequence that starts a
-run and reads its result is given in section 8.2.
+FAIL is valid from the capture after the first one that shows DONE = 1. The
+sequence that starts a run and reads its result is given in section 8.2.
 
 7 Slice ports
 =============

@@ -59,10 +59,10 @@ follows.
   before the tree, one copy for each cluster of its registers (198 copies).
   The gates' clocks no longer run 186 ps ahead of the port registers.
 
-No register stage was added and no RTL changed, so the head bound (8
-cycles measured against 9), the request FIFO's depth, the wait at the pins
-(derived 47 cycles) and the stay in a skid entry (derived 95) are release
-1.1's.
+No register stage was added and no RTL changed, so the head latency (9
+cycles longest, exactly the bound), the request FIFO's depth, the wait at
+the pins (derived 47 cycles) and the stay in a skid entry (derived 95) are
+release 1.1's.
 
 3 How each release is built
 ===========================

@@ -124,8 +124,10 @@ the picked entry is removed in the same cycle. It is the longest path of the
 slice, and it limits ``WINDOW_DEPTH`` together with the cell count.
 
 An index beat with an error response ends the stream as the Mullet-IGU
-interface, section 4.2, describes. The slice then issues no further reads or
+interface, section 4.2, describes. The slice then issues no further bank
 requests and drains the elements whose indices came before the failing beat.
+Index reads that it requested before the beat reached it may still be
+issued, and their beats are discarded.
 
 3 Top logic
 ===========
@@ -221,9 +223,10 @@ other way through registers loaded only at the core edges on which the
 register clock falls, so that they never change at a register clock edge. A
 register edge therefore sees the core domain as it stood at least one core
 cycle before. A START is decided at the register edge after its write
-transfer, and it is accepted after a core reset only if ``core_rst_n`` was
-released at least four core edges before that edge (two for the
-synchronizer, one for the status register and one for the register edge).
+transfer. After a core reset it is refused if that edge is the first, second
+or third core edge after ``core_rst_n`` is released, and accepted from the
+fourth (two edges for the synchronizer, one for the status register and one
+for the register edge).
 Crossings from the TAP to the core domain pass two-flop synchronizers behind
 the wrapper ``igu_sync``.
 
@@ -276,8 +279,9 @@ A reset of one domain alone has the following effects.
 When both ``core_rst_n`` and ``csr_rst_n`` are asserted, the reset is joint.
 It resets the port stage as well, and the divider flop, which takes its
 reset from the two core-clock synchronizers, so ``reg_clk`` and ``csr_clk``
-stop low at the first core edge. The register clock restarts two core cycles
-after the first of the two resets is released, as its synchronizer lets go.
+stop low at the first core edge. The register clock's first rising edge
+follows the third core edge after the first release, as its synchronizer
+lets go.
 Because the register clock has no edges during a joint reset, the register
 domain's flops take their synchronous reset only after it restarts, and its
 AXI4-Lite outputs are held low asynchronously until then. Integration must
@@ -350,9 +354,10 @@ at which its ``bank_rsp_valid`` is high, to the edge at which the execution
 array takes the element. It applies to a response whose slot is the oldest of
 its slice not yet delivered at edge 0, while ``elem_ready`` stays high. A
 response that waits at the pins with ``bank_rsp_ready`` low is sampled at
-edge 0, and if it answers its slice's head slot, ``bank_rsp_ready`` rises in
-the next cycle and the response enters the kept entry. Both paths are given
-in the following table.
+edge 0, and if it answers its slice's head slot, ``bank_rsp_ready`` is set at
+the next edge, and the response is taken at the edge after, into the kept
+entry or a skid entry that has emptied. Both paths are given in the
+following table, the waiting one in its longest case.
 
 ==== ============================================ ============================================
 Edge Response taken at once                       Response waiting with ready low
@@ -360,21 +365,22 @@ Edge Response taken at once                       Response waiting with ready lo
 0    Taken into a skid entry at the west pins     Tag sampled for the head-slot compare
 1    Tag decode, head-first arbitration and 8:1   ``bank_rsp_ready`` register set
      mux into the per-slice output register
-2    Trunk to the slice, slice input register     Taken into the kept entry
-3    Reorder macro write, valid bit set           Per-slice output register, the kept entry
-                                                  first
-4    Head seen valid, macro read                  Trunk to the slice, slice input register
-5    Head mux into the east output register       Reorder macro write, valid bit set
-6    Element taken at the east edge               Head seen valid, macro read
-7    Spare                                        Head mux into the east output register
-8    Spare                                        Element taken at the east edge
-9    Spare                                        Spare
+2    Trunk to the slice, slice input register     Taken into a skid entry that has emptied
+3    Reorder macro write, valid bit set           Another slice's head response offered
+                                                  first from skid entry 0
+4    Head seen valid, macro read                  Per-slice output register
+5    Head mux into the east output register       Trunk to the slice, slice input register
+6    Element taken at the east edge               Reorder macro write, valid bit set
+7                                                 Head seen valid, macro read
+8                                                 Head mux into the east output register
+9                                                 Element taken at the east edge
 ==== ============================================ ============================================
 
-The waiting path leaves one spare cycle, which is kept for a repeater stage on
-the trunk if the trunks to the end slices need one. A stage across the slice
-or a second output stage would take the waiting path to 10 cycles, so neither
-may be added unless another stage is removed.
+A head response stored in a skid entry beside another slice's head response
+is offered a cycle later, so the longest head response takes 9 cycles and no
+cycle is spare. A stage on the trunk, across the slice or at the output
+would take the waiting path to 10 cycles, so none may be added unless
+another stage is removed.
 
 The top compares against its registered copy of each slice's head slot, which
 lags the slice's head pointer by at most two edges. The head pointer moves
@@ -409,9 +415,9 @@ Edge Step
 The credit is held for five edges until the request reaches the FIFO, plus
 one for the pop, so the FIFO must hold six entries. A repeater stage on the
 trunk adds one edge to the grant and one to the request, which makes eight.
-The FIFO is built with eight entries, so that the trunk stage kept spare in
-section 5 can be added without a change. The depth is counted again whenever
-a stage is added to this loop.
+The FIFO is built with eight entries, so that one trunk stage needs no
+change to its depth. The depth is counted again whenever a stage is added to
+this loop.
 
 6.2 Response skid entries
 -------------------------
@@ -580,11 +586,11 @@ is not taken. The derivation is made in the following steps.
 
 4. A response waits at the pins with ``bank_rsp_ready`` low only while both
    skid entries of its port are full. If it answers its slice's head slot, it
-   enters the kept entry two cycles later (section 5). Otherwise, when it
-   starts to wait in cycle m, the older entry was already in place in m - 1,
-   because the other skid entry can only have been filled while there was
-   room beside it. The older entry is taken by cycle m - 1 + W, and ready rises
-   in the next cycle, so the response waits at most W = 47 cycles.
+   is taken two cycles later (section 5). Otherwise, when it starts to wait
+   in cycle m, the older entry was already in place in m - 1, because the
+   other skid entry can only have been filled while there was room beside
+   it. The older entry is taken by cycle m - 1 + W, and ready rises in the
+   next cycle, so the response waits at most W = 47 cycles.
 
 5. A response is held in a skid entry from the edge at which it is accepted to
    the edge at which it enters its slice's output register. If it is stored as
@@ -897,9 +903,9 @@ Figure                               Stream                                     
 ==================================== ============================================ ====
 
 Both are measured by the testbench on all eight slices in steady state, with
-the banks always ready and a fixed bank latency, and are printed as FIGURE
-lines. The reference model measures both for the chosen window depth before
-the RTL is frozen.
+the banks always ready and a fixed bank latency of 1 to 150 cycles, and are
+printed as FIGURE lines. The reference model measures both for the chosen
+window depth before the RTL is frozen.
 
 12 Protocol model results
 =========================
@@ -1094,17 +1100,16 @@ holds them within 5% of the period from the mean clock arrival, 41.7 ps at
 833 ps (release 1.1: 26.6 ps against 45.5 ps). The RTL is changed only where a
 report shows that no placement or sizing closes a path, and the change must
 keep release 1.1's behaviour at the pins in every cycle that the testbench
-checks. A register stage on the trunk comes last, because it spends the head
-bound's spare cycle.
+checks. A register stage on the trunk comes last, because the head bound has
+no spare cycle for it.
 
 14.4 Latency and depths
 -----------------------
 
 The head-response table of section 5 holds unchanged in cycles. The bound
 is 9 cycles, now 7.50 ns, and the longest head response, on the waiting
-path, takes 8 cycles. One added stage on the response trunk takes the waiting
-path to 9 cycles, exactly the bound, and any second stage on that path
-breaks it. Section 5 keeps the one spare cycle for that trunk stage.
+path, takes 9 cycles. One added stage on the response trunk would take the
+waiting path to 10 cycles and break the bound.
 
 The request FIFO covers the grant loop of section 6.1. A trunk stage adds
 one edge on the way to the slice and one on the way back, as the following

@@ -111,7 +111,7 @@ estimate.
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | check passed: 27 caught and 3 hung of 30, 19 caught and 1 hung of 20, one more proved equivalent | R27 |
 | Coverage, lines and branches | 90% each | 99.4%, 99.3% | 99.5%, 97.5% | R27 |
 | Conflict-free and random throughput | 8.0, at least 7.32 | 8.00, 7.39 | 8.00, 7.39 | R27 |
-| Head response, west pins to east edge | at most 9 cycles | | asserted in every run; release 1.1's RTL, 8 cycles longest | R27, R03 |
+| Head response, west pins to east edge | at most 9 cycles | | asserted in every run; release 1.1's RTL, 9 cycles longest (derived) | R27 |
 | Wait at the pins, non-head response | at most 64 cycles | | 9 cycles longest (`port_drain`), asserted | R27 |
 | Stay in a skid entry | at most 128 cycles | | derived 95; asserted by the RTL's watch, not printed (open) | R27 |
 | Power at the workload, 1.2 GHz | | 35.8 mW (macros at 2.0 mW) | 329.6 mW, sign-off, macros at 2.0 mW; 333.9 mW with 2.18 mW | R27 |
@@ -147,7 +147,7 @@ estimate.
 | Coverage, lines and branches | 90% each | 98.9%, 98.7% | 99.3%, 97.2% | R21 |
 | Conflict-free throughput | 8.0 elements a cycle | | 8.00 | R21 |
 | Random throughput | at least 6.0 | | 7.39 | R21 |
-| Head response, west pins to east edge | at most 9 cycles | | 8 cycles, longest | R03 |
+| Head response, west pins to east edge | at most 9 cycles | | 9 cycles longest (derived), 8 seen | R03 |
 | Non-head response wait at the pins | derived bound | | 512 cycles (8 with the head held back), assertion; 11 seen | R20 |
 | Power at the workload | | 33.4 mW | 304.4 mW, of which 267.0 mW in the slices | R21 |
 | Cells | about 21,000 and 17,000 | 14,884 synthesized | 31,699 synthesized | R10 |
