@@ -80,13 +80,13 @@ $(ECO_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src/patched
 	@grep -h "FLOW-040\|synth.tcl:" $(@D)/synth.log
 
 # Release 1.0's and 1.1's netlists are synthesized at 909 ps, also under
-# GRADE=1200, which exports the grade's period to every recipe. The same
-# sources synthesized at the 1.2 GHz grade's period:
+# GRADE=1200, which exports the grade's period to every recipe. Release
+# 1.2's sources, with the port repairs, synthesized at its period:
 GRADE_SYNTH_DIR := $(BUILD)/eco/synth_1200
 
-$(GRADE_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src/patched
+$(GRADE_SYNTH_DIR)/%/synth.v: tools/synth.tcl $(BUILD)/eco/src_1_2/patched
 	@mkdir -p $(@D)
-	cd $(BUILD)/eco/src && CORE_PERIOD=833 $(SYNTH) $(CURDIR)/tools/synth.tcl $* $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 || \
+	cd $(BUILD)/eco/src_1_2 && CORE_PERIOD=833 $(SYNTH) $(CURDIR)/tools/synth.tcl $* $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 || \
 	  { tail -n 30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|synth.tcl:" $(@D)/synth.log
 
