@@ -7,6 +7,10 @@
 #   $(ECO_BASE) : the bench patches alone (the bench and the skid-stay watch
 #                 in the arbiter's assertion section), on release 1.0's RTL,
 #                 where the new assertions must fail
+#   $(ECO_SRC_1_2)  : release 1.2's sources, release 1.1's with the port
+#                     repairs and their bench cases
+#   $(ECO_BASE_1_2) : release 1.1's sources with those bench cases alone,
+#                     where the new cases must fail
 # Each copy is a project root of its own (rtl/, tb/, macros/, constraints/,
 # design.json), and design.json in $(ECO_DIR) names the patched files from
 # the project's root, for sign-off.
@@ -16,13 +20,18 @@ ECO_SRC        := $(ECO_DIR)/src
 ECO_BASE       := $(ECO_DIR)/base
 ECO_RTL_PATCH  := eco/rtl_rsp_arbiter.patch
 ECO_TB_PATCH   := eco/rtl_rsp_wait_checks.patch eco/tb_rsp_wait.patch
+ECO_SRC_1_2    := $(ECO_DIR)/src_1_2
+ECO_BASE_1_2   := $(ECO_DIR)/base_1_2
+ECO_RTL_1_2    := eco/rtl_port_repairs.patch
+ECO_TB_1_2     := eco/tb_port_cases.patch
 ECO_COPY       := rtl tb macros constraints design.json
 ECO_COPY_FILES := $(RTL_FILES) $(wildcard tb/*) $(wildcard macros/*) $(wildcard constraints/*) design.json
 
-.PHONY: eco-src eco-base eco-bench eco-base-bench
+.PHONY: eco-src eco-base eco-bench eco-base-bench eco-bench-1.2 eco-base-bench-1.2 eco-index-wide-1.2
 
-eco-src:  $(ECO_SRC)/patched $(ECO_DIR)/design.json $(ECO_DIR)/design-1200.json $(ECO_DIR)/design_slice-1200.json
-eco-base: $(ECO_BASE)/patched
+eco-src:  $(ECO_SRC)/patched $(ECO_SRC_1_2)/patched $(ECO_DIR)/design.json $(ECO_DIR)/design-1200.json \
+          $(ECO_DIR)/design_slice-1200.json
+eco-base: $(ECO_BASE)/patched $(ECO_BASE_1_2)/patched
 
 # A copy of the sources with the given patches applied; patch stops on any
 # hunk that does not apply as written.
@@ -40,16 +49,22 @@ $(ECO_SRC)/patched: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_COPY_FILES) eco/eco.m
 $(ECO_BASE)/patched: $(ECO_TB_PATCH) $(ECO_COPY_FILES) eco/eco.mk
 	$(call eco_copy,$(ECO_BASE),$(ECO_TB_PATCH))
 
+$(ECO_SRC_1_2)/patched: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_RTL_1_2) $(ECO_TB_1_2) $(ECO_COPY_FILES) eco/eco.mk
+	$(call eco_copy,$(ECO_SRC_1_2),$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_RTL_1_2) $(ECO_TB_1_2))
+
+$(ECO_BASE_1_2)/patched: $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_TB_1_2) $(ECO_COPY_FILES) eco/eco.mk
+	$(call eco_copy,$(ECO_BASE_1_2),$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_TB_1_2))
+
 # The patched design's description, with its paths from the project's root
 $(ECO_DIR)/design.json: $(ECO_SRC)/patched eco/design_json.py
 	python3 eco/design_json.py $(ECO_SRC) $@
 
-# The 1.2 GHz grade's descriptions of both levels, at 833 ps
-$(ECO_DIR)/design-1200.json: $(ECO_SRC)/patched eco/design_json.py
-	python3 eco/design_json.py $(ECO_SRC) $@ --period 0.833
+# Release 1.2's descriptions of both levels, at 833 ps
+$(ECO_DIR)/design-1200.json: $(ECO_SRC_1_2)/patched eco/design_json.py
+	python3 eco/design_json.py $(ECO_SRC_1_2) $@ --period 0.833
 
-$(ECO_DIR)/design_slice-1200.json: $(ECO_SRC)/patched eco/design_json.py designs/igu_slice.json
-	python3 eco/design_json.py $(ECO_SRC) $@ --base designs/igu_slice.json --period 0.833
+$(ECO_DIR)/design_slice-1200.json: $(ECO_SRC_1_2)/patched eco/design_json.py designs/igu_slice.json
+	python3 eco/design_json.py $(ECO_SRC_1_2) $@ --base designs/igu_slice.json --period 0.833
 
 # The bench on each copy, with the bench's own script
 eco-bench: $(ECO_SRC)/patched
@@ -57,6 +72,22 @@ eco-bench: $(ECO_SRC)/patched
 
 eco-base-bench: $(ECO_BASE)/patched
 	$(ECO_BASE)/tb/run.sh
+
+eco-bench-1.2: $(ECO_SRC_1_2)/patched
+	$(ECO_SRC_1_2)/tb/run.sh
+
+eco-base-bench-1.2: $(ECO_BASE_1_2)/patched
+	$(ECO_BASE_1_2)/tb/run.sh
+
+# Release 1.2's idx_latency run with the index latency varying over 1 to
+# 100 cycles, where the design misses its throughput goals (a listed miss),
+# so this run fails
+eco-index-wide-1.2: $(ECO_SRC_1_2)/patched
+	$(ECO_SRC_1_2)/tb/run.sh idx_latency
+	$(ECO_SRC_1_2)/build/tb/obj/igu_tb +test=idx_latency +index_latency_wide +seed=1 +period_ns=0.833 \
+	  > $(ECO_SRC_1_2)/build/tb/logs/idx_latency_wide.log 2>&1; \
+	  grep -E "CHECK FAILED|RESULT index latency|^BENCH" $(ECO_SRC_1_2)/build/tb/logs/idx_latency_wide.log; \
+	  grep -q "^BENCH PASS" $(ECO_SRC_1_2)/build/tb/logs/idx_latency_wide.log
 
 # -----------------------------------------------------------------------------
 # ECO on release 1.0's routed top
