@@ -72,6 +72,7 @@ bad-cases:
 	tests/cases/mbist_fault_missing/run.sh
 	tests/cases/four_state_x_output/run.sh
 	tests/cases/dropin_lef_bad/run.sh
+	tests/cases/reset_assertion_bad/run.sh
 	@mkdir -p $(BUILD)/mutant_proof
 	$(MAKE) mutant-proof-bad
 

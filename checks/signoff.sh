@@ -77,6 +77,7 @@ step grade_synth  $grade build/eco/synth/igu_slice/synth.v build/eco/synth_1200/
 # Slice, then the top on its views
 step slice_layout $grade slice-final slice-views
 step top_layout   $grade top-final
+step reset_assertion env FLOW_BUILD=build/flow_1200 checks/reset_assertion.sh
 
 # ---- ECO on the grade's routed top -----------------------------------------
 # A stage after top-final goes here, and grade_top then names its results

@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : reset assertion check on a synchronizer that feeds logic
+# ============================================================================
+# Two small netlists are written at run time. In both, a synchronizer's last
+# stage feeds a copy register. In the bad one it also gates the load of a
+# register that it does not clear. The check must pass the first and fail the
+# second, naming that register.
+set -u
+cd "$(dirname "$0")/../../.."
+
+lib_dir=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/lib/NLDM
+out=${BUILD:-build}/reset_assertion/bad
+mkdir -p "$out"
+failures=0
+
+netlist() {
+  local gate_load=$1
+  cat <<NETLIST
+module top (clk, rst_n, d, q, q_copy);
+  input clk;
+  input rst_n;
+  input d;
+  output q;
+  output q_copy;
+  wire one;
+  wire stage1_n;
+  wire stage2_n;
+  wire reset_n;
+  wire load;
+  TIEHIx1_ASAP7_75t_R tie (.H(one));
+  DFFASRHQNx1_ASAP7_75t_R \\u_sync.stage1  (.CLK(clk), .D(one), .QN(stage1_n), .RESETN(rst_n), .SETN(one));
+  DFFASRHQNx1_ASAP7_75t_R \\u_sync.stage2  (.CLK(clk), .D(stage1_n), .QN(stage2_n), .RESETN(rst_n), .SETN(one));
+  INVx1_ASAP7_75t_R inv (.A(stage2_n), .Y(reset_n));
+  DFFHQNx1_ASAP7_75t_R \\reset_copy_q  (.CLK(clk), .D(reset_n), .QN(q_copy));
+NETLIST
+  if [ "$gate_load" = 1 ]; then
+    echo "  AND2x2_ASAP7_75t_R gate (.A(d), .B(reset_n), .Y(load));"
+  else
+    echo "  BUFx2_ASAP7_75t_R gate (.A(d), .Y(load));"
+  fi
+  cat <<NETLIST
+  DFFHQNx1_ASAP7_75t_R \\entry_q  (.CLK(clk), .D(load), .QN(q));
+endmodule
+NETLIST
+}
+
+netlist 0 > "$out/good.v"
+netlist 1 > "$out/bad.v"
+libs=("$lib_dir"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib* "$lib_dir"/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*
+      "$lib_dir"/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib*)
+
+python3 checks/reset_assertion.py "$out/good.v" "${libs[@]}" --sync u_sync --allow 'reset_copy_q' > "$out/good.log" 2>&1
+status=$?
+tail -n 1 "$out/good.log"
+if [ $status -ne 0 ]; then
+  echo "good: the check failed a netlist whose synchronizer feeds its copy alone"
+  failures=$((failures + 1))
+fi
+
+python3 checks/reset_assertion.py "$out/bad.v" "${libs[@]}" --sync u_sync --allow 'reset_copy_q' > "$out/bad.log" 2>&1
+status=$?
+grep "reached entry_q" "$out/bad.log"
+tail -n 1 "$out/bad.log"
+if [ $status -eq 0 ] || ! grep -q "reached entry_q pin D" "$out/bad.log"; then
+  echo "bad: the check did not fail on entry_q"
+  failures=$((failures + 1))
+else
+  echo "bad: failed as it must"
+fi
+
+python3 checks/reset_assertion.py "$out/good.v" "${libs[@]}" --sync u_missing --allow 'reset_copy_q' > "$out/missing.log" 2>&1
+status=$?
+tail -n 1 "$out/missing.log"
+if [ $status -eq 0 ]; then
+  echo "missing: the check passed a synchronizer that the netlist lacks"
+  failures=$((failures + 1))
+fi
+
+[ $failures -eq 0 ]
