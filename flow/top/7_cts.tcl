@@ -262,6 +262,7 @@ proc prune_tree_net {net} {
   set inst  [$driver getInst]
   set input [[$inst findITerm A] getNet]
   puts "7_cts: [$inst getName] drives nothing and is removed"
+  set ::balance_nets [lsearch -all -inline -not -exact -index 0 $::balance_nets $net]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   prune_tree_net $input
