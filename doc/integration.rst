@@ -146,22 +146,28 @@ effects inside the unit are given in the Mullet-IGU specification, section
 Reset          Ports                At the ports
 ============== ==================== ====================================================
 ``core_rst_n`` bank, index          Each request already presented completes, and no
-                                    valid is withdrawn. Responses and beats still owed
-                                    are accepted and discarded. New requests wait until
+                                    valid is withdrawn. A request can still be presented
+                                    at the first core edge after the assertion, and none
+                                    from the second. Responses and beats still owed are
+                                    accepted and discarded. New requests wait until
                                     nothing is owed.
 ``core_rst_n`` element streams      ``elem_valid`` falls within three core cycles of the
                                     assertion.
-``core_rst_n`` register port        ``csr_clk`` keeps running. While the core domain is
-                                    in reset, START = 1 returns SLVERR and STATUS reads 0.
-                                    A START written while the port stage drains after
-                                    the release is held, BUSY reads 1, and the stream
-                                    starts when the drain ends.
-``core_rst_n`` TAP                  A BIST run ends.
+``core_rst_n`` register port        ``csr_clk`` keeps running. From the fourth core edge
+                                    after the assertion to the third after the release,
+                                    START = 1 returns SLVERR and STATUS reads 0. A START
+                                    written while the port stage drains after the
+                                    release is held, BUSY reads 1, and the stream starts
+                                    when the drain ends.
+``core_rst_n`` TAP                  A BIST run ends, and a start level still high at the
+                                    release starts none.
 ``csr_rst_n``  register port        The valid and ready outputs fall asynchronously and
                                     stay low until two ``csr_clk`` edges after the
                                     release. The descriptor registers reset to 0.
 ``csr_rst_n``  all others           Running streams continue with the descriptor that
-                                    they loaded. ``csr_clk`` keeps running.
+                                    they loaded, and a START already decided runs with
+                                    the descriptor written before it. ``csr_clk`` keeps
+                                    running.
 ``tap_trst_n`` TAP                  The controller enters Test-Logic-Reset with IDCODE
                                     selected, and ``tap_tdo`` is low. A BIST run
                                     continues.
@@ -439,7 +445,9 @@ Release 1.2 is release 1.1 placed and routed again at both levels for a core
 clock of 833 ps (1.2 GHz). It takes release 1.1's place in the chip without
 a change to the chip's floorplan. Its outline (181.818 x 590.220 um), pin
 positions, pin layers, supply straps and bump grid equal release 1.1's, and
-its ports behave in every core cycle as release 1.1's do. The module names
+its ports behave in every core cycle as release 1.1's do, except at the
+index port, the START and BIST handshakes and a reset's assertion
+(Mullet-IGU interface, sections 2.4, 3, 4, 5 and 6.4). The module names
 stay ``igu_top`` and ``igu_slice``. Its timing, power and layout views are
 new, since both levels are laid out again.
 
@@ -490,10 +498,16 @@ power, against 3% (record R26). The top's sign-off check of static drop keeps re
 11.4 Latency
 ------------
 
-The unit delivers eight elements a cycle while the index memory returns
-each beat within 100 core cycles of the acceptance of its read address.
-This bound is set in cycles, so it shortens in nanoseconds at the grade, as
-the following table gives.
+The unit delivers eight elements a cycle on conflict-free indices, and at
+least 7.32 on random ones, while the index memory returns each beat within
+100 core cycles of the acceptance of its read address, at a fixed latency or
+at one that varies from read to read within 90 to 100 cycles. With a latency
+that varies over 1 to 100 cycles, throughput falls to 7.63 conflict-free and
+7.24 on random indices, because bursts of one slice's beats outlast the 128
+cycles that its 16 outstanding reads of eight indices cover. This is a limit
+of the design (Mullet-IGU specification, section 6.3). The latency
+bound is set in cycles, so it shortens in nanoseconds at the grade, as the
+following table gives.
 
 ======================================= ================ ================
 Figure                                  Release 1.1      Release 1.2
@@ -509,11 +523,11 @@ and misses the grade's, and eight elements a cycle are then not assured.
 
 A response that answers its slice's head slot is taken at the east edge
 within 9 core cycles of the first edge at which its ``bank_rsp_valid`` is
-high. The grade's RTL is release 1.1's, whose longest head response takes 9
-core cycles, exactly the bound (Mullet-IGU specification, section 5), and
-every run of the grade's bench asserts the bound. The bounds that a bank
-sees hold in cycles as in release 1.1, at most 47 cycles of wait at the pins
-and 95 cycles of stay in a skid entry.
+high. The grade's response path is release 1.1's, whose longest head
+response takes 9 core cycles, exactly the bound (Mullet-IGU specification,
+section 5), and every run of the grade's bench asserts the bound. The bounds
+that a bank sees hold in cycles as in release 1.1, at most 47 cycles of wait
+at the pins and 95 cycles of stay in a skid entry.
 
 11.5 Views
 ----------

@@ -94,9 +94,14 @@ idx_rid        in    3     ID of the read
 idx_rresp      in    2     OKAY (0) or an error (2 or 3); 1 is taken as an error
 ============== ===== ===== ====================================================
 
-The unit has at most 16 reads outstanding for each ID, 128 in all, and issues
-at most one read every four cycles for each ID. Beats of one ID return in
-order, as AXI4 requires; beats of different IDs may interleave freely.
+The unit has at most 16 reads outstanding for each ID, 128 in all. Read
+address handshakes of one ID are at least four cycles apart, also after a
+stall on ``idx_arready``. Beats of one ID return in order, as AXI4 requires,
+and beats of different IDs may interleave freely. Every beat is taken
+whatever the ID of the beats before it. ``idx_rready`` leaves a register and
+is low only while all 12 landing entries of the read data are full, and a
+beat waits with ``idx_rvalid`` high and ``idx_rready`` low for at most 10
+cycles.
 
 2.5 Element streams (east)
 --------------------------
@@ -189,8 +194,14 @@ The responses are as follows.
 - A write to an RW register of a slice whose BUSY is 1 returns SLVERR and
   changes nothing.
 - A write of START = 1 returns SLVERR, and starts nothing, while the slice is
-  busy, while the core domain is in reset, or while memory BIST runs. A write
-  of START = 0, or without strobe 0, returns OKAY and does nothing.
+  busy, while the core domain is in reset (section 5.1), or while memory BIST
+  runs. A write of START = 0, or without strobe 0, returns OKAY and does
+  nothing. START is decided at the register edge after its write transfer.
+- A START and a BIST start never both take effect. With START decided at
+  core edge D and the BIST start level first sampled at core edge E
+  (section 6.4), START is refused if E is D - 3 or earlier and the run
+  starts. If E is D - 2 or later, START is answered as if no run were
+  pending, and an accepted START makes the controller ignore the BIST start.
 - A write to STATUS, ID or BUSY_ALL returns SLVERR. Any access to an unmapped
   address returns DECERR, and a read of one returns 0.
 - The port takes one write and one read at a time. ``csr_awready`` and
@@ -226,7 +237,10 @@ Writing START = 1 to an idle slice makes it busy. BUSY reads 1 on any read
 issued after the write response. The slice then loads its descriptor, which
 must not change until BUSY falls (writes are refused, as section 3 says). A
 stream of zero indices finishes at once. DONE and ERROR are cleared by START
-and set when the stream ends, as BUSY falls. A stream ends once its last
+and set when the stream ends, as BUSY falls. BUSY, DONE and ERROR change at
+the same register edge, so a read accepted at the edge that decides START
+or earlier returns the previous status, and a read accepted later returns
+BUSY = 1 with DONE and ERROR clear. A stream ends once its last
 element has been taken at the east edge and, after an index error, every
 beat still owed has returned.
 
@@ -257,8 +271,14 @@ follows.
 - A descriptor write while the slice runs: refused with SLVERR.
 - A START while the port stage drains after a core reset: held. The slice
   reads BUSY = 1 at once, and starts when the drain ends (section 5.4).
-- A read of STATUS during a core reset returns 0. A read during a
-  register-domain reset is not accepted (its ready is low).
+- A register reset after a START has been decided, while it runs or is held:
+  the START is kept. Its stream runs with the descriptor written before
+  START, and STATUS reads BUSY = 1 until the stream ends.
+- A START and a BIST start close together: at most one takes effect, by the
+  order of section 3.
+- A read of STATUS during a core reset returns 0 from the fourth core edge
+  after its assertion (section 5.1). A read during a register-domain reset
+  is not accepted (its ready is low).
 
 5 Reset and port behaviour
 ==========================
@@ -273,12 +293,20 @@ alone leaves the others running.
 Reset        Minimum length  Effect
 ============ =============== ==================================================
 core_rst_n   8 core cycles   Slices, allocator, crossbar queues, start logic
-                             and BIST controller. Streams end without DONE.
+                             and BIST controller. Streams end without DONE. A
+                             BIST start level still high at the release
+                             starts no run.
 csr_rst_n    8 core cycles   Descriptor registers and the AXI4-Lite port.
-                             Running streams continue.
+                             Running streams continue, and a START already
+                             decided runs.
 tap_trst_n   1 TCK cycle     TAP controller and instruction register
 both         8 core cycles   All of the above, the port stage and the divider
 ============ =============== ==================================================
+
+The register domain sees a core reset by the fourth core edge after its
+assertion. From then until the third core edge after the release, STATUS
+and BUSY_ALL read 0 and START is refused. A START decided earlier in the
+reset is answered OKAY, and the reset ends its stream without DONE.
 
 While a domain is in reset, the ready outputs of its ports are low. The
 AXI4-Lite valid and ready outputs fall asynchronously with ``csr_rst_n`` and
@@ -299,8 +327,8 @@ and after a joint reset. Integration must order the two releases so.
 --------------
 
 The port stage is the bank request output registers, the bank response skid
-buffers, the index read address register and read-data skid buffer, and a
-count of responses owed on each port. It is reset only while both
+buffers, the index read address register and the 12 landing entries of read
+data, and a count of responses owed on each port. It is reset only while both
 ``core_rst_n`` and ``csr_rst_n`` are asserted. The scratchpad banks and the
 index memory must be reset whenever that joint reset is asserted, since AXI4
 requires both ends of an interface to share one reset.
@@ -330,8 +358,11 @@ responses of other slices take the port first. Counted with them, its bound is
 Through a core reset alone the port stage completes every request that it
 presents, withdraws no valid, and then accepts and discards every response
 and index beat still owed. A request is owed from the first cycle in which
-the port presents it. The responses and beats that already wait in the skid
-and kept entries are discarded when the core reset is asserted. START is held, and the slices stay idle, until all
+the port presents it. A new bank request or index read can still be
+presented at the first core edge after ``core_rst_n`` is asserted, and is
+owed. None is presented from the second. The responses and beats that
+already wait in the skid, kept and landing entries are discarded when the
+core reset is asserted. START is held, and the slices stay idle, until all
 counts of owed responses are zero. The execution array shares ``core_rst_n``,
 since an element stream loses its valid in a core reset.
 
@@ -386,15 +417,20 @@ Bits    Field             Value
 
 An Update-DR of MBIST_START with bit 0 set raises the start level for one TCK
 cycle. The BIST controller samples it through a two-flop synchronizer on
-``core_clk`` and starts a run at the next edge if it is idle and no stream
-is running. Otherwise the start is ignored and no status bit changes. A run
-clears DONE and every FAIL bit and sets RUNNING, runs March C- with a solid
-and a checkerboard background over all 24 macros in parallel, and at its end
-sets DONE, clears RUNNING and loads the FAIL bits. The status bits are reset by
-``core_rst_n``, not by the TAP reset, and each passes a two-flop synchronizer
-on TCK before Capture-DR. The run takes the macros over, so streams must not
-be started during it, and START is refused then. The status register is
-given in the following table.
+``core_clk``. With the level first sampled at core edge E, the controller
+decides at E + 2 or E + 3, the first core edge from E + 2 on at which the
+register clock falls. It starts a run if it is idle and no stream is
+running, a stream counting as running from the edge that decides its START
+(section 3). Otherwise the start is ignored and no status bit changes. A
+start level still high when a core reset is released starts no run, and only
+a rise after the release does. A run clears DONE and every FAIL bit and sets
+RUNNING, runs March C- with a solid and a checkerboard background over all 24
+macros in parallel, and at its end sets DONE, clears RUNNING and loads the
+FAIL bits. The status bits are reset by ``core_rst_n``, not by the TAP
+reset, and each passes a two-flop synchronizer on TCK before Capture-DR. The
+run takes the macros over, so streams must not be started during it, and
+START is refused from the register edge after the run starts until it ends.
+The status register is given in the following table.
 
 ======= ======== ======================================================
 Bit     Name     Meaning
@@ -565,9 +601,9 @@ checkerboard. Its six elements make ten operations a word (one write, four
 read-and-write pairs and one read), each taking one core cycle, so 128 words
 take 1,280 cycles a background and 2,560 for the run. One clear cycle
 before and eight flush cycles after give 2,569 cycles with RUNNING high.
-DONE rises 2,571 core cycles after the first core edge that samples the
-start level, which comes within one core cycle of the TCK edge that leaves
-Update-DR. That is 2.34 us at 909 ps, and with the two TCK edges of the
+DONE rises 2,571 or 2,572 core cycles after the first core edge that
+samples the start level, which comes within one core cycle of the TCK edge
+that leaves Update-DR. That is 2.34 us at 909 ps, and with the two TCK edges of the
 status synchronizers 120 TCK cycles (2.4 us) cover it. In place of the wait,
 step 7 may be repeated with 2 bits until DONE reads 1, and then once with
 26.

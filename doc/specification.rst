@@ -156,11 +156,15 @@ Response crossbar    ``igu_rsp_xbar``   At each bank response port, two skid ent
                                         slice's head slot first and the rest by a rotation over the bank ports
                                         (section 6.7).
 Index port arbiter   ``igu_idx_arb``    Issues at most one single-beat read a cycle (ARID is the slice number),
-                                        round robin over the slices' fetch requests, and routes each beat to its
-                                        slice on a shared 256-bit bus. It holds ``idx_rready`` low while the
-                                        beat's slice has no beat credit. A slice gets at most one read every
-                                        four cycles, the rate at which its staging buffer empties, so that the
-                                        beats of one slice never hold the shared channel for the others.
+                                        round robin over the slices' fetch requests. A slice's read address
+                                        handshakes are at least four cycles apart, the rate at which its
+                                        staging buffer empties: the spacing count starts at the handshake, and
+                                        a slice whose read waits in the address register is not granted. Each
+                                        beat lands in any of 12 entries, and in each cycle the oldest entry
+                                        whose slice has a beat credit is routed to its slice on a shared
+                                        256-bit bus, so beats of one ID keep their order and no beat waits
+                                        behind one of a slice without credit. ``idx_rready`` leaves a register
+                                        and is high while an entry will still be free in the next cycle.
 Descriptor registers ``igu_csr``        The AXI4-Lite slave on the register clock, each slice's descriptor and
                                         status, and the start logic that sends ``cfg_start``.
 Clock divider        ``igu_clk_div``    Divides ``core_clk`` by two to make the register clock, which also
@@ -176,15 +180,25 @@ because it was granted at most one bank a cycle. Responses bunch only when
 banks stall, and the response arbiters then hold the losing ports with
 ``bank_rsp_ready``.
 
+``idx_rready`` is low only while all 12 landing entries are full. If one of
+them has a slice with credit, it is routed at the next edge and ready rises.
+Otherwise every slice that they belong to holds both of its beat credits
+out. The staging buffers drain without backpressure, because the element
+streams never hold the index queue's writes, so each such slice regains a
+credit within 9 cycles of its last route. A beat therefore waits with
+``idx_rready`` low for at most 10 cycles, since it is taken at the edge
+after ready rises. The entries hold about 3,290 flops (12 of 260 data, ID
+and error bits, 144 age bits, and the valid and write-slot bits).
+
 3.2 Port stage
 --------------
 
 The port stage is the logic at the bank and index interfaces that outlives a
 core reset: the bank request port registers, the bank response skid and kept
-entries, the index read address register, the read-data skid buffer, and the
-counts of responses owed on each bank port and of beats owed on the index
-port. A count rises when a request enters its port register and falls when
-its response or beat is accepted. A bank port can owe up to 2,048
+entries, the index read address register, the 12 landing entries of read
+data, and the counts of responses owed on each bank port and of beats owed
+on the index port. A count rises when a request enters its port register and
+falls when its response or beat is accepted. A bank port can owe up to 2,048
 responses, one for each reorder slot of every slice, because a bank may
 take requests while it holds its responses, so each count of owed
 responses is 12 bits wide. The port stage is reset only while both
@@ -216,17 +230,39 @@ register port's budgets count from that pin. The descriptor reaches each slice
 as static wires, which change only while the slice is idle, because writes are
 refused while it is busy. They pass one register stage in the top, which
 halves their 500 um run to the far slices and costs no cycle, since the slice
-samples the copy that it loads one cycle after ``cfg_start``. START crosses to the core domain as a pulse one register
-cycle long, whose rising edge the core domain detects, with both sides reset
-to 0. The core domain's busy, done, error, in-reset and BIST flags cross the
-other way through registers loaded only at the core edges on which the
-register clock falls, so that they never change at a register clock edge. A
-register edge therefore sees the core domain as it stood at least one core
-cycle before. A START is decided at the register edge after its write
-transfer. After a core reset it is refused if that edge is the first, second
-or third core edge after ``core_rst_n`` is released, and accepted from the
-fourth (two edges for the synchronizer, one for the status register and one
-for the register edge).
+samples the copy that it loads one cycle after ``cfg_start``. A slice's
+stage stops loading while its START is held, so that the slice loads the
+descriptor written before START even after a register reset has cleared the
+registers.
+
+START crosses to the core domain as a pulse one register cycle long, whose
+rising edge the core domain detects, with both sides reset to 0. The core
+domain's busy, done, error, in-reset and BIST flags cross the other way
+through registers loaded only at the core edges on which the register clock
+falls, so that they never change at a register clock edge. A register edge
+therefore sees the core domain as it stood at least one core cycle before.
+A START is decided at the register edge after its write transfer. After a
+core reset it is refused if that edge is the first, second or third core
+edge after ``core_rst_n`` is released, and accepted from the fourth (two
+edges for the synchronizer, one for the status register and one for the
+register edge). After the assertion of a core reset it is refused from the
+fourth core edge at the latest (the clocked reset copy of section 4.2 at
+the first, the status register at the next edge on which the register clock
+falls, and the register edge after it). A START decided before is answered
+OKAY and ended by the reset. The start logic does not see the register
+reset, so a START that has been decided is never dropped by it.
+
+START and the BIST start are decided against each other at one edge. The
+BIST controller leaves its idle state only at the core edges on which the
+register clock falls, the BIST flag is loaded at the same edges from the
+controller's next state, and the controller counts the register domain's
+START pulse as a busy slice. A START decided at register edge D is therefore
+refused if a run starts at D - 1 or earlier, and makes the controller ignore
+a start at D + 1 or later. With the start level first sampled at core edge
+E, the run is decided at E + 2 or E + 3. A run started from E at D - 3 or
+earlier therefore refuses START, and for E at D - 2 or later START is decided
+as if no run were pending and, once accepted, makes the controller ignore the
+BIST start.
 Crossings from the TAP to the core domain pass two-flop synchronizers behind
 the wrapper ``igu_sync``.
 
@@ -249,11 +285,18 @@ Each clock domain has its own reset, asserted asynchronously. The core and
 register resets are released through two-stage synchronizers
 (``igu_rst_sync``) on their own clocks, and datapath flops use synchronous
 resets, because no ASAP7 scan flop has an asynchronous reset. The TAP's flops
-are off the scan chains and reset asynchronously with ``tap_trst_n``. The core reset's synchronizer resets the top's logic directly, and
-reaches each slice through one register at the top and one input register in
-the slice. The register reset's synchronizer drives the small register domain
-directly. ``csr_rst_n`` also passes a synchronizer on ``core_clk``, so that
-the core domain knows when the register domain is in reset.
+are off the scan chains and reset asynchronously with ``tap_trst_n``. The
+register reset's synchronizer drives the small register domain directly.
+``csr_rst_n`` also passes a synchronizer on ``core_clk``, which with the core
+reset's makes the joint reset. Each core-clock synchronizer has a clocked
+copy, an asynchronously cleared first stage followed by a register without
+reset, which asserts only at the first core edge after the reset is asserted
+and releases at the same edge as the synchronizer. The synchronizer outputs
+drive only the divider and the slices' reset registers at the top, each of
+which reaches its slice through one input register in the slice. The rest of
+the top (port stage, index port, crossbars, allocator, start logic, status
+copies and BIST controller) takes the clocked copies, so that every register
+that a reset does not clear sees its assertion at the same edge.
 
 A reset of one domain alone has the following effects.
 
@@ -261,18 +304,26 @@ A reset of one domain alone has the following effects.
   the start logic and the BIST controller. Running streams end without DONE,
   a START pulse in flight is dropped, and a BIST run ends. The register clock
   keeps running. The port stage completes each request that it presents and
-  withdraws no valid, drops the responses and beats held in its skid entries,
-  and accepts and discards each response and beat still owed. The slices
-  stay idle until all owed counts are zero. A START written during the reset
-  is refused and STATUS reads 0. A START written after the release while the
-  port stage drains is held, BUSY reads 1 at once, the descriptor stays
-  locked, and the stream starts when the drain ends.
+  withdraws no valid, drops the responses and beats held in its skid, kept
+  and landing entries, and accepts and discards each response and beat still
+  owed. A bank request or index read can still be loaded at the first core
+  edge after the assertion, and is owed from the next. None is presented
+  from the second edge. The slices stay idle until all owed counts are zero.
+  STATUS reads 0 and START is refused from the fourth core edge after the
+  assertion at the latest (section 4.1). A START written after the release
+  while the port stage drains is held, BUSY reads 1 at once, the descriptor
+  stays locked, and the stream starts when the drain ends. A start level of
+  BIST that is still high at the release starts no run, because the BIST
+  start synchronizer and its edge register reset to 1.
 - ``csr_rst_n`` alone resets the descriptor registers and the AXI4-Lite port,
   and running streams continue with the descriptor that they loaded at start.
   The port's valid and ready outputs fall asynchronously with the reset and
-  stay low until two ``csr_clk`` edges after its release. A START pulse
-  already issued runs its full length, because the register flops reset only
-  at a register clock edge, and its stream starts.
+  stay low until two ``csr_clk`` edges after its release. A START that has
+  been decided is kept, because its pulse runs its full length (the register
+  flops reset only at a register clock edge), the start logic does not see
+  the register reset, and a held START keeps its descriptor in its slice's
+  descriptor stage. Its stream starts, at once or when a drain ends, and
+  STATUS reads BUSY = 1 until it ends.
 - ``tap_trst_n`` alone resets the TAP controller and its instruction
   register, which selects IDCODE. A BIST run in progress continues.
 
@@ -302,24 +353,26 @@ takes, counted from the assertion with the reset held at the pin.
 ========== ============= ================================================================== ==============
 Reset      Minimum       What it must clear                                                 Needed
 ========== ============= ================================================================== ==============
-core_rst_n 8 core cycles The top's flops and the slice reset registers at the first core    3 core cycles
-                         edge, straight from the synchronizer. The slice input register at
-                         the second and the slice flops at the third. The register domain
-                         samples the core's in-reset flag at its next edge, by the third
-                         core edge, so that STATUS reads 0 and START is refused before the
-                         release.
+core_rst_n 8 core cycles The slice reset registers at the first core edge, straight from    4 core cycles
+                         the synchronizer, and the top's flops at the second, through its
+                         clocked copy. The slice input register at the second and the
+                         slice flops at the third. The register domain sees the core's
+                         in-reset flag by the fourth core edge, so that STATUS reads 0 and
+                         START is refused before the release.
 csr_rst_n  8 core cycles The register flops at the first ``reg_clk`` edge, at most two core 2 core cycles,
-                         cycles after assertion, and the core domain's copy at the first    4 master edges
-                         core edge. A master that resets synchronously on ``csr_clk`` needs
-                         four edges, which eight core cycles give.
+                         cycles after assertion. A master that resets synchronously on      4 master edges
+                         ``csr_clk`` needs four edges, which eight core cycles give. The
+                         start logic and the slices' descriptor stage are not reset, so a
+                         START already decided is kept.
 tap_trst_n 1 TCK cycle   The TAP flops, which are off the chains and reset asynchronously.  the flops'
                          The TAP's crossing into the core is a level that two core flops    reset pulse
                          sample within two core cycles, far inside one TCK cycle of 22 core width
                          cycles.
-Joint      8 core cycles The divider and the port stage at the first core edge, through the 3 core cycles
-                         two core-clock synchronizers, and the slices at the third. The
-                         register domain after the core release, in the four ``csr_clk``
-                         edges that the release order gives, of which it needs one.
+Joint      8 core cycles The divider at the first core edge, through the two core-clock     3 core cycles
+                         synchronizers, the port stage at the second, through their
+                         clocked copies, and the slices at the third. The register domain
+                         after the core release, in the four ``csr_clk`` edges that the
+                         release order gives, of which it needs one.
 ========== ============= ================================================================== ==============
 
 Each figure in the last column is within its minimum length. Release needs
@@ -439,14 +492,25 @@ index port's whole rate. With 16 reads outstanding, a slice covers 16 x 8 =
 128 cycles of round trip. The pipeline takes the following from that: the
 fetch register and top input register (2), the wait at the arbiter behind
 the other slices (up to 7), the read address register (1), the wait on the
-shared read-data channel (up to 7), the read-data skid, top beat register and
+shared read-data channel (up to 7), the landing entry, top beat register and
 slice input register (3), four staging writes (4) and the queue's
 write-to-read delay (2). That is 26 cycles, which leaves 102 for the index
-memory, and the bound is stated as 100 cycles. The throughput goals of
-section 11 must hold at every index-port latency up to this bound. The 16
-reads reserve 128 indices of queue space, within the queue's 256. The bound
-that the reference model measures for the built window depth is in the run
-records.
+memory, and the bound is stated as 100 cycles. The 16 reads reserve 128
+indices of queue space, within the queue's 256. The bound that the reference
+model measures for the built window depth is in the run records.
+
+The count holds while a slice's beats arrive about as far apart as its
+reads. A slice takes a beat at most every four cycles, as its staging buffer
+empties, so beats of one slice that arrive closer together wait in the
+landing entries, and the wait adds to the round trip. The throughput goals
+of section 11 are met, 8.0 conflict-free and at least 7.32 on random
+indices, at a fixed index latency of up to 100 cycles and with a latency
+that varies from read to read within 90 to 100 cycles. With a latency that
+varies over 1 to 100 cycles, throughput is 7.63 on a unit-stride stream,
+7.82 with each slice on its own bank and 7.24 on random indices (the
+``idx_latency`` run with ``+index_latency_wide``, record R28), because bursts
+of one slice's beats outlast the 128 cycles that its 16 outstanding reads of
+eight indices cover. This is a limit of the design.
 
 6.4 Reorder slots
 -----------------
@@ -974,11 +1038,13 @@ aabb41d The assertions of the issue window, index fetch,  Every gate-level run o
 ==========================
 
 Release 1.2 is release 1.1's design built again for a core clock of 833 ps
-(1.2 GHz at the slow corner). Its RTL, ports, registers and behaviour in
-cycles are release 1.1's. Both levels are placed and routed again at the new
-period inside release 1.1's outlines, with release 1.1's pin positions, pin
-layers and bump grid, so that the grade takes release 1.1's place in the chip
-with new timing and power views. Release 1.1 stays the 1.1 GHz product, and
+(1.2 GHz at the slow corner). Its ports and registers are release 1.1's,
+and so is its behaviour in cycles, except at the index port, the START and
+BIST handshakes and a reset's assertion, which sections 3.1, 4.1 and 4.2
+give. Both levels are placed and routed again at the new period inside
+release 1.1's outlines, with release 1.1's pin positions, pin layers and
+bump grid, so that the grade takes release 1.1's place in the chip with new
+timing and power views. Release 1.1 stays the 1.1 GHz product, and
 both are built from the same checkout.
 
 14.1 Clocks
@@ -1150,8 +1216,9 @@ Head-response bound, 9 cycles              8.18 ns      7.50 ns
 ========================================== ============ ============
 
 Eight elements a cycle therefore need the index memory to answer within
-100 cycles of the grade's clock, that is 83.3 ns. A memory that met the
-bound at 909 ps with 88 ns misses it at 833 ps.
+100 cycles of the grade's clock, that is 83.3 ns, with a spread of latency
+that section 6.3 allows. A memory that met the bound at 909 ps with 88 ns
+misses it at 833 ps.
 
 14.5 Power and static drop
 --------------------------
@@ -1245,8 +1312,8 @@ drives 80 to 260 registers heads a subtree of its own, so its clock ran
 its enable. Each copy drives one cluster, placed at the cluster's centre,
 and its clock arrives close to its registers'. The copies have the same
 enable and test enable, so the gated clocks are unchanged. The top needs no
-register stage on the trunk and no RTL change, so the head latency and the
-request FIFO's depth are release 1.1's.
+register stage on the trunk, so the head latency and the request FIFO's
+depth are release 1.1's.
 
 14.8 Sign-off and tests
 -----------------------

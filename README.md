@@ -241,12 +241,6 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
 - The grade's top IR check reads 3.99% VDD and 3.17% VSS with the same fault
   of the check as release 1.1's, and counts the locked 2.0 mW a macro;
   ir_spread at 2.18 mW stands in and passes (record R27).
-- START and MBIST_START landing on the same core edge start a BIST run and
-  a stream together, and the stream then hangs (seen in a scratch copy of
-  the bench on release 1.1's RTL, which the grade shares). The interface
-  forbids starting a stream during a run, but the hardware checks each
-  start against the other only from the cycle before. It needs a change of
-  the RTL or the interface after release 1.2.
 - CI took 38 minutes on a loaded machine (release 1.1's: 24), against a
   budget of 20.
 
