@@ -28,13 +28,28 @@ step() {
   fi
 }
 
-# Function checks
-step slice_function signoff run signoff/igu_slice.toml --only lock,design,bench,mutants --out "$log_dir/slice_function" -j 4
-step top_function   signoff run signoff/igu_top.toml   --only lock,design,bench,mutants --out "$log_dir/top_function" -j 4
-
-# Release 1.1's patched copy of the sources, and its bench
+# Function checks, two lanes beside the layout steps
+# Releases 1.0 and 1.1 stay products beside release 1.2, so the
+# configurations of every release run coverage and mutants. The lanes take
+# four cores each, and the steps after them read none of their results.
+function_checks=lock,design,bench,coverage,mutants
 step eco_source     make eco-src
-step eco_function   signoff run signoff/igu_top-eco.toml --only lock,design,bench --out "$log_dir/eco_function" -j 4
+lane() {
+  local lane_name=$1
+  shift
+  local config
+  passed=0
+  failed=0
+  missed=()
+  for config in "$@"; do
+    step "${config}_function" signoff run "signoff/$config.toml" --only "$function_checks" \
+      --out "$log_dir/${config}_function" -j 4
+  done > "$log_dir/$lane_name.out"
+  echo "$passed $failed ${missed[*]:-}" > "$log_dir/$lane_name.counts"
+}
+lane lane_top igu_top-1200 igu_top &
+lane lane_rest igu_top-eco igu_slice-1200 igu_slice &
+lanes_started=$SECONDS
 
 # Slice flow to GDS, its views, and equivalence of its placed netlist
 step slice_layout   make slice-final slice-views
@@ -49,11 +64,9 @@ step top_early      signoff run signoff/igu_top.toml --early build/synth/igu_top
 step floorplan      make floorplan-check-slice
 step floorplan_bad  make floorplan-check-bad
 
-# The 1.2 GHz grade: its function at 833 ps, its constraints and taps before
-# routing, its slice's floorplan, and the top's outline, pins and bump straps
+# The 1.2 GHz grade: its constraints and taps before routing, its slice's
+# floorplan, and the top's outline, pins and bump straps
 # against release 1.1's, on the grid stage
-step grade_slice_function signoff run signoff/igu_slice-1200.toml --only lock,design,bench --out "$log_dir/grade_slice_function" -j 4
-step grade_top_function   signoff run signoff/igu_top-1200.toml   --only lock,design,bench --out "$log_dir/grade_top_function" -j 4
 step grade_slice_place    make GRADE=1200 slice-place
 step grade_slice_early    signoff run signoff/igu_slice-1200.toml --early build/flow_1200/igu_slice/6_detail_place.def --out "$log_dir/grade_slice_early"
 step grade_top_synth      make GRADE=1200 build/eco/synth_1200/igu_top/synth.v
@@ -61,6 +74,23 @@ step grade_top_early      signoff run signoff/igu_top-1200.toml --early build/ec
 step grade_floorplan      make GRADE=1200 floorplan-check-slice
 step grade_dropin         make GRADE=1200 dropin-floorplan
 step grade_dropin_bad     env DROPIN_CANDIDATE_LEF=build/flow_1200/igu_top_placed/grid_abstract.lef tests/cases/dropin_lef_bad/run.sh
+step reset_assertion_bad  tests/cases/reset_assertion_bad/run.sh
+
+# Lanes' results
+wait
+echo "== function lanes: ended $((SECONDS - lanes_started)) s after they started"
+for lane_name in lane_top lane_rest; do
+  cat "$log_dir/$lane_name.out"
+  if read -r lane_passed lane_failed lane_missed < "$log_dir/$lane_name.counts"; then
+    passed=$((passed + lane_passed))
+    failed=$((failed + lane_failed))
+    [ -n "$lane_missed" ] && missed+=($lane_missed)
+  else
+    failed=$((failed + 1))
+    missed+=("$lane_name")
+    echo "   $lane_name left no counts, so it failed"
+  fi
+done
 
 echo "ci: ${missed[*]:-nothing} missed"
 echo "$passed passed, $failed failed"
