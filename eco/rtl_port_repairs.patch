@@ -565,7 +565,7 @@
      end
    end
  
-@@ -283,16 +295,30 @@
+@@ -283,16 +295,27 @@
    // slices. The last descriptor write comes at least a register cycle before
    // START, the slice samples its descriptor one cycle after cfg_start, and
    // writes are refused while it is busy, so the stage costs no cycle.
@@ -582,26 +582,23 @@
 -    cfg_idx_count_q  <= cfg_idx_count;
 -    cfg_elem_base_q  <= cfg_elem_base;
 -    cfg_elem_shift_q <= cfg_elem_shift;
++  // The stage holds by an enable on the ungated clock. Behind clock gates
++  // its registers, spread along the slices, came out up to 170 ps late in
++  // the tree and moved the clock's mean arrival, to which the ports are
++  // timed.
 +  for (genvar s = 0; s < NUM_SLICES; s++) begin : gen_descriptor
-+    logic descriptor_clk;
-+
-+    igu_clk_gate u_gate (
-+      .clk         (core_clk),
-+      .enable      (~start_held_q[s]),
-+      .test_enable (scan_en),
-+      .gated_clk   (descriptor_clk)
-+    );
-+
-+    always_ff @(posedge descriptor_clk) begin
-+      cfg_idx_base_q[s*35 +: 35]  <= cfg_idx_base[s*35 +: 35];
-+      cfg_idx_count_q[s*32 +: 32] <= cfg_idx_count[s*32 +: 32];
-+      cfg_elem_base_q[s*37 +: 37] <= cfg_elem_base[s*37 +: 37];
-+      cfg_elem_shift_q[s*3 +: 3]  <= cfg_elem_shift[s*3 +: 3];
++    always_ff @(posedge core_clk) begin
++      if (!start_held_q[s]) begin
++        cfg_idx_base_q[s*35 +: 35]  <= cfg_idx_base[s*35 +: 35];
++        cfg_idx_count_q[s*32 +: 32] <= cfg_idx_count[s*32 +: 32];
++        cfg_elem_base_q[s*37 +: 37] <= cfg_elem_base[s*37 +: 37];
++        cfg_elem_shift_q[s*3 +: 3]  <= cfg_elem_shift[s*3 +: 3];
++      end
 +    end
    end
  
    // --------------------------------------------------------------------------
-@@ -300,14 +326,11 @@
+@@ -300,14 +323,11 @@
    // --------------------------------------------------------------------------
    // The start pulse of the register domain is sampled directly, a
    // single-cycle path at the core period, and its rising edge starts the
@@ -618,7 +615,7 @@
    logic [NUM_SLICES-1:0] start_wanted;
    logic [NUM_SLICES-1:0] cfg_start_q;
    logic                  start_allowed;
-@@ -317,7 +340,7 @@
+@@ -317,7 +337,7 @@
    assign start_allowed = ~drain_q & ~mbist_running;
  
    always_ff @(posedge core_clk) begin
@@ -627,7 +624,7 @@
        start_in_q   <= '0;
        start_prev_q <= '0;
        start_held_q <= '0;
-@@ -325,23 +348,21 @@
+@@ -325,23 +345,21 @@
      end else begin
        start_in_q   <= csr_start;
        start_prev_q <= start_in_q;
@@ -655,7 +652,7 @@
        end else if (stat_done_q[s]) begin
          busy_q[s]  <= 1'b0;
          done_q[s]  <= 1'b1;
-@@ -366,7 +387,9 @@
+@@ -366,7 +384,9 @@
    logic                    mbist_compare;
    logic                    mbist_clear;
  
@@ -666,7 +663,7 @@
  
    igu_tap u_tap (
      .tap_tck           (tap_tck),
-@@ -382,7 +405,8 @@
+@@ -382,7 +402,8 @@
  
    igu_mbist_ctrl u_mbist_ctrl (
      .core_clk      (core_clk),
@@ -676,7 +673,7 @@
      .start_level   (mbist_start_level),
      .slice_busy    (slice_busy_any),
      .fail_in       (mbist_fail_q),
-@@ -396,6 +420,7 @@
+@@ -396,6 +417,7 @@
      .mbist_clear   (mbist_clear),
      .done          (mbist_done),
      .running       (mbist_running),
@@ -684,7 +681,7 @@
      .fail          (mbist_fail)
    );
  
-@@ -409,9 +434,9 @@
+@@ -409,9 +431,9 @@
  
    igu_idx_arb u_idx_arb (
      .core_clk     (core_clk),
@@ -696,7 +693,7 @@
      .scan_en      (scan_en),
      .fetch_valid  (fetch_valid_q),
      .fetch_addr   (fetch_addr_q),
-@@ -445,7 +470,7 @@
+@@ -445,7 +467,7 @@
  
    igu_bank_alloc u_bank_alloc (
      .core_clk    (core_clk),
@@ -705,7 +702,7 @@
      .new_valid   (alloc_new_valid_q),
      .new_bank    (alloc_new_bank_q),
      .fifo_pop    (fifo_pop),
-@@ -455,7 +480,7 @@
+@@ -455,7 +477,7 @@
  
    igu_req_xbar u_req_xbar (
      .core_clk       (core_clk),
@@ -714,7 +711,7 @@
      .port_rst_n     (port_rst_n),
      .scan_en        (scan_en),
      .req_valid      (req_valid_q),
-@@ -472,10 +497,10 @@
+@@ -472,10 +494,10 @@
  
    igu_rsp_xbar u_rsp_xbar (
      .core_clk       (core_clk),
