@@ -85,7 +85,7 @@
  
    assign ar_load = ~arvalid_q | idx_arready;
    assign pop     = grant & {NUM_SLICES{ar_load}};
-@@ -202,38 +212,66 @@
+@@ -202,89 +212,139 @@
    assign idx_arid    = arid_q;
  
    // --------------------------------------------------------------------------
@@ -116,12 +116,6 @@
 -    skid_count_next = skid_count_q;
 -    if (discard) begin
 -      skid_count_next = 2'd0;
--    end else begin
--      if (r_store && !route) begin
--        skid_count_next = skid_count_q + 2'd1;
--      end
--      if (route && !r_store) begin
--        skid_count_next = skid_count_q - 2'd1;
 +  // Every beat lands in a free entry, and any entry whose slice has a beat
 +  // credit can leave, the oldest first. A beat therefore never waits behind
 +  // a beat of a slice without credit, and the oldest-first pick keeps the
@@ -138,7 +132,12 @@
 +
 +  logic               r_fire;
 +  logic               r_store;
++  logic               in_valid_q;
++  logic [BEAT_W-1:0]  in_data_q;
++  logic [2:0]         in_id_q;
++  logic               in_error_q;
 +  logic [LANDING-1:0] store;
++  logic               two_free;
 +  logic [LANDING-1:0] eligible;
 +  logic [LANDING-1:0] pick;
 +  logic [LANDING-1:0] land_valid_next;
@@ -151,7 +150,29 @@
 +
 +  assign r_fire  = idx_rvalid & rready_q;
 +  assign r_store = r_fire & ~discard;
-+  assign store   = write_slot_q & {LANDING{r_store}};
++  assign store   = write_slot_q & {LANDING{in_valid_q & ~discard}};
++
++  // Input register
++  // Beats land from one register on the ungated clock, so that the port's
++  // hold padding serves one register a bit rather than twelve entries.
++  always_ff @(posedge core_clk) begin
++    if (!port_rst_n) begin
++      in_valid_q <= 1'b0;
+     end else begin
+-      if (r_store && !route) begin
+-        skid_count_next = skid_count_q + 2'd1;
+-      end
+-      if (route && !r_store) begin
+-        skid_count_next = skid_count_q - 2'd1;
++      in_valid_q <= r_store;
++    end
++  end
++
++  always_ff @(posedge core_clk) begin
++    in_data_q  <= idx_rdata;
++    in_id_q    <= idx_rid;
++    in_error_q <= (idx_rresp != 2'b00);
++  end
 +
 +  always_comb begin
 +    for (int s = 0; s < NUM_SLICES; s++) begin
@@ -183,8 +204,14 @@
        end
      end
    end
-@@ -242,49 +280,48 @@
-   // the beat that may arrive in the next cycle.
+ 
+-  // Ready is registered, so it is high only while an entry stays free for
+-  // the beat that may arrive in the next cycle.
++  // Ready is registered. A beat taken now lands at the next edge, so ready
++  // stays high only while an entry is left for a beat taken in the next
++  // cycle as well.
++  assign two_free = ((free_next & (free_next - 1'b1)) != '0);
++
    always_ff @(posedge core_clk) begin
      if (!port_rst_n) begin
 -      skid_count_q <= '0;
@@ -201,7 +228,7 @@
 -        skid_read_q  <= 1'b0;
 +      land_valid_q <= land_valid_next;
 +      write_slot_q <= write_slot_next;
-+      rready_q     <= (free_next != '0);
++      rready_q     <= two_free | ((free_next != '0) & ~r_store);
 +    end
 +  end
 +
@@ -225,10 +252,8 @@
  
 -  for (genvar e = 0; e < 2; e++) begin : gen_skid
 -    logic              skid_clk;
-+  // The free entry that the next beat will take samples the read data in
-+  // every cycle, on the ungated clock like every port register. A gated
-+  // clock arrives late at these input registers, and the hold padding of
-+  // all twelve entries' inputs crowds the rows.
++  // The free entry that the next beat will take samples the input register
++  // in every cycle.
 +  for (genvar e = 0; e < LANDING; e++) begin : gen_landing
      logic [BEAT_W-1:0] data_q;
      logic [2:0]        id_q;
@@ -252,9 +277,9 @@
 -    assign skid_error_q[e] = error_q;
 +    always_ff @(posedge core_clk) begin
 +      if (write_slot_q[e]) begin
-+        data_q  <= idx_rdata;
-+        id_q    <= idx_rid;
-+        error_q <= (idx_rresp != 2'b00);
++        data_q  <= in_data_q;
++        id_q    <= in_id_q;
++        error_q <= in_error_q;
 +      end
 +    end
 +
@@ -264,7 +289,7 @@
    end
  
    assign idx_rready = rready_q;
-@@ -292,26 +329,24 @@
+@@ -292,26 +352,24 @@
    // --------------------------------------------------------------------------
    // Beat routing against the slices' staging credits
    // --------------------------------------------------------------------------
@@ -300,7 +325,7 @@
    always_ff @(posedge core_clk) begin
      for (int s = 0; s < NUM_SLICES; s++) begin
        if (!core_rst_n) begin
-@@ -342,8 +377,8 @@
+@@ -342,8 +400,8 @@
    );
  
    always_ff @(posedge beat_clk) begin
