@@ -32,7 +32,15 @@
    assign read_slice = raddr_q[7:5];
 --- a/rtl/igu_idx_arb.sv
 +++ b/rtl/igu_idx_arb.sv
-@@ -101,17 +101,29 @@
+@@ -6,6 +6,7 @@
+ (
+   input  logic                       core_clk,
+   input  logic                       core_rst_n,
++  input  logic                       issue_rst_n,
+   input  logic                       port_rst_n,
+   input  logic                       discard,
+   input  logic                       scan_en,
+@@ -101,17 +102,29 @@
    logic                  ar_present;
  
    // Read spacing
@@ -66,7 +74,7 @@
        end else if (spacing_q[s] != 2'd0) begin
          spacing_q[s] <= spacing_q[s] - 2'd1;
        end
-@@ -120,7 +132,7 @@
+@@ -120,11 +133,14 @@
  
    always_comb begin
      for (int s = 0; s < NUM_SLICES; s++) begin
@@ -75,7 +83,15 @@
      end
    end
  
-@@ -158,9 +170,7 @@
+-  assign request      = head_valid_q & spaced & {NUM_SLICES{core_rst_n}};
++  // Reads stop on the clocked copy of the core reset, which asserts at a
++  // clock edge, so that the address register and the owed count see the
++  // same last read.
++  assign request      = head_valid_q & spaced & {NUM_SLICES{issue_rst_n}};
+   assign request_high = request & after_last_q;
+ 
+   always_comb begin
+@@ -158,9 +174,7 @@
    assign grant_any = (request != '0);
  
    // The address register holds on idx_arready alone.
@@ -85,7 +101,7 @@
  
    assign ar_load = ~arvalid_q | idx_arready;
    assign pop     = grant & {NUM_SLICES{ar_load}};
-@@ -202,89 +212,139 @@
+@@ -202,89 +216,139 @@
    assign idx_arid    = arid_q;
  
    // --------------------------------------------------------------------------
@@ -111,11 +127,6 @@
 -  assign r_store      = r_fire & ~discard;
 -  assign head_present = (skid_count_q != 2'd0);
 -  assign head_id      = skid_id_q[skid_read_q];
--
--  always_comb begin
--    skid_count_next = skid_count_q;
--    if (discard) begin
--      skid_count_next = 2'd0;
 +  // Every beat lands in a free entry, and any entry whose slice has a beat
 +  // credit can leave, the oldest first. A beat therefore never waits behind
 +  // a beat of a slice without credit, and the oldest-first pick keeps the
@@ -144,7 +155,11 @@
 +  logic [LANDING-1:0] free_next;
 +  logic [LANDING-1:0] write_slot_next;
 +  logic               route;
-+
+ 
+-  always_comb begin
+-    skid_count_next = skid_count_q;
+-    if (discard) begin
+-      skid_count_next = 2'd0;
 +  logic [1:0]            beat_credits_q [NUM_SLICES];
 +  logic [NUM_SLICES-1:0] credit_free;
 +
@@ -270,26 +285,24 @@
 -      data_q  <= idx_rdata;
 -      id_q    <= idx_rid;
 -      error_q <= (idx_rresp != 2'b00);
--    end
--
--    assign skid_data_q[e]  = data_q;
--    assign skid_id_q[e]    = id_q;
--    assign skid_error_q[e] = error_q;
 +    always_ff @(posedge core_clk) begin
 +      if (write_slot_q[e]) begin
 +        data_q  <= in_data_q;
 +        id_q    <= in_id_q;
 +        error_q <= in_error_q;
 +      end
-+    end
-+
+     end
+ 
+-    assign skid_data_q[e]  = data_q;
+-    assign skid_id_q[e]    = id_q;
+-    assign skid_error_q[e] = error_q;
 +    assign land_data_q[e]  = data_q;
 +    assign land_id_q[e]    = id_q;
 +    assign land_error_q[e] = error_q;
    end
  
    assign idx_rready = rready_q;
-@@ -292,26 +352,24 @@
+@@ -292,26 +356,24 @@
    // --------------------------------------------------------------------------
    // Beat routing against the slices' staging credits
    // --------------------------------------------------------------------------
@@ -325,7 +338,7 @@
    always_ff @(posedge core_clk) begin
      for (int s = 0; s < NUM_SLICES; s++) begin
        if (!core_rst_n) begin
-@@ -342,8 +400,8 @@
+@@ -342,8 +404,8 @@
    );
  
    always_ff @(posedge beat_clk) begin
@@ -423,6 +436,36 @@
 +  assign fail         = fail_q;
  
  endmodule
+--- a/rtl/igu_req_xbar.sv
++++ b/rtl/igu_req_xbar.sv
+@@ -6,6 +6,7 @@
+ (
+   input  logic                          core_clk,
+   input  logic                          core_rst_n,
++  input  logic                          issue_rst_n,
+   input  logic                          port_rst_n,
+   input  logic                          scan_en,
+ 
+@@ -108,7 +109,9 @@
+   // Bank port registers
+   // --------------------------------------------------------------------------
+   // Each register holds on bank_req_ready alone. No new request is presented
+-  // while the core domain is in reset.
++  // while the core domain is in reset, by the reset's clocked copy, which
++  // asserts at a clock edge, so that the port register, its entry and the
++  // owed count see the same last request.
+   logic [NUM_BANKS-1:0] port_valid_q;
+   logic [ENTRY_W-1:0]   port_entry_q [NUM_BANKS];
+   logic [NUM_BANKS-1:0] load;
+@@ -116,7 +119,7 @@
+   always_comb begin
+     for (int b = 0; b < NUM_BANKS; b++) begin
+       load[b] = ~port_valid_q[b] | bank_req_ready[b];
+-      pop[b]  = load[b] & (fill_q[b] != '0) & core_rst_n;
++      pop[b]  = load[b] & (fill_q[b] != '0) & issue_rst_n;
+     end
+   end
+ 
 --- a/rtl/igu_rst_sync.sv
 +++ b/rtl/igu_rst_sync.sv
 @@ -1,17 +1,20 @@
@@ -474,20 +517,19 @@
  endmodule
 --- a/rtl/igu_top.sv
 +++ b/rtl/igu_top.sv
-@@ -73,27 +73,34 @@
+@@ -73,23 +73,29 @@
    // Resets and the register clock
    // --------------------------------------------------------------------------
    logic core_reset_n;
 +  logic core_reset_clocked_n;
    logic csr_reset_core_n;
-+  logic csr_reset_clocked_n;
    logic port_rst_n;
    logic reg_clk;
    logic reg_phase;
  
-+  // The synchronizer outputs reach only the divider and the slices' reset
-+  // registers. The rest of the top takes the clocked copies, so that it sees
-+  // a reset's assertion at one edge.
++  // The synchronizer outputs clear registers. Logic that loads registers
++  // which a reset does not clear takes the clocked copy, so that they see
++  // its assertion at one edge.
    igu_rst_sync u_core_rst_sync (
 -    .clk       (core_clk),
 -    .rst_n_in  (core_rst_n),
@@ -509,25 +551,11 @@
 +    .rst_n_in      (csr_rst_n),
 +    .scan_mode     (scan_mode),
 +    .rst_n_out     (csr_reset_core_n),
-+    .rst_n_clocked (csr_reset_clocked_n)
++    .rst_n_clocked ()
    );
  
    // The port stage is reset only in a joint reset.
--  assign port_rst_n = core_reset_n | csr_reset_core_n;
-+  assign port_rst_n = core_reset_clocked_n | csr_reset_clocked_n;
- 
-   igu_clk_div u_clk_div (
-     .core_clk   (core_clk),
-@@ -140,7 +147,7 @@
-   logic [3*NUM_SLICES-1:0]          mbist_fail_q;
- 
-   always_ff @(posedge core_clk) begin
--    if (!core_reset_n) begin
-+    if (!core_reset_clocked_n) begin
-       stat_busy_q       <= '0;
-       stat_done_q       <= '0;
-       stat_error_q      <= '0;
-@@ -188,29 +195,33 @@
+@@ -188,6 +194,7 @@
    // the response skid buffers and discards whatever arrives until then.
    logic drain_q;
    logic discard_q;
@@ -535,14 +563,7 @@
    logic idx_port_idle;
    logic req_port_idle;
  
-   always_ff @(posedge core_clk) begin
-     if (!port_rst_n) begin
-       drain_q <= 1'b0;
--    end else if (!core_reset_n) begin
-+    end else if (!core_reset_clocked_n) begin
-       drain_q <= 1'b1;
-     end else if (idx_port_idle && req_port_idle) begin
-       drain_q <= 1'b0;
+@@ -201,16 +208,19 @@
      end
    end
  
@@ -565,7 +586,7 @@
    // --------------------------------------------------------------------------
    // Descriptor registers
    // --------------------------------------------------------------------------
-@@ -223,6 +234,7 @@
+@@ -223,6 +233,7 @@
    logic [NUM_SLICES-1:0]    done_q;
    logic [NUM_SLICES-1:0]    error_q;
    logic                     mbist_running;
@@ -573,7 +594,7 @@
    logic [NUM_SLICES-1:0]    csr_busy_q;
    logic [NUM_SLICES-1:0]    csr_done_q;
    logic [NUM_SLICES-1:0]    csr_error_q;
-@@ -234,11 +246,11 @@
+@@ -234,11 +245,11 @@
    // Sampling it on the shared edge would race in zero-delay simulation.
    always_ff @(posedge core_clk) begin
      if (reg_phase) begin
@@ -590,7 +611,7 @@
      end
    end
  
-@@ -283,16 +295,27 @@
+@@ -283,16 +294,27 @@
    // slices. The last descriptor write comes at least a register cycle before
    // START, the slice samples its descriptor one cycle after cfg_start, and
    // writes are refused while it is busy, so the stage costs no cycle.
@@ -623,7 +644,7 @@
    end
  
    // --------------------------------------------------------------------------
-@@ -300,14 +323,11 @@
+@@ -300,14 +322,11 @@
    // --------------------------------------------------------------------------
    // The start pulse of the register domain is sampled directly, a
    // single-cycle path at the core period, and its rising edge starts the
@@ -640,16 +661,7 @@
    logic [NUM_SLICES-1:0] start_wanted;
    logic [NUM_SLICES-1:0] cfg_start_q;
    logic                  start_allowed;
-@@ -317,7 +337,7 @@
-   assign start_allowed = ~drain_q & ~mbist_running;
- 
-   always_ff @(posedge core_clk) begin
--    if (!core_reset_n) begin
-+    if (!core_reset_clocked_n) begin
-       start_in_q   <= '0;
-       start_prev_q <= '0;
-       start_held_q <= '0;
-@@ -325,23 +345,21 @@
+@@ -325,8 +344,8 @@
      end else begin
        start_in_q   <= csr_start;
        start_prev_q <= start_in_q;
@@ -660,10 +672,7 @@
      end
    end
  
-   always_ff @(posedge core_clk) begin
-     for (int s = 0; s < NUM_SLICES; s++) begin
--      if (!core_reset_n) begin
-+      if (!core_reset_clocked_n) begin
+@@ -336,12 +355,10 @@
          busy_q[s]  <= 1'b0;
          done_q[s]  <= 1'b0;
          error_q[s] <= 1'b0;
@@ -677,7 +686,7 @@
        end else if (stat_done_q[s]) begin
          busy_q[s]  <= 1'b0;
          done_q[s]  <= 1'b1;
-@@ -366,7 +384,9 @@
+@@ -366,7 +383,9 @@
    logic                    mbist_compare;
    logic                    mbist_clear;
  
@@ -688,17 +697,15 @@
  
    igu_tap u_tap (
      .tap_tck           (tap_tck),
-@@ -382,7 +402,8 @@
- 
+@@ -383,6 +402,7 @@
    igu_mbist_ctrl u_mbist_ctrl (
      .core_clk      (core_clk),
--    .core_rst_n    (core_reset_n),
-+    .core_rst_n    (core_reset_clocked_n),
+     .core_rst_n    (core_reset_n),
 +    .reg_phase     (reg_phase),
      .start_level   (mbist_start_level),
      .slice_busy    (slice_busy_any),
      .fail_in       (mbist_fail_q),
-@@ -396,6 +417,7 @@
+@@ -396,6 +416,7 @@
      .mbist_clear   (mbist_clear),
      .done          (mbist_done),
      .running       (mbist_running),
@@ -706,42 +713,27 @@
      .fail          (mbist_fail)
    );
  
-@@ -409,9 +431,9 @@
- 
+@@ -410,8 +431,9 @@
    igu_idx_arb u_idx_arb (
      .core_clk     (core_clk),
--    .core_rst_n   (core_reset_n),
-+    .core_rst_n   (core_reset_clocked_n),
+     .core_rst_n   (core_reset_n),
++    .issue_rst_n  (core_reset_clocked_n),
      .port_rst_n   (port_rst_n),
 -    .discard      (discard_q),
 +    .discard      (discard),
      .scan_en      (scan_en),
      .fetch_valid  (fetch_valid_q),
      .fetch_addr   (fetch_addr_q),
-@@ -445,7 +467,7 @@
- 
-   igu_bank_alloc u_bank_alloc (
-     .core_clk    (core_clk),
--    .core_rst_n  (core_reset_n),
-+    .core_rst_n  (core_reset_clocked_n),
-     .new_valid   (alloc_new_valid_q),
-     .new_bank    (alloc_new_bank_q),
-     .fifo_pop    (fifo_pop),
-@@ -455,7 +477,7 @@
- 
+@@ -456,6 +478,7 @@
    igu_req_xbar u_req_xbar (
      .core_clk       (core_clk),
--    .core_rst_n     (core_reset_n),
-+    .core_rst_n     (core_reset_clocked_n),
+     .core_rst_n     (core_reset_n),
++    .issue_rst_n    (core_reset_clocked_n),
      .port_rst_n     (port_rst_n),
      .scan_en        (scan_en),
      .req_valid      (req_valid_q),
-@@ -472,10 +494,10 @@
- 
-   igu_rsp_xbar u_rsp_xbar (
-     .core_clk       (core_clk),
--    .core_rst_n     (core_reset_n),
-+    .core_rst_n     (core_reset_clocked_n),
+@@ -475,7 +498,7 @@
+     .core_rst_n     (core_reset_n),
      .port_rst_n     (port_rst_n),
      .scan_en        (scan_en),
 -    .discard        (discard_q),

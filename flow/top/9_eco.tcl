@@ -6,7 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/top/settings.tcl
 
-set stage_corners {slow}
+set stage_corners [expr {$eco_hold_margin > 0 ? {slow fast} : {slow}}]
 load_stage 9_detail_route
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -79,5 +79,66 @@ foreach round {1 2} {
 }
 report_check_types -max_slew -violators > $results/9_eco_slew.rpt
 puts "9_eco: [llength $swapped] drivers swapped"
+
+# -----------------------------------------------------------------------------
+# Hold on the full extraction
+# -----------------------------------------------------------------------------
+# Every cell of the routed layout is locked and held, so repair can only add
+# buffers, and the nets of the added buffers alone are routed again.
+if {$eco_hold_margin > 0} {
+  set block [ord::get_db_block]
+  read_mode func
+  remove_fillers
+  global_route -start_incremental
+
+  set start_cells {}
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+  }
+
+  repair_timing -hold -hold_margin $eco_hold_margin
+  read_mode capture
+  repair_timing -hold -hold_margin $eco_hold_margin
+  read_mode func
+  detailed_placement
+
+  set touched {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name]} {
+      lassign [dict get $start_cells $name] status held
+      $inst setPlacementStatus $status
+      $inst setDoNotTouch $held
+      continue
+    }
+    incr added
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
+        dict set touched [[$term getNet] getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $results/9_eco_congestion.rpt
+  puts "9_eco: $added hold cells added, [dict size $touched] nets routed again"
+
+  detailed_route \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer    $max_signal_layer \
+    -output_drc           $results/9_eco_route_drc.rpt \
+    -droute_time_limit    $route_time_limit \
+    -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+}
 
 save_stage 9_eco

@@ -262,6 +262,10 @@ set routed_repair          1
 # to the kit's Liberty slew limit less a margin.
 set max_slew_ps            320
 set eco_slew_margin        20
+
+# Hold repaired once more on the ECO's full extraction, with the start cells
+# locked and held, and only the new cells' nets routed again (0 skips it).
+set eco_hold_margin        0
 set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                             FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set cell_gds               [concat \
