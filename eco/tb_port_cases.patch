@@ -460,7 +460,7 @@
    // Random traffic for a random time, as the start state of a reset
    task automatic random_traffic(input int variant);
      u_idx.latency_min = random_range(1, 20);
-@@ -2171,6 +2441,257 @@
+@@ -2171,6 +2441,283 @@
    localparam int BIST_MIN_CYCLES  = 2 * 6 * 128;
    localparam int BIST_SLACK       = 200;
  
@@ -469,7 +469,9 @@
 +  // ==========================================================================
 +
 +  localparam int RACE_SLICE       = 3;
-+  localparam int RACE_WRITE_DELAY = 80;
++  localparam int RACE_WRITE_DELAY = 120;
++  localparam int RACE_TRIALS      = 24;
++  localparam int RACE_NO_OFFSET   = 1000;
 +
 +  logic [1:0] bist_idle_status = 2'b00;
 +
@@ -547,6 +549,7 @@
 +    restart = target + lag - 45;
 +    if (restart < 30) begin
 +      fail($sformatf("BIST race: offset %0d needs a TCK restart %0d cycles after the stop", target, restart));
++      offset = RACE_NO_OFFSET;
 +      tck_stopped = 0;
 +      request_watch = 0;
 +      return;
@@ -612,12 +615,19 @@
 +  endtask
 +
 +  // The level is first sampled from six edges before START's deciding edge
-+  // to three after it.
++  // to three after it. The restart delay of TCK is only nominal, because the
++  // core edges in two TCK cycles depend on the core period and the design's
++  // delays, so each trial aims at the lowest offset not yet covered, shifted
++  // by the error measured on the trial before.
 +  task automatic bist_start_race_case();
 +    logic [3:0] captured;
 +    bit covered [int];
 +    int lag;
 +    int offset;
++    int target;
++    int launched;
++    int error;
++    int trials;
 +    u_idx.latency_min = 2;
 +    u_idx.latency_max = 2;
 +    u_idx.interleave = 0;
@@ -626,10 +636,26 @@
 +    race_write_lag(lag);
 +    u_tap.shift_ir(IR_MBIST_STATUS, captured);
 +    poll_mbist(bist_idle_status);
-+    for (int target = -6; target <= 3; target++) begin
-+      bist_race_trial(target, lag, 180 + target, offset);
++
++    error = 0;
++    trials = 0;
++    while (trials < RACE_TRIALS) begin
++      target = RACE_NO_OFFSET;
++      for (int k = -6; k <= 3 && target == RACE_NO_OFFSET; k++)
++        if (!covered.exists(k))
++          target = k;
++      if (target == RACE_NO_OFFSET)
++        break;
++      launched = target - error;
++      bist_race_trial(launched, lag, 174 + trials, offset);
++      trials++;
++      if (offset == RACE_NO_OFFSET)
++        break;
 +      covered[offset] = 1;
++      error = offset - launched;
 +    end
++    $display("RESULT BIST race: %0d trials, last launch error %0d core edges", trials, error);
++
 +    for (int k = -6; k <= 3; k++)
 +      if (!covered.exists(k))
 +        fail($sformatf("BIST race: no trial sampled the start level at %0s", race_text(k)));
@@ -718,7 +744,7 @@
    task automatic timed_bist();
      logic [63:0] out;
      logic [3:0]  captured;
-@@ -2303,6 +2824,7 @@
+@@ -2303,6 +2850,7 @@
        fail("BIST never reported RUNNING");
      if (status[25:2] != 0)
        fail($sformatf("BIST FAIL bits %b", status[25:2]));
@@ -726,7 +752,7 @@
      expect_quiet(50);
      check_function(92);
    endtask
-@@ -2351,6 +2873,8 @@
+@@ -2351,6 +2899,8 @@
      $display("RESULT bank requests %0d responses %0d, index reads %0d beats %0d, elements %0d",
               u_banks.requests_accepted, u_banks.responses_returned, u_idx.reads_accepted,
               u_idx.beats_returned, u_sinks.elements_total);
