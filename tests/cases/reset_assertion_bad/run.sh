@@ -2,10 +2,12 @@
 # ============================================================================
 # run.sh : reset assertion check on a synchronizer that feeds logic
 # ============================================================================
-# Two small netlists are written at run time. In both, a synchronizer's last
-# stage feeds a copy register. In the bad one it also gates the load of a
-# register that it does not clear. The check must pass the first and fail the
-# second, naming that register.
+# Small netlists are written at run time. In each, a synchronizer's last
+# stage feeds a copy register. In the good ones it also clears a register
+# (its data is the reset ANDed with the input). In the bad one it gates the
+# load of a register that it does not clear, which holds its value in reset.
+# The check must pass the good ones and fail the bad one, naming that
+# register.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -34,27 +36,43 @@ module top (clk, rst_n, d, q, q_copy);
   INVx1_ASAP7_75t_R inv (.A(stage2_n), .Y(reset_n));
   DFFHQNx1_ASAP7_75t_R \\reset_copy_q  (.CLK(clk), .D(reset_n), .QN(q_copy));
 NETLIST
-  if [ "$gate_load" = 1 ]; then
-    echo "  AND2x2_ASAP7_75t_R gate (.A(d), .B(reset_n), .Y(load));"
-  else
-    echo "  BUFx2_ASAP7_75t_R gate (.A(d), .Y(load));"
-  fi
+  case "$gate_load" in
+    hold)
+      echo "  wire reset;"
+      echo "  wire held;"
+      echo "  INVx1_ASAP7_75t_R reset_inv (.A(reset_n), .Y(reset));"
+      echo "  INVx1_ASAP7_75t_R held_inv (.A(q), .Y(held));"
+      echo "  AO22x1_ASAP7_75t_R gate (.A1(d), .A2(reset_n), .B1(held), .B2(reset), .Y(load));" ;;
+    clear)
+      echo "  AND2x2_ASAP7_75t_R gate (.A(d), .B(reset_n), .Y(load));" ;;
+    *)
+      echo "  BUFx2_ASAP7_75t_R gate (.A(d), .Y(load));" ;;
+  esac
   cat <<NETLIST
   DFFHQNx1_ASAP7_75t_R \\entry_q  (.CLK(clk), .D(load), .QN(q));
 endmodule
 NETLIST
 }
 
-netlist 0 > "$out/good.v"
-netlist 1 > "$out/bad.v"
+netlist none > "$out/good.v"
+netlist clear > "$out/cleared.v"
+netlist hold > "$out/bad.v"
 libs=("$lib_dir"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib* "$lib_dir"/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*
-      "$lib_dir"/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib*)
+      "$lib_dir"/asap7sc7p5t_SIMPLE_RVT_SS_nldm_*.lib* "$lib_dir"/asap7sc7p5t_AO_RVT_SS_nldm_*.lib*)
 
 python3 checks/reset_assertion.py "$out/good.v" "${libs[@]}" --sync u_sync --allow 'reset_copy_q' > "$out/good.log" 2>&1
 status=$?
 tail -n 1 "$out/good.log"
 if [ $status -ne 0 ]; then
   echo "good: the check failed a netlist whose synchronizer feeds its copy alone"
+  failures=$((failures + 1))
+fi
+
+python3 checks/reset_assertion.py "$out/cleared.v" "${libs[@]}" --sync u_sync --allow 'reset_copy_q' > "$out/cleared.log" 2>&1
+status=$?
+tail -n 1 "$out/cleared.log"
+if [ $status -ne 0 ]; then
+  echo "cleared: the check failed a register that the reset clears"
   failures=$((failures + 1))
 fi
 
