@@ -98,10 +98,9 @@ if {$eco_hold_margin > 0} {
     $inst setPlacementStatus LOCKED
   }
 
+  # In the functional mode alone: the capture mode times setup at the scan
+  # clock, and its hold pass delayed functional paths by up to 236 ps.
   repair_timing -hold -hold_margin $eco_hold_margin
-  read_mode capture
-  repair_timing -hold -hold_margin $eco_hold_margin
-  read_mode func
   detailed_placement
 
   set touched {}
