@@ -12,7 +12,8 @@ register must see the reset only through a copy that asserts at a clock edge.
 The check follows each last stage's output forward through combinational
 cells of the netlist to every register, latch, clock gate and macro pin that
 it reaches. A flip-flop's data pin passes when, over random values of every
-other input of its cone and with the scan controls at 0, the reset either
+other input of its cone, with the scan controls at 0 and the other listed
+synchronizers released, the reset either
 leaves it unchanged or holds it at one value: the reset clears it where it
 acts. That is a random test, not a proof. Every other pin reached fails,
 unless a PATTERN (fnmatch, on the instance name) allows it. The check also fails on a
@@ -221,21 +222,37 @@ def main():
             if text:
                 trees[(cell, pin)] = parse_function(text)
 
+    # Last stage of each synchronizer and its output nets
+    last_stages = {}
+    for sync in args.sync:
+        last_stages[sync] = [name for name in by_name
+                             if name.startswith(sync + ".stage2") and cells[by_name[name][0]][1]]
+
+    def output_values(name, in_reset):
+        cell, pins = by_name[name]
+        values = {}
+        for pin, net in pins.items():
+            if pin in cells[cell][0]:
+                # In reset the stage holds 0, so QN holds 1.
+                held = 0 if in_reset else 1
+                values[net] = MASK if (held ^ pin.startswith("QN")) else 0
+        return values
+
     rng = random.Random(1)
     failed = False
     for sync in args.sync:
-        last = [name for name in by_name
-                if name.startswith(sync + ".stage2") and cells[by_name[name][0]][1]]
+        last = last_stages[sync]
         if len(last) != 1:
             print(f"reset_assertion: FAIL, {sync} has {len(last)} last stages in the netlist")
             failed = True
             continue
-        cell, pins = by_name[last[0]]
-        start = {}
-        for pin, net in pins.items():
-            if pin in cells[cell][0]:
-                # In reset the stage holds 0, so QN holds 1.
-                start[net] = MASK if pin.startswith("QN") else 0
+        start = output_values(last[0], True)
+        # The other synchronizers stay released: each reset is judged alone,
+        # since a joint reset clears everything.
+        others_released = {}
+        for other, stages in last_stages.items():
+            if other != sync and len(stages) == 1:
+                others_released.update(output_values(stages[0], False))
 
         # Pins reached
         reached = set()
@@ -262,8 +279,8 @@ def main():
         # Values with the reset asserted and released, over the same random
         # values of every other cone input
         leaves = {}
-        asserted = dict(start)
-        released = {net: ~value & MASK for net, value in start.items()}
+        asserted = dict(others_released, **start)
+        released = dict(others_released, **{net: ~value & MASK for net, value in start.items()})
         values = asserted
 
         def net_value(net, depth=0):
