@@ -28,11 +28,6 @@ if {$design eq "igu_top"} {
   # inputs no time into their enables, and the beat registers 100 ps behind
   # it, launching late into the slices (record R25).
   set clock_gate_sinks     24
-
-  # The routed repair prices most nets quickly. On the repaired top the
-  # final extraction then found hold 5.1 ps short at the fast corner where
-  # the repair had seen +8.2 ps (record R28).
-  set eco_hold_margin      4
 }
 
 # -----------------------------------------------------------------------------
