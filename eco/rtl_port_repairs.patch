@@ -517,12 +517,13 @@
  endmodule
 --- a/rtl/igu_top.sv
 +++ b/rtl/igu_top.sv
-@@ -73,23 +73,29 @@
+@@ -73,23 +73,30 @@
    // Resets and the register clock
    // --------------------------------------------------------------------------
    logic core_reset_n;
 +  logic core_reset_clocked_n;
    logic csr_reset_core_n;
++  logic csr_reset_clocked_n;
    logic port_rst_n;
    logic reg_clk;
    logic reg_phase;
@@ -551,11 +552,11 @@
 +    .rst_n_in      (csr_rst_n),
 +    .scan_mode     (scan_mode),
 +    .rst_n_out     (csr_reset_core_n),
-+    .rst_n_clocked ()
++    .rst_n_clocked (csr_reset_clocked_n)
    );
  
    // The port stage is reset only in a joint reset.
-@@ -188,6 +194,7 @@
+@@ -188,6 +195,7 @@
    // the response skid buffers and discards whatever arrives until then.
    logic drain_q;
    logic discard_q;
@@ -563,7 +564,7 @@
    logic idx_port_idle;
    logic req_port_idle;
  
-@@ -201,16 +208,19 @@
+@@ -201,16 +209,19 @@
      end
    end
  
@@ -586,7 +587,7 @@
    // --------------------------------------------------------------------------
    // Descriptor registers
    // --------------------------------------------------------------------------
-@@ -223,6 +233,7 @@
+@@ -223,6 +234,7 @@
    logic [NUM_SLICES-1:0]    done_q;
    logic [NUM_SLICES-1:0]    error_q;
    logic                     mbist_running;
@@ -594,7 +595,7 @@
    logic [NUM_SLICES-1:0]    csr_busy_q;
    logic [NUM_SLICES-1:0]    csr_done_q;
    logic [NUM_SLICES-1:0]    csr_error_q;
-@@ -234,11 +245,11 @@
+@@ -234,11 +246,11 @@
    // Sampling it on the shared edge would race in zero-delay simulation.
    always_ff @(posedge core_clk) begin
      if (reg_phase) begin
@@ -611,7 +612,7 @@
      end
    end
  
-@@ -283,16 +294,27 @@
+@@ -283,16 +295,27 @@
    // slices. The last descriptor write comes at least a register cycle before
    // START, the slice samples its descriptor one cycle after cfg_start, and
    // writes are refused while it is busy, so the stage costs no cycle.
@@ -644,7 +645,7 @@
    end
  
    // --------------------------------------------------------------------------
-@@ -300,14 +322,11 @@
+@@ -300,14 +323,14 @@
    // --------------------------------------------------------------------------
    // The start pulse of the register domain is sampled directly, a
    // single-cycle path at the core period, and its rising edge starts the
@@ -653,7 +654,10 @@
 -  // so a start is dropped, and its status left alone, once that reset is
 -  // asserted before the start leaves for the slice.
 +  // slice. A start is held while the port stage drains or BIST runs, and a
-+  // register reset does not drop it.
++  // register reset does not drop it. The register domain's flops hold their
++  // start-up values until its clock runs in its reset, so its pulse is
++  // sampled only while the register reset's clocked copy is released; a
++  // pulse decided before that reset is sampled at the first edge after it.
    logic [NUM_SLICES-1:0] start_in_q;
    logic [NUM_SLICES-1:0] start_prev_q;
    logic [NUM_SLICES-1:0] start_edge;
@@ -661,9 +665,12 @@
    logic [NUM_SLICES-1:0] start_wanted;
    logic [NUM_SLICES-1:0] cfg_start_q;
    logic                  start_allowed;
-@@ -325,8 +344,8 @@
+@@ -323,10 +346,10 @@
+       start_held_q <= '0;
+       cfg_start_q  <= '0;
      end else begin
-       start_in_q   <= csr_start;
+-      start_in_q   <= csr_start;
++      start_in_q   <= csr_start & {NUM_SLICES{csr_reset_clocked_n}};
        start_prev_q <= start_in_q;
 -      start_held_q <= start_wanted & {NUM_SLICES{~start_allowed & csr_reset_core_n}};
 -      cfg_start_q  <= start_wanted & {NUM_SLICES{start_allowed & csr_reset_core_n}};
@@ -672,7 +679,7 @@
      end
    end
  
-@@ -336,12 +355,10 @@
+@@ -336,12 +359,10 @@
          busy_q[s]  <= 1'b0;
          done_q[s]  <= 1'b0;
          error_q[s] <= 1'b0;
@@ -686,7 +693,7 @@
        end else if (stat_done_q[s]) begin
          busy_q[s]  <= 1'b0;
          done_q[s]  <= 1'b1;
-@@ -366,7 +383,9 @@
+@@ -366,7 +387,9 @@
    logic                    mbist_compare;
    logic                    mbist_clear;
  
@@ -697,7 +704,7 @@
  
    igu_tap u_tap (
      .tap_tck           (tap_tck),
-@@ -383,6 +402,7 @@
+@@ -383,6 +406,7 @@
    igu_mbist_ctrl u_mbist_ctrl (
      .core_clk      (core_clk),
      .core_rst_n    (core_reset_n),
@@ -705,7 +712,7 @@
      .start_level   (mbist_start_level),
      .slice_busy    (slice_busy_any),
      .fail_in       (mbist_fail_q),
-@@ -396,6 +416,7 @@
+@@ -396,6 +420,7 @@
      .mbist_clear   (mbist_clear),
      .done          (mbist_done),
      .running       (mbist_running),
@@ -713,7 +720,7 @@
      .fail          (mbist_fail)
    );
  
-@@ -410,8 +431,9 @@
+@@ -410,8 +435,9 @@
    igu_idx_arb u_idx_arb (
      .core_clk     (core_clk),
      .core_rst_n   (core_reset_n),
@@ -724,7 +731,7 @@
      .scan_en      (scan_en),
      .fetch_valid  (fetch_valid_q),
      .fetch_addr   (fetch_addr_q),
-@@ -456,6 +478,7 @@
+@@ -456,6 +482,7 @@
    igu_req_xbar u_req_xbar (
      .core_clk       (core_clk),
      .core_rst_n     (core_reset_n),
@@ -732,7 +739,7 @@
      .port_rst_n     (port_rst_n),
      .scan_en        (scan_en),
      .req_valid      (req_valid_q),
-@@ -475,7 +498,7 @@
+@@ -475,7 +502,7 @@
      .core_rst_n     (core_reset_n),
      .port_rst_n     (port_rst_n),
      .scan_en        (scan_en),
