@@ -5,8 +5,9 @@
 # -----------------------------------------------------------------------------
 # Routed repair
 # -----------------------------------------------------------------------------
-proc hook_routed_repair {setup_margin hold_margin} {
-  repair_routed_timing \
+proc hook_routed_repair {setup_margin hold_margin {all_gains 0}} {
+  set gains [expr {$all_gains ? {-all_gains} : {}}]
+  repair_routed_timing {*}$gains \
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
