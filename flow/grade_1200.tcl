@@ -28,6 +28,11 @@ if {$design eq "igu_top"} {
   # inputs no time into their enables, and the beat registers 100 ps behind
   # it, launching late into the slices (record R25).
   set clock_gate_sinks     24
+
+  # On the repaired top the routed capture-mode round took setup from -2.6
+  # to -159.3 ps, and the last functional round declined, with setup too
+  # far from its target for new wires to pay (record R28).
+  set routed_last_all_gains 1
 }
 
 # -----------------------------------------------------------------------------

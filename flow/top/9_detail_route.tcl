@@ -30,17 +30,15 @@ detailed_route \
 # Timing on extracted wires is repaired, rerouted and extracted again by the
 # router's own loop.
 # The capture-mode round may delay functional paths, since that mode times
-# setup at the scan clock, so a last functional round follows it. That
-# round takes every gain: on release 1.2's repaired top the capture round
-# took setup from -2.6 to -159.3 ps, and the round declined, with setup too
-# far from its target for new wires to pay (record R28).
+# setup at the scan clock, so a last functional round follows it, taking
+# every gain where routed_last_all_gains is set.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 if {$routed_repair} {
   router_hook routed_repair $setup_margin $hold_margin
   read_mode capture
   router_hook routed_repair $setup_margin $hold_margin
   read_mode func
-  router_hook routed_repair $setup_margin $hold_margin 1
+  router_hook routed_repair $setup_margin $hold_margin $routed_last_all_gains
 }
 
 # -----------------------------------------------------------------------------

@@ -257,6 +257,7 @@ set route_adjustment       0.25
 # which the wiring check of the final stage then reports.
 set route_time_limit       1800
 set routed_repair          1
+set routed_last_all_gains  0
 
 # The ECO on the routed database holds every net, the scan controls included,
 # to the kit's Liberty slew limit less a margin.
