@@ -48,6 +48,8 @@ R26 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,94
 R26 igu_top   routed, sign-off +5.0     0        met  n/a               0   9,794 [8]
 R27 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,944 [9]
 R27 igu_top   routed, partial  +5.0     0        met  n/a               0   9,794 [10]
+R28 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,944 [11]
+R28 igu_top   routed (flow)    -21.4    -3,378   met  n/a               0   n/a [12]
 === ========= ================ ======== ======== ==== ================= === ==========
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -78,6 +80,12 @@ same files as R26's (record R27).
 figure this is; its whole run passed the slack check, and its power check
 ended in error (record R27).
 
+[11] Release 1.2's slice with the port repairs in its bench's sources, the
+layout of R26; the whole run of commit 46f512f passed (record R28).
+
+[12] Release 1.2's top with the port repairs, the flow's routed report of
+the final RTL; no sign-off run (record R28).
+
 The records are the following, one a section of its own.
 
 - R01, First synthesis and window depth
@@ -103,3 +111,4 @@ The records are the following, one a section of its own.
 - R25, Release 1.1's layouts timed at 833 ps
 - R26, Release 1.2: both levels at 833 ps
 - R27, Clean rebuild of release 1.2
+- R28, Repairs at the ports of release 1.2

@@ -17,10 +17,10 @@ igu_slice,synth_cells,14884
 igu_slice,timed_endpoints,41401
 igu_slice,wire_length_um,122930
 igu_slice-1200,bench_conflict_free_elements_per_cycle,8
-igu_slice-1200,bench_cycles,4198
+igu_slice-1200,bench_cycles,4176
 igu_slice-1200,bench_measure_end_ns,2482
 igu_slice-1200,bench_measure_start_ns,816
-igu_slice-1200,bench_random_elements_per_cycle,7.39
+igu_slice-1200,bench_random_elements_per_cycle,7.4
 igu_slice-1200,bench_rsp_pin_wait,0
 igu_slice-1200,cell_area_um2,2943.79
 igu_slice-1200,core_area_um2,7056.14
@@ -29,7 +29,7 @@ igu_slice-1200,excepted_endpoints,0
 igu_slice-1200,exceptions,3
 igu_slice-1200,hold_slack_ns,0.009099
 igu_slice-1200,period_ns,0.833
-igu_slice-1200,power_mw,35.7851
+igu_slice-1200,power_mw,35.8166
 igu_slice-1200,setup_slack_ns,0.027599
 igu_slice-1200,synth_cells,14884
 igu_slice-1200,timed_endpoints,41401
