@@ -99,9 +99,9 @@ address handshakes of one ID are at least four cycles apart, also after a
 stall on ``idx_arready``. Beats of one ID return in order, as AXI4 requires,
 and beats of different IDs may interleave freely. Every beat is taken
 whatever the ID of the beats before it. ``idx_rready`` leaves a register and
-is low only while all 12 landing entries of the read data are full, and a
-beat waits with ``idx_rvalid`` high and ``idx_rready`` low for at most 10
-cycles.
+is low only while the 12 landing entries of the read data are full but for
+at most one, and a beat waits with ``idx_rvalid`` high and ``idx_rready``
+low for at most 11 cycles.
 
 2.5 Element streams (east)
 --------------------------

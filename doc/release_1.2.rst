@@ -10,24 +10,18 @@ Mullet-IGU release 1.2
 1 Release
 =========
 
-Release 1.2 of Mullet-IGU is a 1.2 GHz speed grade of release 1.1: the same
-function, ports and cycle behaviour, with both levels placed and routed
-again for a core clock of 833 ps at the slow corner (SS, 0.63 V, 100 C). Release
-1.1 stays the 1.1 GHz product, and releases 1.0 and 1.1 are rebuilt at the
-head by targets of their own.
+Release 1.2 of Mullet-IGU is a 1.2 GHz speed grade of release 1.1, with
+both levels placed and routed again for a core clock of 833 ps at the slow
+corner (SS, 0.63 V, 100 C), and with repairs at its ports. Release 1.1
+stays the 1.1 GHz product, and releases 1.0 and 1.1 are rebuilt at the head
+by targets of their own. Neither carries the port repairs.
 
-Release 1.2 is **not yet released**. ``make signoff`` rebuilt it at commit
-``d1d831a`` in a fresh clone with an empty build and HOME (run record R27):
-every build, layout, drop-in, view and netlist simulation step passed, the
-layouts equal those of record R26 file for file, and the slice's whole run
-ends in SIGNOFF PASS. The top's whole run, which ran beside the slice's,
-ends in SIGNOFF FAIL with 25 checks passed: its power and levels checks read
-the slice's report before that run had written it, and ended in error
-(record R27). Run again once the report stood, the
-power check passed and the IR check stayed open on its listed row. The
-sign-off script now starts the top's run after the slice's. The release is
-marked once a clean rebuild's whole runs end in SIGNOFF PASS, or OPEN with
-only the IR row and release 1.1's skid-stay row.
+Release 1.2 is **not released**. With the port repairs its top is not
+closed at 833 ps (routed layout of the final RTL: -21.4 ps setup) and its
+sign-off has not run. The slice's whole run on the repaired sources ends in
+SIGNOFF PASS (run record R28). Before the repairs, ``make signoff``
+rebuilt the grade at commit ``d1d831a`` (record R27) with the layouts of
+record R26, and the grade met 833 ps at both levels.
 
 The grade is a drop-in for release 1.1. Its top's outline (181.818 x 590.22
 um), pin positions, pin layers, supply straps and bump grid are release
@@ -37,8 +31,26 @@ drop-in check passes on the grid stage and on the routed top.
 2 What changed since release 1.1
 ================================
 
-The RTL, the testbench and its two patches, the run list and the
-constraint files are release 1.1's. The constraints take the period from
+The RTL is release 1.1's with the port repairs, a patch of its own
+(``eco/rtl_port_repairs.patch``), and the testbench is release 1.1's with a
+further patch of cases (``eco/tb_port_cases.patch``), within the same
+twelve runs. The repairs are as follows; the interface and the
+specification give the behaviour at the ports.
+
+- START and a BIST start never both take effect: the BIST controller
+  decides at the core edges where the register clock falls, against every
+  START already decided.
+- A START already decided is kept through a register reset, and its
+  stream runs with the descriptor written before it.
+- A BIST start level still high at a core reset's release starts no run.
+- The index port spaces the read handshakes of one ID at least four cycles
+  apart, and lands beats in 12 entries behind one input register, so that
+  the beats of one slice no longer hold the channel for the others.
+- BUSY, DONE and ERROR change at the same register edge.
+- The registers that a reset does not clear see its assertion through a
+  clocked copy of the synchronizer's output.
+
+The run list and the constraint files are release 1.1's. The constraints take the period from
 the variable ``CORE_PERIOD`` (833 for the grade, 909 by default), and the
 slice's west ports keep the top's absolute share of 545 ps, so the slice's
 side of a boundary span is 261 ps behind the unchanged trunk (Mullet-IGU
@@ -59,10 +71,11 @@ follows.
   before the tree, one copy for each cluster of its registers (198 copies).
   The gates' clocks no longer run 186 ps ahead of the port registers.
 
-No register stage was added and no RTL changed, so the head latency (9
-cycles longest, exactly the bound), the request FIFO's depth, the wait at
-the pins (derived 47 cycles) and the stay in a skid entry (derived 95) are
-release 1.1's.
+No register stage was added on the response or request paths, so the head
+latency (9 cycles longest, exactly the bound), the request FIFO's depth,
+the wait at the pins (derived 47 cycles) and the stay in a skid entry
+(derived 95) are release 1.1's. A beat from the index memory reaches its
+slice one cycle later, through the landing entries' input register.
 
 3 How each release is built
 ===========================
@@ -109,9 +122,10 @@ R27).
 5 Figures
 =========
 
-The main figures of release 1.2 are given in the following table, beside
-release 1.1's. Release 1.2's come from its clean rebuild (record R27) and
-release 1.1's from its own (record R24).
+The main figures of release 1.2 before the port repairs are given in the
+following table, beside release 1.1's. Release 1.2's come from its clean
+rebuild (record R27) and release 1.1's from its own (record R24). Record
+R28 gives the partial figures with the repairs.
 
 =============================================== ================ ================
 Figure                                          Release 1.1      Release 1.2
@@ -156,10 +170,18 @@ following table.
 ============================= =================================================
 Item                          State
 ============================= =================================================
-Release                       Not marked: the top's whole run of the clean
-                              rebuild ended its power check in error, from
-                              the script's order (record R27); the script is
-                              fixed, and a clean rebuild is to run again.
+Release                       Not marked. With the port repairs the top
+                              misses 833 ps by 21.4 ps on a bank input path,
+                              after the routed capture-mode hold repair
+                              delayed functional paths, and its sign-off
+                              has not run (record R28).
+Top mutant 29                 ``start_prev_q[4]`` inverted survives the
+                              top's function checks on the repaired RTL.
+Throughput at an index        7.63 and 7.82 conflict-free and 7.24 random at
+latency of 1 to 100 cycles    a latency that varies over 1 to 100 cycles,
+                              from the slice's 16 outstanding reads and
+                              four-cycle beat drain (``make
+                              eco-index-wide-1.2``, which fails).
 Top static drop, sign-off     3.99% VDD against 1.6%, with the same fault of
 check                         the check as release 1.1's, and at the locked
                               2.0 mW a macro. ir_spread, at 2.18 mW a macro,
@@ -167,13 +189,6 @@ check                         the check as release 1.1's, and at the locked
 Stay in a skid entry          No figure, as in release 1.1: the RTL's watch
                               fails any stay over 128 cycles, and the
                               specification derives at most 95.
-Same-edge start of a stream   START and MBIST_START on the same core edge
-and a BIST run                start both, and the stream then hangs (a
-                              scratch copy of the bench, release 1.1's RTL).
-                              The interface forbids a stream during a run,
-                              but the RTL checks each start against the other
-                              only from the cycle before. To be changed after
-                              this release.
 Index memory latency          The bound of 100 cycles is 83.3 ns at the
                               grade; a memory that met it at 1.1 GHz with
                               88 ns misses it (integration notes, section
@@ -181,7 +196,11 @@ Index memory latency          The bound of 100 cycles is 83.3 ns at the
 Surviving slice mutants       Mutant 2 survives, and mutant 98's joining
                               step is read from the RTL; the equivalence
                               checker left both undecided (tools notes).
-CI time                       38 minutes on the loaded machine, against 20.
+CI time                       CI runs coverage and mutants on every
+                              release's configurations; its five function
+                              steps took 2,531 s one after another and now
+                              run in two lanes. Its total is not measured
+                              here, against 20 minutes.
 ============================= =================================================
 
 The integration notes give the grade's clocks, power, latency bounds in

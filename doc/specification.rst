@@ -160,11 +160,11 @@ Index port arbiter   ``igu_idx_arb``    Issues at most one single-beat read a cy
                                         handshakes are at least four cycles apart, the rate at which its
                                         staging buffer empties: the spacing count starts at the handshake, and
                                         a slice whose read waits in the address register is not granted. Each
-                                        beat lands in any of 12 entries, and in each cycle the oldest entry
-                                        whose slice has a beat credit is routed to its slice on a shared
-                                        256-bit bus, so beats of one ID keep their order and no beat waits
-                                        behind one of a slice without credit. ``idx_rready`` leaves a register
-                                        and is high while an entry will still be free in the next cycle.
+                                        beat passes one input register and lands in any of 12 entries, and in
+                                        each cycle the oldest entry whose slice has a beat credit is routed
+                                        to its slice on a shared 256-bit bus, so beats of one ID keep their
+                                        order and no beat waits behind one of a slice without credit. ``idx_rready`` leaves a register
+                                        and is high while an entry is left for a beat taken in the next cycle.
 Descriptor registers ``igu_csr``        The AXI4-Lite slave on the register clock, each slice's descriptor and
                                         status, and the start logic that sends ``cfg_start``.
 Clock divider        ``igu_clk_div``    Divides ``core_clk`` by two to make the register clock, which also
@@ -180,15 +180,19 @@ because it was granted at most one bank a cycle. Responses bunch only when
 banks stall, and the response arbiters then hold the losing ports with
 ``bank_rsp_ready``.
 
-``idx_rready`` is low only while all 12 landing entries are full. If one of
-them has a slice with credit, it is routed at the next edge and ready rises.
+A beat passes one input register and lands at the next edge, so
+``idx_rready`` is high only while an entry is left for a beat taken in the
+next cycle as well: two entries free, or one with no beat in the input
+register. It is low only while the entries are full but for at most one.
+If one of them has a slice with credit, it is routed at the next edge.
 Otherwise every slice that they belong to holds both of its beat credits
 out. The staging buffers drain without backpressure, because the element
 streams never hold the index queue's writes, so each such slice regains a
-credit within 9 cycles of its last route. A beat therefore waits with
-``idx_rready`` low for at most 10 cycles, since it is taken at the edge
-after ready rises. The entries hold about 3,290 flops (12 of 260 data, ID
-and error bits, 144 age bits, and the valid and write-slot bits).
+credit within 9 cycles of its last route. With one cycle for the beat in
+the input register to land and one for ready to rise, a beat waits with
+``idx_rready`` low for at most 11 cycles. The entries and the input
+register hold about 3,550 flops (13 of 260 data, ID and error bits, 144
+age bits, and the valid and write-slot bits).
 
 3.2 Port stage
 --------------
@@ -249,8 +253,12 @@ register edge). After the assertion of a core reset it is refused from the
 fourth core edge at the latest (the clocked reset copy of section 4.2 at
 the first, the status register at the next edge on which the register clock
 falls, and the register edge after it). A START decided before is answered
-OKAY and ended by the reset. The start logic does not see the register
-reset, so a START that has been decided is never dropped by it.
+OKAY and ended by the reset. The start logic samples the START pulse
+while the register reset's clocked copy is released, since the register
+flops keep their start-up values until the register clock runs in their
+reset, and sees that reset nowhere else. A START decided before the
+register reset is asserted is sampled at the first core edge after it,
+where the copy is still released, so it is never dropped.
 
 START and the BIST start are decided against each other at one edge. The
 BIST controller leaves its idle state only at the core edges on which the
@@ -320,9 +328,9 @@ A reset of one domain alone has the following effects.
   The port's valid and ready outputs fall asynchronously with the reset and
   stay low until two ``csr_clk`` edges after its release. A START that has
   been decided is kept, because its pulse runs its full length (the register
-  flops reset only at a register clock edge), the start logic does not see
-  the register reset, and a held START keeps its descriptor in its slice's
-  descriptor stage. Its stream starts, at once or when a drain ends, and
+  flops reset only at a register clock edge), the start logic samples it
+  at the first core edge after the reset's assertion (section 4.1), and a
+  held START keeps its descriptor in its slice's descriptor stage. Its stream starts, at once or when a drain ends, and
   STATUS reads BUSY = 1 until it ends.
 - ``tap_trst_n`` alone resets the TAP controller and its instruction
   register, which selects IDCODE. A BIST run in progress continues.
@@ -492,10 +500,10 @@ index port's whole rate. With 16 reads outstanding, a slice covers 16 x 8 =
 128 cycles of round trip. The pipeline takes the following from that: the
 fetch register and top input register (2), the wait at the arbiter behind
 the other slices (up to 7), the read address register (1), the wait on the
-shared read-data channel (up to 7), the landing entry, top beat register and
-slice input register (3), four staging writes (4) and the queue's
-write-to-read delay (2). That is 26 cycles, which leaves 102 for the index
-memory, and the bound is stated as 100 cycles. The 16 reads reserve 128
+shared read-data channel (up to 7), the input register, landing entry, top
+beat register and slice input register (4), four staging writes (4) and the
+queue's write-to-read delay (2). That is 27 cycles, which leaves 101 for the
+index memory, and the bound is stated as 100 cycles. The 16 reads reserve 128
 indices of queue space, within the queue's 256. The bound that the reference
 model measures for the built window depth is in the run records.
 

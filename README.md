@@ -20,24 +20,23 @@ BIST controller. The unit has 24 register-file macros, three in each slice.
 
 ![Release 1.2 at 833 ps: routed slice (left) and top (right), build of record R26, which the clean rebuild of record R27 reproduced file for file](doc/pictures/routed_1200.png)
 
-**Release 1.2** is the 1.2 GHz speed grade of release 1.1: the same RTL,
-bench, ports and cycle behaviour, with both levels placed and routed again
-at 833 ps inside release 1.1's outline, pins and bump grid (specification,
-section 14; release note [Mullet-IGU release 1.2](doc/release_1.2.rst)).
-It is **not yet released**. `make signoff` rebuilt it in a fresh clone at
-commit `d1d831a` (record R27): every step but the top's sign-off passed,
-in 170 minutes, the layouts equal those of record R26 file for file, and the slice's whole run ends in SIGNOFF PASS. The top's whole
-run ends in SIGNOFF FAIL with 25 checks passed, slack (+5.0 ps setup, +7.3
-ps hold), clocks, the four constraint audits and mutants among them. Its
-power and levels checks ended in error and its IR check open: the script
-ran the two levels' sign-off side by side, and the top's power check read
-the slice's report 33 minutes in, before the slice's run had written it.
-The script now runs the top after the slice (commit `aa09c1a`). Run
-again once the slice's report stood, the top's power check passes (329.6
-mW) and its IR check stays open on its listed row. Release 1.2 is marked
-once a clean rebuild's whole runs end as required. The grade meets 833 ps
-without an RTL change: sign-off setup +27.6 ps at the slice and +5.0 ps at
-the top, flat +3.2 ps (record R26).
+**Release 1.2** is the 1.2 GHz speed grade of release 1.1, with both
+levels placed and routed again at 833 ps inside release 1.1's outline, pins
+and bump grid (specification, section 14; release note
+[Mullet-IGU release 1.2](doc/release_1.2.rst)). It also carries the repairs
+at its ports (record R28): START against a BIST start, a START kept through
+a register reset, the BIST start level across a core reset, the index
+port's read spacing and its 12 landing entries, the STATUS view at START,
+and a reset's assertion seen at a clock edge by the registers it does not
+clear. They are a patch on release 1.1's sources, `eco/rtl_port_repairs.patch`,
+with a case for each in `eco/tb_port_cases.patch`, and change the interface
+where its sections say so. Releases 1.0 and 1.1 do not carry them.
+Release 1.2 is **not released** and **not signed off**. With the repairs,
+the top is not closed at 833 ps: its routed layout of the final RTL misses
+setup by 21.4 ps on a bank input path (record R28), and its sign-off has
+not run. The slice's layout is unchanged, and its whole run on the repaired
+sources (commit `46f512f`) ends in SIGNOFF PASS. Before the repairs, the
+grade met 833 ps (records R26, R27).
 
 **Release 1.0** is commit `99cbbec`. Its design, constraints, flow and
 sign-off files are those of commit `28cb61d`, which `make signoff` rebuilt
@@ -70,8 +69,8 @@ changed and how each release is built.
 
 The slice is **signed off**: its whole run ends in SIGNOFF PASS, in both
 releases' clean rebuilds (records R21, R24), and so does its run with the
-release bars. Release 1.2's slice ends in SIGNOFF PASS at 833 ps (record
-R27). Release 1.0's top ends in **SIGNOFF OPEN**, with one open
+release bars. Release 1.2's slice ends in SIGNOFF PASS at 833 ps before
+the port repairs (record R27) and with them (record R28). Release 1.0's top ends in **SIGNOFF OPEN**, with one open
 item: the IR check, a fault of the check shown from its own output (records
 R18 and R21). With the release bars it fails on that listed 'tool:' row
 alone. Release 1.1's top ends in **SIGNOFF OPEN** with that row and the
@@ -82,11 +81,27 @@ the slices' assertions that failing gate-level runs called for
 
 ## Targets and results
 
-The targets of release 1.2 against its measured results are given below.
-The figures come from the clean rebuild of commit `d1d831a` (record R27),
-whose layouts are those of record R26, unless the run column names another.
-Timing through the macros rests on their typical-only Liberty, so it is an
-estimate.
+The results of release 1.2 with the port repairs are partial (record R28),
+from the sources of commit `46f512f` and the top's flow of commit `f2ea83c`.
+They are given in the following table; the top has no sign-off figure yet.
+
+| Target | Limit | Slice | Top | Run |
+|---|---|---|---|---|
+| Setup at 833 ps, SS | met | +27.6 ps, sign-off (layout unchanged) | -21.4 ps, the flow's routed report; not met | R28 |
+| Hold, fast corner | met | +9.1 ps, sign-off | +9.0 ps, the flow's routed report | R28 |
+| Sign-off verdict | PASS | SIGNOFF PASS, 28 checks | not run | R28 |
+| Bench, twelve runs | pass | 15 of 15 items | 16 of 16 items (function checks, commit `241c53b`) | R28 |
+| Coverage, lines and branches | 90% each | 99.4%, 99.3% | passed (function checks, commit `241c53b`) | R28 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | passed, with survivor 29 in the start logic (function checks, commit `241c53b`) | R28 |
+| Conflict-free and random throughput, index latency fixed or 90 to 100 cycles | 8.0, at least 7.32 | | 8.00, 7.36 to 7.40 | R28 |
+| The same, index latency 1 to 100 cycles | 8.0, at least 7.32 | | 7.63 and 7.82 conflict-free, 7.24 random: not met | R28 |
+| Registers that a reset does not clear see it only at a clock edge | met | | own check passes on the routed netlist | R28 |
+
+The targets of release 1.2 before the port repairs against its measured
+results are given below. The figures come from the clean rebuild of commit
+`d1d831a` (record R27), whose layouts are those of record R26, unless the
+run column names another. Timing through the macros rests on their
+typical-only Liberty, so it is an estimate.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
@@ -227,22 +242,46 @@ Closed:
   top after its clock gates are copied for each cluster of their registers.
   Flat timing ran on both placed levels before either was routed. No RTL
   changed. The drop-in check passes on the grid stage and the routed top.
-- CI covers the grade: its function at 833 ps, its early checks, the
-  slice's floorplan and the top's drop-in on its grid stage, with the
-  check's bad cases.
+- CI covers the grade: its function at 833 ps with coverage and mutants,
+  its early checks, the slice's floorplan and the top's drop-in on its grid
+  stage, with the check's bad cases.
+- Release 1.2's port repairs in the RTL and the bench (record R28): each of
+  the bench's new cases fails on release 1.1's RTL and passes on the
+  repaired RTL, and the reset assertion check fails on the unrepaired top
+  and passes on the repaired one. The documents give the repaired behaviour.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or here:
 
-- Release 1.2 is not yet released. In its clean rebuild (record R27) the
-  top's whole run ended its power check in error. The script ran both levels' sign-off side by
-  side, and the top's power check read the slice's report before that run
-  had written it. The script now runs the top after the slice; a clean
-  rebuild with it is still to run.
+- Release 1.2 is not released. With the port repairs the top misses 833
+  ps by 21.4 ps on a bank input path (record R28). Its tree came out at
+  +12.5 ps, and the routed repair reached -2.6 ps before its capture-mode
+  round, which times setup at the scan clock, padded functional paths for
+  hold; the last functional round recovered to -18.0 ps. The attempts
+  swing by tens of picoseconds with a few gates of netlist change, and the
+  bank ports' input paths are the limit in each. The top's sign-off, its
+  views, chain maps and netlist simulations have not run, and no clean
+  rebuild has run with the repairs.
+- Top mutant 29 (`start_prev_q[4]` inverted in the start logic) survives
+  the top's function checks on the repaired RTL; it awaits a better case.
+- Release 1.2's throughput at an index latency that varies over 1 to 100
+  cycles: 7.63 (unit-stride) and 7.82 (own bank) conflict-free and 7.24
+  random, against 8.0 and 7.32. The slice's 16 outstanding reads and its
+  four-cycle beat drain limit it, and both are inside the hardened slice.
+  `make eco-index-wide-1.2` runs the case, which fails (record R28).
+- The sign-off crossing check does not follow a reset synchronizer's clear
+  to its output, so it cannot list the paths of a reset's assertion; the
+  project's check `checks/reset_assertion.sh` stands in, and it is a random
+  test of each register's cone, not a proof (record R28).
+- Protocol case M2 of the bench cannot tell apart a port that presents a
+  new request at the second edge of a core reset while every port is full.
+- CI runs coverage and mutants on the configurations of all three releases.
+  Its five function steps took 2,531 s one after another at four threads;
+  they now run in two lanes beside the layout steps, and CI's total with
+  them has not been measured here. The budget is 20 minutes; the last CI
+  run before the change took 38.
 - The grade's top IR check reads 3.99% VDD and 3.17% VSS with the same fault
   of the check as release 1.1's, and counts the locked 2.0 mW a macro;
   ir_spread at 2.18 mW stands in and passes (record R27).
-- CI took 38 minutes on a loaded machine (release 1.1's: 24), against a
-  budget of 20.
 
 - The top's IR check reads 3.72% VDD and 2.96% VSS against 1.6%, because it
   feeds each slice's current at one point; the check's own output shows it
