@@ -299,12 +299,29 @@ on commit 241c53b's sources) passed: bench 16 of 16 items, coverage, and
 mutants 2 of 2 items. One new survivor is listed, mutant 29, which inverts
 ``start_prev_q[4]`` in the start logic; it awaits a better case.
 
+Own checks on attempt 10's layout
+=================================
+
+The project's netlist simulations and layout figures ran on attempt 10's
+routed top, which is not closed, with chain maps traced from it into the
+build folder (the committed maps stay those of record R27's layout):
+
+.. code-block:: text
+
+   mbist_netlist_sim PASS: pass case 24/24 macros reported, failing none, DONE after 2590 cycles; fault case macro 13 bit 17 stuck at 0, failing 13 (slice 4 even reorder)
+   four_state_sim PASS: workload 171153 samples, 0 unknown; reset_min 477177 samples, 0 unknown
+   scan_shift_sim PASS: igu_slice 4/4 chains shifted; igu_top 36/36 chains shifted, length 1097-3487, lockups 4, capture 622 of 827 gates closed, 205 open
+   layout_figures: PASS, 3 of 3 figures met (SLVT top 19.9%, whole 9.4%; slice 54.1%; chains 0.00% from the mean, 3,486 flops in each of the top's own chains)
+
+Against the committed maps the scan check failed, as it must, since the
+top's own chains grew from 2,731 to 3,487 flops with the landing entries.
+
 Not run
 =======
 
-The top's whole sign-off, its views, chain maps, netlist simulations
-(scan, BIST, four-state), flat timing, skew, port margins and static drop,
-and a clean rebuild with ``make signoff``, since the top is not closed.
+The top's whole sign-off, its views, committed chain maps, flat timing,
+skew, port margins and static drop, and a clean rebuild with ``make
+signoff``, since the top is not closed.
 The twelve runs of ``tb/run.sh`` on the final sources ran in a quick build
 at -O0 (all pass at 833 ps, and five of them from random initial values at
 three seeds); the sign-off's own bench ran on the slice's configuration.
