@@ -96,6 +96,8 @@ They are given in the following table; the top has no sign-off figure yet.
 | Conflict-free and random throughput, index latency fixed or 90 to 100 cycles | 8.0, at least 7.32 | | 8.00, 7.36 to 7.40 | R28 |
 | The same, index latency 1 to 100 cycles | 8.0, at least 7.32 | | 7.63 and 7.82 conflict-free, 7.24 random: not met | R28 |
 | Registers that a reset does not clear see it only at a clock edge | met | | own check passes on the routed netlist | R28 |
+| BIST, four-state run, scan shift with capture, on the routed netlists | pass | | 24 of 24 with macro 13 named; 0 unknown; 36 of 36 chains (layout not closed) | R28 |
+| SLVT share, slice utilization, chain balance | 32%, 54% below 54.5%, 5% | 2.9%, 54.1%, 0% | 19.9% (9.4% whole), 0% | R28 |
 
 The targets of release 1.2 before the port repairs against its measured
 results are given below. The figures come from the clean rebuild of commit
