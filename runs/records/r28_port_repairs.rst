@@ -202,6 +202,8 @@ Attempt RTL or flow                                  After the tree    Routed
         released (46f512f)
 10      the same; the last functional round of the   +12.5 ps          -21.4 ps (TNS -3.38 ns),
         routed repair takes every gain (f2ea83c)                       hold +9.0 ps
+11      the same, with a hold margin of 2 ps in the  +12.5 ps          -25.5 ps (TNS -0.88 ns),
+        capture-mode round (not kept)                                  hold +9.0 ps
 ======= ============================================ ================= ==========================
 
 [1] The clock tree stage read a net that a pruned buffer had left (fixed in
@@ -243,6 +245,12 @@ top ends at -21.4 ps on a bank input path that carries hold buffers:
      518.2  clock network delay at the endpoint
      hold72292, hold70604, hold68130, hold68134 on the path
      -21.4  slack (VIOLATED)
+
+Attempt 11 tested whether the capture round's margin caused the padding.
+That round found 24 ends short of hold and, with its margin of 8 ps,
+inserted 1,723 hold buffers and 160 buffers for 2,689 pins over their
+limits. With 2 ps it still took setup to -170.0 ps, so the margin is not
+the cause, and the change was not kept.
 
 The top is therefore **not closed at 833 ps** with the repaired RTL: the
 routed layout of the final RTL (commit 46f512f, flow of f2ea83c) misses
