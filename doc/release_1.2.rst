@@ -197,10 +197,9 @@ Surviving slice mutants       Mutant 2 survives, and mutant 98's joining
                               step is read from the RTL; the equivalence
                               checker left both undecided (tools notes).
 CI time                       CI runs coverage and mutants on every
-                              release's configurations; its five function
-                              steps took 2,531 s one after another and now
-                              run in two lanes. Its total is not measured
-                              here, against 20 minutes.
+                              release's configurations, in two lanes: 21 of
+                              21 steps passed in 24 minutes 41 seconds
+                              (fresh clone at ``3fda46d``), against 20.
 ============================= =================================================
 
 The integration notes give the grade's clocks, power, latency bounds in

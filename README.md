@@ -277,10 +277,9 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
 - Protocol case M2 of the bench cannot tell apart a port that presents a
   new request at the second edge of a core reset while every port is full.
 - CI runs coverage and mutants on the configurations of all three releases.
-  Its five function steps took 2,531 s one after another at four threads;
-  they now run in two lanes beside the layout steps, and CI's total with
-  them has not been measured here. The budget is 20 minutes; the last CI
-  run before the change took 38.
+  Its five function steps run in two lanes beside the layout steps. `.ci/run`
+  in a fresh clone at commit `3fda46d` with an empty HOME passed 21 of 21
+  steps in 24 minutes 41 seconds, against a budget of 20.
 - The grade's top IR check reads 3.99% VDD and 3.17% VSS with the same fault
   of the check as release 1.1's, and counts the locked 2.0 mW a macro;
   ir_spread at 2.18 mW stands in and passes (record R27).
