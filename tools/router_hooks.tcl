@@ -5,8 +5,11 @@
 # -----------------------------------------------------------------------------
 # Routed repair
 # -----------------------------------------------------------------------------
-proc hook_routed_repair {setup_margin hold_margin {all_gains 0}} {
+proc hook_routed_repair {setup_margin hold_margin {all_gains 0} {skip_hold 0}} {
   set gains [expr {$all_gains ? {-all_gains} : {}}]
+  if {$skip_hold} {
+    lappend gains -skip_hold
+  }
   repair_routed_timing {*}$gains \
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
