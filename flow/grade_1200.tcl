@@ -19,6 +19,22 @@ if {$design eq "igu_top"} {
   # skid clock gates' enables.
   set hold_buffer_percent  50
 
+  # Hold margins of 8 ps padded the bank inputs, which have about 150 ps
+  # between their hold and setup bounds. Sign-off read hold 2.5 ps above the
+  # flow's routed figure (records R26, R27).
+  set hold_margin                3
+  set routed_hold_margin         3
+
+  # The capture-mode round's hold pass, which that mode's scan clock lets
+  # pad any path, took setup on the bank inputs from +0.9 to -161 ps, so
+  # that round repairs slew and load alone, and the ECO stage mends the few
+  # capture-mode hold misses. Each mode is read on a full extraction, whose
+  # reference register read +0.9 ps where the one picked without wires read
+  # -3.0 ps (record R29).
+  set routed_reference_extracted 1
+  set routed_capture_skip_hold   1
+  set eco_capture_hold_margin    3
+
   # Scan flops and clock gates may change threshold and size, though only
   # the scan stages and synthesis place them.
   set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

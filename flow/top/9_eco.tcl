@@ -6,7 +6,8 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/top/settings.tcl
 
-set stage_corners [expr {$eco_hold_margin > 0 ? {slow fast} : {slow}}]
+set eco_hold [expr {$eco_hold_margin > 0 || $eco_capture_hold_margin > 0}]
+set stage_corners [expr {$eco_hold ? {slow fast} : {slow}}]
 load_stage 9_detail_route
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -44,7 +45,13 @@ if {$unconnected > 0} {
 # which leaves the routing as it is.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/9_eco.spef
-read_spef $results/9_eco.spef
+if {$eco_hold} {
+  foreach stage_corner $stage_corners {
+    read_spef -corner $stage_corner $results/9_eco.spef
+  }
+} else {
+  read_spef $results/9_eco.spef
+}
 unset_case_analysis [get_ports $case_analysis_ports]
 set_max_transition [expr {$max_slew_ps - $eco_slew_margin}] [current_design]
 
@@ -85,7 +92,7 @@ puts "9_eco: [llength $swapped] drivers swapped"
 # -----------------------------------------------------------------------------
 # Every cell of the routed layout is locked and held, so repair can only add
 # buffers, and the nets of the added buffers alone are routed again.
-if {$eco_hold_margin > 0} {
+if {$eco_hold} {
   set block [ord::get_db_block]
   read_mode func
   remove_fillers
@@ -100,7 +107,40 @@ if {$eco_hold_margin > 0} {
 
   # In the functional mode alone: the capture mode times setup at the scan
   # clock, and its hold pass delayed functional paths by up to 236 ps.
-  repair_timing -hold -hold_margin $eco_hold_margin
+  if {$eco_hold_margin > 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+
+  # Capture mode: a delay buffer beside each end that misses the margin, up
+  # to three deep. The routed capture-mode round left these ends alone,
+  # because its hold pass padded the bank inputs, whose setup that mode's
+  # scan clock does not time.
+  if {$eco_capture_hold_margin > 0} {
+    read_mode capture
+    set dbu [$block getDbUnitsPerMicron]
+    foreach depth {1 2 3} {
+      set ends {}
+      foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $eco_capture_hold_margin] {
+        lappend ends [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]
+      }
+      foreach {pin slack} $ends {
+        set term [$block findITerm $pin]
+        set load [$term getInst]
+        lassign [$term getAvgXY] found x y
+        $load setDoNotTouch 0
+        set buffer [insert_buffer -buffer_cell $eco_capture_hold_cell -load_pins [list $pin] \
+                      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                      -buffer_name capture_hold -net_name capture_hold]
+        $load setDoNotTouch 1
+        puts [format "9_eco: capture hold %s %+.1f ps, %s added" $pin $slack [get_full_name $buffer]]
+      }
+      if {[llength $ends] == 0} {
+        break
+      }
+    }
+    read_mode func
+  }
   detailed_placement
 
   set touched {}

@@ -257,6 +257,9 @@ set route_adjustment       0.25
 # which the wiring check of the final stage then reports.
 set route_time_limit       1800
 set routed_repair          1
+set routed_hold_margin     8
+set routed_reference_extracted 0
+set routed_capture_skip_hold 0
 set routed_last_all_gains  0
 
 # The ECO on the routed database holds every net, the scan controls included,
@@ -267,6 +270,11 @@ set eco_slew_margin        20
 # Hold repaired once more on the ECO's full extraction, with the start cells
 # locked and held, and only the new cells' nets routed again (0 skips it).
 set eco_hold_margin        0
+
+# Capture-mode hold mended on the ECO's full extraction by a delay buffer in
+# front of each end short of this margin (0 skips it)
+set eco_capture_hold_margin 0
+set eco_capture_hold_cell  BUFx2_ASAP7_75t_R
 set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                             FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set cell_gds               [concat \
