@@ -402,65 +402,76 @@
    endtask
  
    // Register reset asserted as soon as the START's write response is taken.
-@@ -1493,9 +1715,57 @@
+@@ -1493,9 +1715,68 @@
      for (int s = 0; s < SLICES; s++)
        csr_reset_after_start(s, 24 + s);
      u_sinks.set_ready_percent(100);
 +    for (int late = 0; late < 4; late++)
-+      csr_reset_after_decision(late, late, 210 + late);
++      csr_reset_after_decision(late, 210 + 8 * late);
      check_function(22);
    endtask
  
 +  // Register reset asserted the given number of core cycles after the
 +  // register edge that decides a START, before the master takes the write
-+  // response. A decided START runs with the descriptor written before it.
-+  task automatic csr_reset_after_decision(input int s, input int late, input int variant);
++  // response, on each slice in turn. A decided START runs with the
++  // descriptor written before it. At 0 and 1 the reset falls inside the
++  // START pulse, and at 0 the core domain sees the pulse for one core cycle
++  // only. Each stream runs on through the next slice's trial.
++  task automatic csr_reset_after_decision(input int late, input int variant);
 +    logic [31:0] status;
++    logic [7:0]  started;
 +    int unsigned decided;
 +    int resp;
-+    configure(s, make_desc(PATTERN_RANDOM, s, 64, 3'd3, variant));
-+    u_csr.bready_delay = 8;
-+    fork
-+      begin
-+        arm_on_start[s] = 1;
-+        u_csr.write(reg_addr(s, REG_CONTROL), 32'h1, 4'h1, resp);
-+        arm_on_start[s] = 0;
++    started = 0;
++    for (int s = 0; s < SLICES; s++) begin
++      configure(s, make_desc(PATTERN_RANDOM, s, 64, 3'd3, variant + s));
++      u_csr.bready_delay = 8;
++      fork
++        begin
++          arm_on_start[s] = 1;
++          u_csr.write(reg_addr(s, REG_CONTROL), 32'h1, 4'h1, resp);
++          arm_on_start[s] = 0;
++        end
++        begin
++          @(u_csr.write_handshake);
++          decided = u_csr.write_accept_cycle + 2;
++          while (cycle < decided + late)
++            @(posedge core_clk);
++          #(high_ns / 2);
++          csr_rst_n = 0;
++          repeat (MIN_RESET_CYCLES - 1)
++            @(posedge core_clk);
++          release_at_csr_edge(0, 1);
++        end
++      join
++      u_csr.bready_delay = 0;
++      repeat (4)
++        @(posedge csr_clk);
++      read_value(reg_addr(s, REG_STATUS), status);
++      if (verbose)
++        note($sformatf("register reset %0d core cycles after the edge that decided slice %0d's START: STATUS %b, %0d index beats read",
++                       late, s, status[2:0], next_fetch_beat[s]));
++      if (status[1:0] == 2'b00) begin
++        fail($sformatf("register reset %0d core cycles after the edge that decided slice %0d's START: STATUS %b, the stream never started",
++                       late, s, status[2:0]));
++        stream_live[s] = 0;
++      end else if (status[0] == 0 && next_fetch_beat[s] == 0) begin
++        fail($sformatf("register reset %0d core cycles after the edge that decided slice %0d's START: STATUS %b with no index read, so the stream never started or ran from the reset descriptor",
++                       late, s, status[2:0]));
++        stream_live[s] = 0;
++      end else begin
++        started[s] = 1;
 +      end
-+      begin
-+        @(u_csr.write_handshake);
-+        decided = u_csr.write_accept_cycle + 2;
-+        while (cycle < decided + late)
-+          @(posedge core_clk);
-+        #(high_ns / 2);
-+        csr_rst_n = 0;
-+        repeat (MIN_RESET_CYCLES - 1)
-+          @(posedge core_clk);
-+        release_at_csr_edge(0, 1);
-+      end
-+    join
-+    u_csr.bready_delay = 0;
-+    repeat (4)
-+      @(posedge csr_clk);
-+    read_value(reg_addr(s, REG_STATUS), status);
-+    $display("RESULT register reset %0d core cycles after the edge that decided START: STATUS %b, %0d index beats read",
-+             late, status[2:0], next_fetch_beat[s]);
-+    if (status[1:0] == 2'b00) begin
-+      fail($sformatf("register reset %0d core cycles after the edge that decided slice %0d's START: STATUS %b, the stream never started",
-+                     late, s, status[2:0]));
-+      stream_live[s] = 0;
-+    end else if (status[0] == 0 && next_fetch_beat[s] == 0) begin
-+      fail($sformatf("register reset %0d core cycles after the edge that decided slice %0d's START: STATUS %b with no index read, so the stream ran from the reset descriptor",
-+                     late, s, status[2:0]));
-+      stream_live[s] = 0;
-+    end else begin
-+      finish_streams(8'(1 << s), 2000);
 +    end
++    $display("RESULT register reset %0d core cycles after the edge that decided START: %0d of %0d streams started",
++             late, $countones(started), SLICES);
++    finish_streams(started, 4000);
 +  endtask
 +
    // Random traffic for a random time, as the start state of a reset
    task automatic random_traffic(input int variant);
      u_idx.latency_min = random_range(1, 20);
-@@ -2171,6 +2441,283 @@
+@@ -2171,6 +2452,283 @@
    localparam int BIST_MIN_CYCLES  = 2 * 6 * 128;
    localparam int BIST_SLACK       = 200;
  
@@ -744,7 +755,7 @@
    task automatic timed_bist();
      logic [63:0] out;
      logic [3:0]  captured;
-@@ -2303,6 +2850,7 @@
+@@ -2303,6 +2861,7 @@
        fail("BIST never reported RUNNING");
      if (status[25:2] != 0)
        fail($sformatf("BIST FAIL bits %b", status[25:2]));
@@ -752,7 +763,7 @@
      expect_quiet(50);
      check_function(92);
    endtask
-@@ -2351,6 +2899,8 @@
+@@ -2351,6 +2910,8 @@
      $display("RESULT bank requests %0d responses %0d, index reads %0d beats %0d, elements %0d",
               u_banks.requests_accepted, u_banks.responses_returned, u_idx.reads_accepted,
               u_idx.beats_returned, u_sinks.elements_total);
