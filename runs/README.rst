@@ -50,6 +50,7 @@ R27 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,94
 R27 igu_top   routed, partial  +5.0     0        met  n/a               0   9,794 [10]
 R28 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,944 [11]
 R28 igu_top   routed (flow)    -21.4    -3,378   met  n/a               0   n/a [12]
+R29 igu_top   routed, sign-off +5.3     0        met  n/a               0   12,040 [13]
 === ========= ================ ======== ======== ==== ================= === ==========
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -86,6 +87,12 @@ layout of R26; the whole run of commit 46f512f passed (record R28).
 [12] Release 1.2's top with the port repairs, the flow's routed report of
 the final RTL; no sign-off run (record R28).
 
+[13] Release 1.2's top with the port repairs, laid out again with the
+grade's capture-mode hold by delay buffers; its whole run of commit
+804ee40's sources ended in SIGNOFF FAIL on the clocks check alone, three
+port registers 0.06 to 0.26 ps past the skew bar and one register-clock
+leaf over the clock-pin slew limit (record R29).
+
 The records are the following, one a section of its own.
 
 - R01, First synthesis and window depth
@@ -112,3 +119,4 @@ The records are the following, one a section of its own.
 - R26, Release 1.2: both levels at 833 ps
 - R27, Clean rebuild of release 1.2
 - R28, Repairs at the ports of release 1.2
+- R29, The repaired top laid out again at 833 ps
