@@ -16,12 +16,14 @@ corner (SS, 0.63 V, 100 C), and with repairs at its ports. Release 1.1
 stays the 1.1 GHz product, and releases 1.0 and 1.1 are rebuilt at the head
 by targets of their own. Neither carries the port repairs.
 
-Release 1.2 is **not released**. With the port repairs its top is not
-closed at 833 ps (routed layout of the final RTL: -21.4 ps setup) and its
-sign-off has not run. The slice's whole run on the repaired sources ends in
-SIGNOFF PASS (run record R28). Before the repairs, ``make signoff``
-rebuilt the grade at commit ``d1d831a`` (record R27) with the layouts of
-record R26, and the grade met 833 ps at both levels.
+Release 1.2 is **not released**. With the port repairs its top was laid
+out again and meets 833 ps at sign-off (setup +5.3 ps, hold +4.1 ps), but
+its whole run ends in SIGNOFF FAIL on the clocks check, by 0.26 ps of port
+skew at three registers and by 24 ps of clock-pin slew at one leaf of the
+register clock (run record R29). The slice's whole run on the repaired
+sources ends in SIGNOFF PASS (record R28). Before the repairs, ``make
+signoff`` rebuilt the grade at commit ``d1d831a`` (record R27) with the
+layouts of record R26, and the grade met 833 ps at both levels.
 
 The grade is a drop-in for release 1.1. Its top's outline (181.818 x 590.22
 um), pin positions, pin layers, supply straps and bump grid are release
@@ -124,8 +126,8 @@ R27).
 
 The main figures of release 1.2 before the port repairs are given in the
 following table, beside release 1.1's. Release 1.2's come from its clean
-rebuild (record R27) and release 1.1's from its own (record R24). Record
-R28 gives the partial figures with the repairs.
+rebuild (record R27) and release 1.1's from its own (record R24). The
+figures with the repairs follow the table.
 
 =============================================== ================ ================
 Figure                                          Release 1.1      Release 1.2
@@ -161,6 +163,17 @@ file for file; the top's whole run in the clean rebuild read the same
 figures (+4.97 and +7.30 ps) and passed its slack check (84 items). The flat, skew and static-drop figures come from the
 project's own checks on the same layouts.
 
+With the port repairs (record R29), the top's whole run on the sources of
+commit ``804ee40`` reads setup +5.3 ps and hold +4.1 ps in every mode,
+340.3 mW at the workload with 2.0 mW macros, and 12,039.7 um2 of standard
+cells, and its bench catches 30 of 30 and 20 of 20 mutants. The project's
+own checks on that layout read flat timing +9.5 ps setup and +1.4 ps hold,
+skew across the levels 35.1 ps slow and 31.6 ps fast, ir_spread 1.49% VDD
+and 1.13% VSS, both levels at 1.25 times the power 2.77% VDD and 2.38%
+VSS, and an SLVT share of 20.0% at the top (9.3% whole). Scan shifts 36 of
+36 chains, BIST names macro 13, and the four-state run has no unknown
+output.
+
 6 Open items
 ============
 
@@ -170,19 +183,21 @@ following table.
 ============================= =================================================
 Item                          State
 ============================= =================================================
-Release                       Not marked. With the port repairs the top
-                              misses 833 ps by 21.4 ps on a bank input path,
-                              after the routed capture-mode hold repair
-                              delayed functional paths, and its sign-off
-                              has not run (record R28).
-Top mutant 29                 ``start_prev_q[4]`` inverted survives the
-                              top's function checks on the repaired RTL.
+Release                       Not marked. The top's whole run with the port
+                              repairs fails its clocks check: three port
+                              registers 0.06 to 0.26 ps past the skew bar
+                              of 41.65 ps, and 77 to 84 ps of clock slew at
+                              TT at the six registers of one register-clock
+                              leaf, against 60 (record R29). No clean
+                              rebuild has run with the repairs.
+Flat hold                     +1.4 ps in capture mode at the fast corner,
+                              the thinnest margin of the repaired layout.
 Throughput at an index        7.63 and 7.82 conflict-free and 7.24 random at
 latency of 1 to 100 cycles    a latency that varies over 1 to 100 cycles,
                               from the slice's 16 outstanding reads and
                               four-cycle beat drain (``make
                               eco-index-wide-1.2``, which fails).
-Top static drop, sign-off     3.99% VDD against 1.6%, with the same fault of
+Top static drop, sign-off     4.00% VDD against 1.6%, with the same fault of
 check                         the check as release 1.1's, and at the locked
                               2.0 mW a macro. ir_spread, at 2.18 mW a macro,
                               stands in and passes.

@@ -18,7 +18,7 @@ top holds the request and response crossbars, the bank allocator, the index
 port arbiter, the AXI4-Lite descriptor registers, the TAP and the memory
 BIST controller. The unit has 24 register-file macros, three in each slice.
 
-![Release 1.2 at 833 ps: routed slice (left) and top (right), build of record R26, which the clean rebuild of record R27 reproduced file for file](doc/pictures/routed_1200.png)
+![Release 1.2 at 833 ps: routed slice (left, the layout of record R26) and the repaired top (right, record R29)](doc/pictures/routed_1200.png)
 
 **Release 1.2** is the 1.2 GHz speed grade of release 1.1, with both
 levels placed and routed again at 833 ps inside release 1.1's outline, pins
@@ -31,12 +31,17 @@ and a reset's assertion seen at a clock edge by the registers it does not
 clear. They are a patch on release 1.1's sources, `eco/rtl_port_repairs.patch`,
 with a case for each in `eco/tb_port_cases.patch`, and change the interface
 where its sections say so. Releases 1.0 and 1.1 do not carry them.
-Release 1.2 is **not released** and **not signed off**. With the repairs,
-the top is not closed at 833 ps: its routed layout of the final RTL misses
-setup by 21.4 ps on a bank input path (record R28), and its sign-off has
-not run. The slice's layout is unchanged, and its whole run on the repaired
-sources (commit `46f512f`) ends in SIGNOFF PASS. Before the repairs, the
-grade met 833 ps (records R26, R27).
+Release 1.2 is **not released** and its top is **not signed off**. With the
+repairs, the top was laid out again and meets 833 ps (record R29): its
+whole run on the sources of commit `804ee40` and the flow of `4c048f3`
+gives setup +5.3 ps and hold +4.1 ps, and ends in SIGNOFF FAIL on the
+clocks check alone. Three port registers arrive 0.06 to 0.26 ps past the
+skew bar of 41.65 ps, and one leaf of the register clock gives its six
+registers 77 to 84 ps of clock slew at the typical corner, against 60. A
+fresh clone of commit `9c04e59` rebuilt both levels' layouts file for file.
+The slice's layout is unchanged, and its whole run on the repaired sources
+(commit `46f512f`) ends in SIGNOFF PASS (record R28). Before the repairs,
+the grade met 833 ps (records R26, R27).
 
 **Release 1.0** is commit `99cbbec`. Its design, constraints, flow and
 sign-off files are those of commit `28cb61d`, which `make signoff` rebuilt
@@ -81,23 +86,33 @@ the slices' assertions that failing gate-level runs called for
 
 ## Targets and results
 
-The results of release 1.2 with the port repairs are partial (record R28),
-from the sources of commit `46f512f` and the top's flow of commit `f2ea83c`.
-They are given in the following table; the top has no sign-off figure yet.
+The results of release 1.2 with the port repairs are given in the
+following table. The slice's come from its whole run on the sources of
+commit `46f512f` (record R28), and the top's from its whole run on the
+sources of commit `804ee40` with the flow of `4c048f3` and from the
+project's own checks on the same layout (record R29).
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at 833 ps, SS | met | +27.6 ps, sign-off (layout unchanged) | -21.4 ps, the flow's routed report; not met | R28 |
-| Hold, fast corner | met | +9.1 ps, sign-off | +9.0 ps, the flow's routed report | R28 |
-| Sign-off verdict | PASS | SIGNOFF PASS, 28 checks | not run | R28 |
-| Bench, twelve runs | pass | 15 of 15 items | 16 of 16 items (function checks, commit `241c53b`) | R28 |
-| Coverage, lines and branches | 90% each | 99.4%, 99.3% | passed (function checks, commit `241c53b`) | R28 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | passed, with survivor 29 in the start logic (function checks, commit `241c53b`) | R28 |
-| Conflict-free and random throughput, index latency fixed or 90 to 100 cycles | 8.0, at least 7.32 | | 8.00, 7.36 to 7.40 | R28 |
+| Setup at 833 ps, every mode, SS | met | +27.6 ps, sign-off (layout unchanged) | +5.3 ps, sign-off | R28, R29 |
+| Hold, every mode and corner | met | +9.1 ps, sign-off | +4.1 ps (FF), sign-off | R28, R29 |
+| Sign-off verdict | PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: 26 checks passed, clocks failed, ir and goals open on their listed rows | R28, R29 |
+| Port registers against the mean clock arrival | within 41.65 ps | 10.6 ps, sign-off | 41.9 ps, sign-off: 3 of 3,175 registers over, by 0.06 to 0.26 ps (not met) | R27, R29 |
+| Clock-pin slew at TT | at most 60 ps | met | 84.1 ps at 6 of 14,058 pins, one leaf of the register clock (not met) | R29 |
+| Slew, capacitance, route faults, LVS, DRC | met, none | met, 0, clean, clean | met, 0 routing faults, LVS clean, DRC clean | R28, R29 |
+| Bench, twelve runs | pass | 15 of 15 items | 16 of 16 items | R28, R29 |
+| Coverage, lines and branches | 90% each | 99.4%, 99.3% | 99.6%, 97.7% | R28, R29 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | 30 of 30 (27 caught, 3 hung), 20 of 20 (19 caught, 1 hung); mutant 29 caught by `csr_reset` | R28, R29 |
+| Conflict-free and random throughput, index latency fixed or 90 to 100 cycles | 8.0, at least 7.32 | | 8.00, 7.36 to 7.40 | R28, R29 |
 | The same, index latency 1 to 100 cycles | 8.0, at least 7.32 | | 7.63 and 7.82 conflict-free, 7.24 random: not met | R28 |
-| Registers that a reset does not clear see it only at a clock edge | met | | own check passes on the routed netlist | R28 |
-| BIST, four-state run, scan shift with capture, on the routed netlists | pass | | 24 of 24 with macro 13 named; 0 unknown; 36 of 36 chains (layout not closed) | R28 |
-| SLVT share, slice utilization, chain balance | 32%, 54% below 54.5%, 5% | 2.9%, 54.1%, 0% | 19.9% (9.4% whole), 0% | R28 |
+| Registers that a reset does not clear see it only at a clock edge | met | | own check passes on the routed netlist | R29 |
+| Flat timing and skew across the levels | met, within 41.7 ps | | setup +9.5 ps, hold +1.4 ps (capture, fast); 35.1 ps slow, 31.6 ps fast | R29 |
+| Port margins | met | | every interface positive in every mode and corner | R29 |
+| Static IR drop, own figures (macros at 2.18 mW) | 1.6% top, 3% both at 1.25 times | 0.72% VDD, 0.77% VSS | ir_spread 1.49% VDD, 1.13% VSS; both levels 2.77% VDD, 2.38% VSS | R29 |
+| Static IR drop, sign-off (macros at 2.0 mW) | 0.8% slice, 1.6% top | 0.76% | 4.00% VDD, 3.17% VSS at the slices' single nodes (fault of the check, open) | R28, R29 |
+| Power at the workload, 1.2 GHz, macros at 2.0 mW | | 35.8 mW | 340.3 mW, sign-off | R28, R29 |
+| BIST, four-state run, scan shift with capture, on the routed netlists | pass | | 24 of 24 with macro 13 named; 0 unknown; 36 of 36 chains | R29 |
+| SLVT share, slice utilization, chain balance | 32%, 54% below 54.5%, 5% | 2.9%, 54.1%, 0% | 20.0% (9.3% whole), 0% | R29 |
 
 The targets of release 1.2 before the port repairs against its measured
 results are given below. The figures come from the clean rebuild of commit
@@ -251,20 +266,28 @@ Closed:
   the bench's new cases fails on release 1.1's RTL and passes on the
   repaired RTL, and the reset assertion check fails on the unrepaired top
   and passes on the repaired one. The documents give the repaired behaviour.
+- Release 1.2's repaired top at 833 ps (record R29): the routed
+  capture-mode round now repairs slew and load alone, and the ECO stage
+  mends that mode's few hold misses with delay buffers, since its hold pass
+  had padded the bank inputs. Setup and hold are met at sign-off in every
+  mode and corner, and the project's own checks pass on the layout. The
+  bench case of a register reset after a decided START runs on every
+  slice, and catches top mutant 29.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or here:
 
-- Release 1.2 is not released. With the port repairs the top misses 833
-  ps by 21.4 ps on a bank input path (record R28). Its tree came out at
-  +12.5 ps, and the routed repair reached -2.6 ps before its capture-mode
-  round, which times setup at the scan clock, padded functional paths for
-  hold; the last functional round recovered to -18.0 ps. The attempts
-  swing by tens of picoseconds with a few gates of netlist change, and the
-  bank ports' input paths are the limit in each. The top's sign-off, its
-  views, chain maps and netlist simulations have not run, and no clean
-  rebuild has run with the repairs.
-- Top mutant 29 (`start_prev_q[4]` inverted in the start logic) survives
-  the top's function checks on the repaired RTL; it awaits a better case.
+- Release 1.2 is not released, and its top's whole run ends in SIGNOFF
+  FAIL on the clocks check (record R29). Three registers of one clock gate
+  copy at bank port 7's response store arrive 41.7 to 41.9 ps before the
+  mean, against 41.65 ps, and the register clock's leaf that also feeds the
+  forwarded clock's driver gives its six registers 77 to 84 ps of clock
+  slew at TT, against 60 ps. Each needs an ECO on the routed top (the gate
+  copy's RVT twin moved the registers 8 ps but cost 6.3 ps of setup; the
+  leaf needs a BUFx8 on a larger site) and a whole run. No clean rebuild
+  with `make signoff` has run with the repairs, and the grade's views were
+  written but not held to the top's sign-off by the views check.
+- The flat hold margin of the repaired layout is +1.4 ps (capture mode,
+  fast corner), the thinnest of any release.
 - Release 1.2's throughput at an index latency that varies over 1 to 100
   cycles: 7.63 (unit-stride) and 7.82 (own bank) conflict-free and 7.24
   random, against 8.0 and 7.32. The slice's 16 outstanding reads and its
@@ -280,9 +303,11 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
   Its five function steps run in two lanes beside the layout steps. `.ci/run`
   in a fresh clone at commit `3fda46d` with an empty HOME passed 21 of 21
   steps in 24 minutes 41 seconds, against a budget of 20.
-- The grade's top IR check reads 3.99% VDD and 3.17% VSS with the same fault
-  of the check as release 1.1's, and counts the locked 2.0 mW a macro;
-  ir_spread at 2.18 mW stands in and passes (record R27).
+- The grade's top IR check reads 4.00% VDD and 3.17% VSS with the same fault
+  of the check as release 1.1's, and counts the locked 2.0 mW a macro; it
+  was tried again with sign-off 1.6d on the repaired top and still feeds
+  each slice at its centre. ir_spread at 2.18 mW stands in and passes
+  (records R27, R29).
 
 - The top's IR check reads 3.72% VDD and 2.96% VSS against 1.6%, because it
   feeds each slice's current at one point; the check's own output shows it
