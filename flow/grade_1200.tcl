@@ -35,6 +35,17 @@ if {$design eq "igu_top"} {
   set routed_capture_skip_hold   1
   set eco_capture_hold_margin    3
 
+  # Clock cells changed on the routed top after its whole run failed the
+  # clocks check (record R29). The only leaf into one copy of bank port 7's
+  # kept-data gate takes its RVT twin, so that the copy's registers arrive
+  # 7.6 ps later, within the port-skew bar of the mean. The register clock's
+  # leaf that also drives the forwarded clock's long wire gave its registers
+  # 84 ps of clock slew at TT, and takes a BUFx8.
+  set eco_clock_cells {
+    clkbuf_leaf_16_core_clk BUFx8_ASAP7_75t_R
+    clkbuf_leaf_22_csr_clk  BUFx8_ASAP7_75t_SL
+  }
+
   # Scan flops and clock gates may change threshold and size, though only
   # the scan stages and synthesis place them.
   set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

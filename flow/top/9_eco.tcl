@@ -6,7 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/top/settings.tcl
 
-set eco_hold [expr {$eco_hold_margin > 0 || $eco_capture_hold_margin > 0}]
+set eco_hold [expr {$eco_hold_margin > 0 || $eco_capture_hold_margin > 0 || [llength $eco_clock_cells] > 0}]
 set stage_corners [expr {$eco_hold ? {slow fast} : {slow}}]
 load_stage 9_detail_route
 set ::clock_tree_built 1
@@ -105,6 +105,26 @@ if {$eco_hold} {
     $inst setPlacementStatus LOCKED
   }
 
+  # Clock cells of eco_clock_cells take their new master, and only they may
+  # move to make room for it
+  set swapped_nets {}
+  foreach {name cell} $eco_clock_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "9_eco: clock cell $name is not in the layout"
+    }
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus PLACED
+    set master [[$inst getMaster] getName]
+    replace_cell $name $cell
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
+        lappend swapped_nets [[$term getNet] getName]
+      }
+    }
+    puts "9_eco: $name $master -> $cell"
+  }
+
   # In the functional mode alone: the capture mode times setup at the scan
   # clock, and its hold pass delayed functional paths by up to 236 ps.
   if {$eco_hold_margin > 0} {
@@ -159,6 +179,9 @@ if {$eco_hold} {
         dict set touched [[$term getNet] getName] 1
       }
     }
+  }
+  foreach name $swapped_nets {
+    dict set touched $name 1
   }
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
