@@ -35,15 +35,21 @@ if {$design eq "igu_top"} {
   set routed_capture_skip_hold   1
   set eco_capture_hold_margin    3
 
-  # Clock cells changed on the routed top after its whole run failed the
-  # clocks check (record R29). The only leaf into one copy of bank port 7's
+  # Cells changed on the routed top after its whole run failed the clocks
+  # check (record R29). The only leaf into one copy of bank port 7's
   # kept-data gate takes its RVT twin, so that the copy's registers arrive
   # 7.6 ps later, within the port-skew bar of the mean. The register clock's
   # leaf that also drives the forwarded clock's long wire gave its registers
   # 84 ps of clock slew at TT, and takes a BUFx8.
-  set eco_clock_cells {
+  # The whole run after that read bank_rsp_tag[73] into its skid slot 0.87
+  # ps short, through six hold buffers with 39 ps of hold in hand, so two of
+  # them take their LVT twins (the flow's reading: setup +7.7 to +25.9 ps,
+  # hold +39.5 to +34.7 ps).
+  set eco_cell_swaps {
     clkbuf_leaf_16_core_clk BUFx8_ASAP7_75t_R
     clkbuf_leaf_22_csr_clk  BUFx8_ASAP7_75t_SL
+    hold19677               BUFx4_ASAP7_75t_L
+    hold63884               BUFx2_ASAP7_75t_L
   }
 
   # Scan flops and clock gates may change threshold and size, though only

@@ -6,7 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common.tcl
 source $flow_dir/top/settings.tcl
 
-set eco_hold [expr {$eco_hold_margin > 0 || $eco_capture_hold_margin > 0 || [llength $eco_clock_cells] > 0}]
+set eco_hold [expr {$eco_hold_margin > 0 || $eco_capture_hold_margin > 0 || [llength $eco_cell_swaps] > 0}]
 set stage_corners [expr {$eco_hold ? {slow fast} : {slow}}]
 load_stage 9_detail_route
 set ::clock_tree_built 1
@@ -105,13 +105,13 @@ if {$eco_hold} {
     $inst setPlacementStatus LOCKED
   }
 
-  # Clock cells of eco_clock_cells take their new master, and only they may
-  # move to make room for it
+  # The cells of eco_cell_swaps take their new masters, and only they may
+  # move to make room for them
   set swapped_nets {}
-  foreach {name cell} $eco_clock_cells {
+  foreach {name cell} $eco_cell_swaps {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      error "9_eco: clock cell $name is not in the layout"
+      error "9_eco: cell $name is not in the layout"
     }
     $inst setDoNotTouch 0
     $inst setPlacementStatus PLACED

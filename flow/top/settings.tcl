@@ -276,9 +276,9 @@ set eco_hold_margin        0
 set eco_capture_hold_margin 0
 set eco_capture_hold_cell  BUFx2_ASAP7_75t_R
 
-# Clock cells given another master on the routed database, as pairs of an
+# Cells given another master on the routed database, as pairs of an
 # instance and its new cell; their nets are routed again
-set eco_clock_cells        {}
+set eco_cell_swaps         {}
 set fill_cells             {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
                             FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 set cell_gds               [concat \
