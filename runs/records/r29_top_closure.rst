@@ -185,12 +185,46 @@ The clocks check fails on two items, both on the clock tree:
   77 to 84 ps at its six registers, against 60 ps. The forwarded clock's
   long wire to its port hangs on this leaf.
 
-Neither is mended. A scratch session on the routed layout tried two cell
-swaps. The copy's gate in RVT (``ICGx5p33DC_ASAP7_75t_R``) moves its
-registers 8 ps later, but setup falls to -6.3 ps. The leaf as a BUFx8
-brings its registers to 36 to 47 ps at TT, but it needs a larger site, so
-placement and routing change. Each needs an ECO on the routed database and
-a whole run, which did not fit in this session.
+A scratch session on the routed layout tried cell swaps. The copy's gate
+in RVT (``ICGx5p33DC_ASAP7_75t_R``) moves its registers 8 ps later, but
+setup falls to -6.3 ps, since the gate's enable then has less time. Its
+only feeding leaf (``clkbuf_leaf_16_core_clk``, a BUFx8 with the gate as
+its one load) in RVT moves them 7.6 ps later with setup and hold
+unchanged. The register-clock leaf as a BUFx4f in SLVT, on the same site,
+still gives 72 ps; as a BUFx8 it gives 36 to 47 ps, on a larger site.
+
+ECO on the routed top
+=====================
+
+The ECO stage takes both swaps from the grade's ``eco_clock_cells``
+(commit ``17938e6``). It lets only those two cells move, and routes their
+nets again with those of the capture-mode hold buffers (15 nets). On the
+flow's final extraction, setup stays +6.8 ps and hold +3.8 ps, with no
+slew or load miss and no route marker. The copy's registers then arrive
+32.3 ps before the mean, and the register clock's worst clock pin reads
+51.6 ps at TT (``u_csr.start_q[3]``, 82.0 ps before). The views, the
+drop-in check, the chain map (unchanged) and the netlist checks were run
+again on the ECO's layout, and all pass.
+
+A whole run on the layout with the clock swaps failed its slack check on
+one end and was stopped after it:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.00087 ns (at least 0), bank_rsp_tag[73] to u_rsp_xbar.gen_store[6].gen_skid[1].slot_q[7]$_DFF_P_/D; 1 of 32068 endpoints miss, by 0.00087 ns in all
+
+The path is the input buffer and six hold buffers, and the end has 39.5 ps
+of hold in hand on the flow's reading, where its setup reads +7.7 ps. The
+run's reference register for the port budgets had moved to one 2 ps later
+than before the swaps, and its extraction prices the slow corner with the
+maximum RC, so its reading of this end is 8.6 ps below the flow's. Two of
+the hold buffers (``hold19677`` and ``hold63884``) take their LVT twins on
+the same sites (commit ``f28a57f``): the end's setup reads +25.9 ps and its
+hold +34.7 ps, and the layout's worst setup and hold are unchanged (+6.8
+and +3.8 ps, 18 nets routed again).
+
+The whole run of the layout after both swaps had not ended when this
+section was written.
 
 Bench case for top mutant 29
 ============================
@@ -258,8 +292,8 @@ Not run
 - A clean rebuild with ``make signoff``. The layouts were rebuilt in a
   fresh clone, but its sign-off runs were not.
 - The slice's whole run again: its RTL and layout are unchanged since its
-  pass in record R28, and the bench patch's new case is a top-level case
-  that the slice's bench also runs (its whole run was not repeated with
-  it).
+  pass in record R28. Its function checks with the new bench case
+  (``--only lock,design,bench,coverage,mutants``) pass: bench 15 of 15
+  items, coverage 99.4% and 99.3%, mutants 29 of 30 and 19 of 20.
 - The mutant copy of the new case was built at -O0 only; the sign-off's
   own mutant run on the top caught mutant 29 with ``csr_reset``.

@@ -39,9 +39,12 @@ clocks check alone. Three port registers arrive 0.06 to 0.26 ps past the
 skew bar of 41.65 ps, and one leaf of the register clock gives its six
 registers 77 to 84 ps of clock slew at the typical corner, against 60. A
 fresh clone of commit `9c04e59` rebuilt both levels' layouts file for file.
-The slice's layout is unchanged, and its whole run on the repaired sources
-(commit `46f512f`) ends in SIGNOFF PASS (record R28). Before the repairs,
-the grade met 833 ps (records R26, R27).
+Since that run, the ECO stage swaps four cells of the routed top for the
+two clocks items and for one bank input that a second run read 0.87 ps
+short (commits `17938e6`, `f28a57f`); the whole run of that layout had not
+ended at this commit. The slice's layout is unchanged, and its whole run on
+the repaired sources (commit `46f512f`) ends in SIGNOFF PASS (record R28).
+Before the repairs, the grade met 833 ps (records R26, R27).
 
 **Release 1.0** is commit `99cbbec`. Its design, constraints, flow and
 sign-off files are those of commit `28cb61d`, which `make signoff` rebuilt
