@@ -51,6 +51,8 @@ R27 igu_top   routed, partial  +5.0     0        met  n/a               0   9,79
 R28 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,944 [11]
 R28 igu_top   routed (flow)    -21.4    -3,378   met  n/a               0   n/a [12]
 R29 igu_top   routed, sign-off +5.3     0        met  n/a               0   12,040 [13]
+R30 igu_slice routed, sign-off +27.6    0        met  n/a               0   2,944 [14]
+R30 igu_top   routed, sign-off +0.4     0        met  n/a               0   12,040 [14]
 === ========= ================ ======== ======== ==== ================= === ==========
 
 [1] Synthesis timed the register-clock logic at the core period, since it
@@ -93,6 +95,10 @@ grade's capture-mode hold by delay buffers; its whole run of commit
 port registers 0.06 to 0.26 ps past the skew bar and one register-clock
 leaf over the clock-pin slew limit (record R29).
 
+[14] The clean rebuild of commit ff3bfad, release 1.2 with the port repairs
+and R29's ECO of four cell swaps; the slice's whole run ends in SIGNOFF
+PASS and the top's in SIGNOFF OPEN on its two listed rows (record R30).
+
 The records are the following, one a section of its own.
 
 - R01, First synthesis and window depth
@@ -120,3 +126,4 @@ The records are the following, one a section of its own.
 - R27, Clean rebuild of release 1.2
 - R28, Repairs at the ports of release 1.2
 - R29, The repaired top laid out again at 833 ps
+- R30, Clean rebuild of release 1.2 with its port repairs

@@ -58,19 +58,19 @@ igu_top-1200,bench_measure_end_ns,2482
 igu_top-1200,bench_measure_start_ns,816
 igu_top-1200,bench_random_elements_per_cycle,7.4
 igu_top-1200,bench_rsp_pin_wait,0
-igu_top-1200,cell_area_um2,12039.7
+igu_top-1200,cell_area_um2,12039.8
 igu_top-1200,core_area_um2,105650
 igu_top-1200,die_area_um2,107313
 igu_top-1200,excepted_endpoints,432
 igu_top-1200,exceptions,13
-igu_top-1200,hold_slack_ns,0.004079
+igu_top-1200,hold_slack_ns,0.001489
 igu_top-1200,max_delays_ns,10.833
 igu_top-1200,period_ns,0.833
-igu_top-1200,power_mw,340.315
-igu_top-1200,setup_slack_ns,0.005303
+igu_top-1200,power_mw,340.317
+igu_top-1200,setup_slack_ns,0.000433
 igu_top-1200,synth_cells,45029
 igu_top-1200,timed_endpoints,146722
-igu_top-1200,wire_length_um,1.14114e+06
+igu_top-1200,wire_length_um,1.14115e+06
 igu_top-eco,bench_conflict_free_elements_per_cycle,8
 igu_top-eco,bench_cycles,4198
 igu_top-eco,bench_measure_end_ns,2708

@@ -14,7 +14,9 @@ functional round won back only part of it. This record finds the cause,
 changes the grade's routed stage and ECO stage, and lays the top out once
 more from the unchanged netlist of commit 46f512f's sources. Setup and hold
 are then met at sign-off, and the whole run fails only its clocks check, by
-small margins on two items. The slice is
+small margins on two items, which an ECO of four cell swaps then mends. The
+whole run of that layout, in the clean rebuild of record R30, ends in
+SIGNOFF OPEN on the two listed rows alone. The slice is
 unchanged (record R26's layout, whose whole run passed in record R28).
 
 Cause
@@ -223,8 +225,11 @@ the same sites (commit ``f28a57f``): the end's setup reads +25.9 ps and its
 hold +34.7 ps, and the layout's worst setup and hold are unchanged (+6.8
 and +3.8 ps, 18 nets routed again).
 
-The whole run of the layout after both swaps had not ended when this
-section was written.
+A third whole run, on the layout after all four swaps, was cut off by a
+stop of the machine. The clean rebuild of record R30 ran the whole run of
+that layout to its end: SIGNOFF OPEN with 27 checks passed, the clocks
+check among them (port registers within 34.3 ps of the mean, clock-pin
+slew 52.9 ps at TT), and setup +0.4 ps and hold +1.5 ps.
 
 Bench case for top mutant 29
 ============================
@@ -288,9 +293,7 @@ Not run
 =======
 
 - The views check (``make GRADE=1200 views``) against the top's sign-off,
-  and the release bars (``--release``).
-- A clean rebuild with ``make signoff``. The layouts were rebuilt in a
-  fresh clone, but its sign-off runs were not.
+  and a clean rebuild with ``make signoff``: both ran in record R30.
 - The slice's whole run again: its RTL and layout are unchanged since its
   pass in record R28. Its function checks with the new bench case
   (``--only lock,design,bench,coverage,mutants``) pass: bench 15 of 15
