@@ -207,10 +207,11 @@ the slice's whole run of record R27. G4: the project's own figures with
 and 2.71% and 2.52% for both levels at 1.25 times (record R26). G5: the
 routed slice holds 54.1% of its core, below 54.5%, on release 1.1's
 outline, and the die-area goal passes in the slice's whole run (7,446.9
-um2, record R27). The top laid out again with the port repairs (record
-R29) reads flat timing +9.5 ps setup and +1.4 ps hold, 344.6 mW with 2.18
-mW macros (340.3 mW in the sign-off check), and 1.49% and 1.13% at the top
-and 2.77% and 2.38% for both levels at 1.25 times.
+um2, record R27). The top laid out again with the port repairs (records
+R29, R30) reads, in its clean rebuild (R30), flat timing +10.8 ps setup and
++1.4 ps hold, 344.6 mW with 2.18 mW macros (340.3 mW in the sign-off
+check), and 1.49% and 1.13% at the top and 2.77% and 2.38% for both levels
+at 1.25 times.
 
 R7 was closed by the top's whole sign-off run R13. Its timing check times
 every register port against ``csr_clk`` at the pin, with the outside delay

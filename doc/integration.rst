@@ -489,10 +489,10 @@ The workload's power at 1.2 GHz is 344.6 mW (release 1.1: 304.8 mW at 1.1
 GHz), counting each of the 24 macros at 2.18 mW, its 2.0 mW at 1.1 GHz
 scaled with the clock. The sign-off power check, which counts the locked
 2.0 mW a macro, reads 340.3 mW on the repaired top, and 24 times 0.18 mW
-comes on top (record R29). It is drawn through the bumps of section 6.1,
+comes on top (records R29, R30). It is drawn through the bumps of section 6.1,
 so the mean current of a VDD bump is 15.0 mA (release 1.1: 13.2 mA). Both
 levels together drop 2.77% on VDD and 2.38% on VSS at 1.25 times this
-power, against 3% (record R29). The top's sign-off check of static drop
+power, against 3% (records R29, R30). The top's sign-off check of static drop
 keeps release 1.1's fault (section 10), and the project's own check
 stands in for it.
 

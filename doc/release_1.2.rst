@@ -16,14 +16,16 @@ corner (SS, 0.63 V, 100 C), and with repairs at its ports. Release 1.1
 stays the 1.1 GHz product, and releases 1.0 and 1.1 are rebuilt at the head
 by targets of their own. Neither carries the port repairs.
 
-Release 1.2 is **not released**. With the port repairs its top was laid
-out again and meets 833 ps at sign-off (setup +5.3 ps, hold +4.1 ps), but
-its whole run ends in SIGNOFF FAIL on the clocks check, by 0.26 ps of port
-skew at three registers and by 24 ps of clock-pin slew at one leaf of the
-register clock (run record R29). The slice's whole run on the repaired
-sources ends in SIGNOFF PASS (record R28). Before the repairs, ``make
-signoff`` rebuilt the grade at commit ``d1d831a`` (record R27) with the
-layouts of record R26, and the grade met 833 ps at both levels.
+Release 1.2 is **not marked as released**. With the port repairs its top
+was laid out again at 833 ps and mended by an ECO of four cell swaps on the
+routed database (run record R29). ``make signoff`` at commit ``ff3bfad``
+rebuilt the grade with an empty build folder, and every step passed
+(record R30). The top's whole run ends in SIGNOFF OPEN with its two listed
+rows alone, the IR check's fault and the skid-stay goal, with setup
++0.4 ps and hold +1.5 ps; the slice's ends in SIGNOFF PASS. Before the
+repairs, ``make signoff`` rebuilt the grade at commit ``d1d831a`` (record
+R27) with the layouts of record R26, and the grade met 833 ps at both
+levels.
 
 The grade is a drop-in for release 1.1. Its top's outline (181.818 x 590.22
 um), pin positions, pin layers, supply straps and bump grid are release
@@ -72,6 +74,12 @@ follows.
 - Every clock gate of the top that drives more than 24 registers is copied
   before the tree, one copy for each cluster of its registers (198 copies).
   The gates' clocks no longer run 186 ps ahead of the port registers.
+- The routed stage reads each mode on a full extraction, and its
+  capture-mode round repairs slew and load alone. The ECO stage on the
+  routed top puts a delay buffer before each of the capture mode's few
+  ends short of 3 ps of hold (six), and swaps four cells on their sites:
+  two clock-tree leaves, for the port registers' skew and the register
+  clock's pin slew, and two hold buffers on one bank input (record R29).
 
 No register stage was added on the response or request paths, so the head
 latency (9 cycles longest, exactly the bound), the request FIFO's depth,
@@ -163,16 +171,17 @@ file for file; the top's whole run in the clean rebuild read the same
 figures (+4.97 and +7.30 ps) and passed its slack check (84 items). The flat, skew and static-drop figures come from the
 project's own checks on the same layouts.
 
-With the port repairs (record R29), the top's whole run on the sources of
-commit ``804ee40`` reads setup +5.3 ps and hold +4.1 ps in every mode,
-340.3 mW at the workload with 2.0 mW macros, and 12,039.7 um2 of standard
-cells, and its bench catches 30 of 30 and 20 of 20 mutants. The project's
-own checks on that layout read flat timing +9.5 ps setup and +1.4 ps hold,
-skew across the levels 35.1 ps slow and 31.6 ps fast, ir_spread 1.49% VDD
-and 1.13% VSS, both levels at 1.25 times the power 2.77% VDD and 2.38%
-VSS, and an SLVT share of 20.0% at the top (9.3% whole). Scan shifts 36 of
-36 chains, BIST names macro 13, and the four-state run has no unknown
-output.
+With the port repairs, the clean rebuild of commit ``ff3bfad`` (record R30)
+reads, in the top's whole run, setup +0.4 ps and hold +1.5 ps in every
+mode, port registers within 34.3 ps of the mean arrival, 52.9 ps of
+clock-pin slew at TT, 340.3 mW at the workload with 2.0 mW macros, and
+12,039.8 um2 of standard cells, and its bench catches 30 of 30 and 20 of
+20 mutants. The project's own checks on that layout read flat timing
++10.8 ps setup and +1.4 ps hold, skew across the levels 35.1 ps slow and
+31.6 ps fast, ir_spread 1.49% VDD and 1.13% VSS, both levels at 1.25 times
+the power 2.77% VDD and 2.38% VSS, and an SLVT share of 20.0% at the top
+(9.3% whole). Scan shifts 36 of 36 chains, BIST names macro 13, and the
+four-state run has no unknown output.
 
 6 Open items
 ============
@@ -183,13 +192,12 @@ following table.
 ============================= =================================================
 Item                          State
 ============================= =================================================
-Release                       Not marked. The top's whole run with the port
-                              repairs fails its clocks check: three port
-                              registers 0.06 to 0.26 ps past the skew bar
-                              of 41.65 ps, and 77 to 84 ps of clock slew at
-                              TT at the six registers of one register-clock
-                              leaf, against 60 (record R29). No clean
-                              rebuild has run with the repairs.
+Release                       Not marked. The clean rebuild with the port
+                              repairs ends in SIGNOFF OPEN on the top's two
+                              listed rows (record R30).
+Top sign-off margins          Setup +0.4 ps and hold +1.5 ps, at bank
+                              inputs of the response crossbar, where the
+                              flow reads +6.8 ps and +3.8 ps.
 Flat hold                     +1.4 ps in capture mode at the fast corner,
                               the thinnest margin of the repaired layout.
 Throughput at an index        7.63 and 7.82 conflict-free and 7.24 random at

@@ -1272,7 +1272,8 @@ slice drops 0.72% on VDD and 0.77% on VSS, the top 1.44% and 1.24%, and
 both levels at 1.25 times the workload's power 2.71% and 2.52% (records R26
 and R27, whose layouts are the same files). The top laid out again with the
 port repairs, which has 23% more standard-cell area, draws 344.6 mW and
-drops 1.49% and 1.13%, and both levels 2.77% and 2.38% (record R29).
+drops 1.49% and 1.13%, and both levels 2.77% and 2.38% (records R29 and
+R30).
 
 14.6 Utilization and threshold voltages
 ---------------------------------------

@@ -31,20 +31,19 @@ and a reset's assertion seen at a clock edge by the registers it does not
 clear. They are a patch on release 1.1's sources, `eco/rtl_port_repairs.patch`,
 with a case for each in `eco/tb_port_cases.patch`, and change the interface
 where its sections say so. Releases 1.0 and 1.1 do not carry them.
-Release 1.2 is **not released** and its top is **not signed off**. With the
-repairs, the top was laid out again and meets 833 ps (record R29): its
-whole run on the sources of commit `804ee40` and the flow of `4c048f3`
-gives setup +5.3 ps and hold +4.1 ps, and ends in SIGNOFF FAIL on the
-clocks check alone. Three port registers arrive 0.06 to 0.26 ps past the
-skew bar of 41.65 ps, and one leaf of the register clock gives its six
-registers 77 to 84 ps of clock slew at the typical corner, against 60. A
-fresh clone of commit `9c04e59` rebuilt both levels' layouts file for file.
-Since that run, the ECO stage swaps four cells of the routed top for the
-two clocks items and for one bank input that a second run read 0.87 ps
-short (commits `17938e6`, `f28a57f`); the whole run of that layout had not
-ended at this commit. The slice's layout is unchanged, and its whole run on
-the repaired sources (commit `46f512f`) ends in SIGNOFF PASS (record R28).
-Before the repairs, the grade met 833 ps (records R26, R27).
+Release 1.2 is **not marked as released**. With the repairs, the top was
+laid out again at 833 ps and mended by an ECO of four cell swaps on its
+routed database (records R29, R30). `make signoff` at commit `ff3bfad`
+rebuilt the grade with an empty build folder, and every step passed in 167
+minutes (record R30). The top's whole run ends in **SIGNOFF OPEN** with
+its two listed rows alone, the IR check's fault and the skid-stay goal,
+and setup +0.4 ps and hold +1.5 ps, the thinnest margins of any release.
+The slice's layout is that of record R26, and its whole run ends in
+SIGNOFF PASS. Before the repairs, the grade met 833 ps (records R26, R27). Release 1.1's arbiter
+ECO on release 1.0's routed top (`flow/eco/`, `eco/rtl_rsp_arbiter.patch`),
+which release 1.2's layouts do not need, stays in the tree outside the
+grade's build and CI's layout steps; `make release-1.1` runs it, and ran in
+full at commit `d9da683` (record R27).
 
 **Release 1.0** is commit `99cbbec`. Its design, constraints, flow and
 sign-off files are those of commit `28cb61d`, which `make signoff` rebuilt
@@ -78,7 +77,9 @@ changed and how each release is built.
 The slice is **signed off**: its whole run ends in SIGNOFF PASS, in both
 releases' clean rebuilds (records R21, R24), and so does its run with the
 release bars. Release 1.2's slice ends in SIGNOFF PASS at 833 ps before
-the port repairs (record R27) and with them (record R28). Release 1.0's top ends in **SIGNOFF OPEN**, with one open
+the port repairs (record R27) and with them (records R28, R30). Release 1.2's top with
+the repairs ends in **SIGNOFF OPEN** with the IR check's row and the
+skid-stay goal's row (record R30). Release 1.0's top ends in **SIGNOFF OPEN**, with one open
 item: the IR check, a fault of the check shown from its own output (records
 R18 and R21). With the release bars it fails on that listed 'tool:' row
 alone. Release 1.1's top ends in **SIGNOFF OPEN** with that row and the
@@ -90,32 +91,34 @@ the slices' assertions that failing gate-level runs called for
 ## Targets and results
 
 The results of release 1.2 with the port repairs are given in the
-following table. The slice's come from its whole run on the sources of
-commit `46f512f` (record R28), and the top's from its whole run on the
-sources of commit `804ee40` with the flow of `4c048f3` and from the
-project's own checks on the same layout (record R29).
+following table. They come from the clean rebuild of commit `ff3bfad`
+(record R30): both whole runs with `--record` and the project's own checks
+on the same layouts. The throughput at a varying index latency comes from
+the bench case of record R28.
 
 | Target | Limit | Slice | Top | Run |
 |---|---|---|---|---|
-| Setup at 833 ps, every mode, SS | met | +27.6 ps, sign-off (layout unchanged) | +5.3 ps, sign-off | R28, R29 |
-| Hold, every mode and corner | met | +9.1 ps, sign-off | +4.1 ps (FF), sign-off | R28, R29 |
-| Sign-off verdict | PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL: 26 checks passed, clocks failed, ir and goals open on their listed rows | R28, R29 |
-| Port registers against the mean clock arrival | within 41.65 ps | 10.6 ps, sign-off | 41.9 ps, sign-off: 3 of 3,175 registers over, by 0.06 to 0.26 ps (not met) | R27, R29 |
-| Clock-pin slew at TT | at most 60 ps | met | 84.1 ps at 6 of 14,058 pins, one leaf of the register clock (not met) | R29 |
-| Slew, capacitance, route faults, LVS, DRC | met, none | met, 0, clean, clean | met, 0 routing faults, LVS clean, DRC clean | R28, R29 |
-| Bench, twelve runs | pass | 15 of 15 items | 16 of 16 items | R28, R29 |
-| Coverage, lines and branches | 90% each | 99.4%, 99.3% | 99.6%, 97.7% | R28, R29 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | 30 of 30 (27 caught, 3 hung), 20 of 20 (19 caught, 1 hung); mutant 29 caught by `csr_reset` | R28, R29 |
-| Conflict-free and random throughput, index latency fixed or 90 to 100 cycles | 8.0, at least 7.32 | | 8.00, 7.36 to 7.40 | R28, R29 |
+| Setup at 833 ps, every mode, SS | met | +27.6 ps, sign-off | +0.4 ps, sign-off (a bank input) | R30 |
+| Hold, every mode and corner | met | +9.1 ps, sign-off | +1.5 ps (func, SS, a bank input), sign-off | R30 |
+| Sign-off verdict | PASS | SIGNOFF PASS, 28 checks | SIGNOFF OPEN, not signed off: 27 checks passed, ir and goals open on their listed rows | R30 |
+| Port registers against the mean clock arrival | within 41.65 ps | 10.6 ps, sign-off | 34.3 ps, sign-off | R30 |
+| Clock-pin slew at TT | at most 60 ps | 28.6 ps, sign-off | 52.9 ps, sign-off | R30 |
+| Slew, capacitance, route faults, LVS, DRC | met, none | met, 0, clean, clean | met, 0 routing faults, LVS clean, DRC clean | R30 |
+| Bench, twelve runs | pass | 15 of 15 items | 16 of 16 items | R30 |
+| Coverage, lines and branches | 90% each | 99.4%, 99.3% | 99.6%, 97.7% | R30 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | 30 of 30, 20 of 20; mutant 29 caught by `csr_reset` | R29, R30 |
+| Gate-level runs, synthesized and final netlists | pass | 24 of 24 | 24 of 24 | R30 |
+| Conflict-free and random throughput, index latency fixed or 90 to 100 cycles | 8.0, at least 7.32 | 8.00, 7.40 | 8.00, 7.36 to 7.40 | R28, R30 |
 | The same, index latency 1 to 100 cycles | 8.0, at least 7.32 | | 7.63 and 7.82 conflict-free, 7.24 random: not met | R28 |
-| Registers that a reset does not clear see it only at a clock edge | met | | own check passes on the routed netlist | R29 |
-| Flat timing and skew across the levels | met, within 41.7 ps | | setup +9.5 ps, hold +1.4 ps (capture, fast); 35.1 ps slow, 31.6 ps fast | R29 |
-| Port margins | met | | every interface positive in every mode and corner | R29 |
-| Static IR drop, own figures (macros at 2.18 mW) | 1.6% top, 3% both at 1.25 times | 0.72% VDD, 0.77% VSS | ir_spread 1.49% VDD, 1.13% VSS; both levels 2.77% VDD, 2.38% VSS | R29 |
-| Static IR drop, sign-off (macros at 2.0 mW) | 0.8% slice, 1.6% top | 0.76% | 4.00% VDD, 3.17% VSS at the slices' single nodes (fault of the check, open) | R28, R29 |
-| Power at the workload, 1.2 GHz, macros at 2.0 mW | | 35.8 mW | 340.3 mW, sign-off | R28, R29 |
-| BIST, four-state run, scan shift with capture, on the routed netlists | pass | | 24 of 24 with macro 13 named; 0 unknown; 36 of 36 chains | R29 |
-| SLVT share, slice utilization, chain balance | 32%, 54% below 54.5%, 5% | 2.9%, 54.1%, 0% | 20.0% (9.3% whole), 0% | R29 |
+| Registers that a reset does not clear see it only at a clock edge | met | | own check passes on the routed netlist | R30 |
+| Flat timing and skew across the levels | met, within 41.7 ps | | setup +10.8 ps, hold +1.4 ps (capture, fast); 35.1 ps slow, 31.6 ps fast | R30 |
+| Port margins | met | | every interface positive in every mode and corner | R30 |
+| Static IR drop, own figures (macros at 2.18 mW) | 1.6% top, 3% both at 1.25 times | 0.72% VDD, 0.77% VSS | ir_spread 1.49% VDD, 1.13% VSS; both levels 2.77% VDD, 2.38% VSS | R30 |
+| Static IR drop, sign-off (macros at 2.0 mW) | 0.8% slice, 1.6% top | 0.76% | 4.00% VDD, 3.17% VSS at the slices' single nodes (fault of the check, open) | R30 |
+| Power at the workload, 1.2 GHz, macros at 2.0 mW | | 35.8 mW | 340.3 mW, sign-off | R30 |
+| BIST, four-state run, scan shift with capture, on the routed netlists | pass | | 24 of 24 with macro 13 named; 0 unknown; 36 of 36 chains | R30 |
+| SLVT share, slice utilization, chain balance | 32%, 54% below 54.5%, 5% | 2.9%, 54.1%, 0% | 20.0% (9.3% whole), 0% | R30 |
+| Views held to the top's sign-off | pass | | 637 slice and 2,065 top pins alike | R30 |
 
 The targets of release 1.2 before the port repairs against its measured
 results are given below. The figures come from the clean rebuild of commit
@@ -275,20 +278,20 @@ Closed:
   had padded the bank inputs. Setup and hold are met at sign-off in every
   mode and corner, and the project's own checks pass on the layout. The
   bench case of a register reset after a decided START runs on every
-  slice, and catches top mutant 29.
+  slice, and catches top mutant 29. The ECO stage swaps four cells of the
+  routed top for the clocks check and one bank input.
+- Release 1.2's clean rebuild with the port repairs (record R30): `make
+  signoff` at commit `ff3bfad` passes every step. The slice's whole run
+  ends in SIGNOFF PASS and the top's in SIGNOFF OPEN on its two listed rows
+  alone; the views check, the drop-in check and the project's own checks
+  pass on the rebuilt layouts.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or here:
 
-- Release 1.2 is not released, and its top's whole run ends in SIGNOFF
-  FAIL on the clocks check (record R29). Three registers of one clock gate
-  copy at bank port 7's response store arrive 41.7 to 41.9 ps before the
-  mean, against 41.65 ps, and the register clock's leaf that also feeds the
-  forwarded clock's driver gives its six registers 77 to 84 ps of clock
-  slew at TT, against 60 ps. Each needs an ECO on the routed top (the gate
-  copy's RVT twin moved the registers 8 ps but cost 6.3 ps of setup; the
-  leaf needs a BUFx8 on a larger site) and a whole run. No clean rebuild
-  with `make signoff` has run with the repairs, and the grade's views were
-  written but not held to the top's sign-off by the views check.
+- Release 1.2 is not marked as released. Its top's sign-off margins are
+  +0.4 ps setup and +1.5 ps hold, both at bank inputs of the response
+  crossbar, where the flow's own reading of the layout is +6.8 ps and
+  +3.8 ps (record R30).
 - The flat hold margin of the repaired layout is +1.4 ps (capture mode,
   fast corner), the thinnest of any release.
 - Release 1.2's throughput at an index latency that varies over 1 to 100
@@ -308,9 +311,9 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
   steps in 24 minutes 41 seconds, against a budget of 20.
 - The grade's top IR check reads 4.00% VDD and 3.17% VSS with the same fault
   of the check as release 1.1's, and counts the locked 2.0 mW a macro; it
-  was tried again with sign-off 1.6d on the repaired top and still feeds
-  each slice at its centre. ir_spread at 2.18 mW stands in and passes
-  (records R27, R29).
+  was tried again with sign-off 1.6d on the repaired top, in the clean
+  rebuild too, and still feeds each slice at its centre. ir_spread at
+  2.18 mW stands in and passes (records R27, R29, R30).
 
 - The top's IR check reads 3.72% VDD and 2.96% VSS against 1.6%, because it
   feeds each slice's current at one point; the check's own output shows it
