@@ -22,7 +22,9 @@ routed database (run record R29). ``make signoff`` at commit ``ff3bfad``
 rebuilt the grade with an empty build folder, and every step passed
 (record R30). The top's whole run ends in SIGNOFF OPEN with its two listed
 rows alone, the IR check's fault and the skid-stay goal, with setup
-+0.4 ps and hold +1.5 ps; the slice's ends in SIGNOFF PASS. Before the
++0.4 ps and hold +1.5 ps; the slice's ends in SIGNOFF PASS. With the
+release bars the slice passes and the top fails on those two rows alone.
+Before the
 repairs, ``make signoff`` rebuilt the grade at commit ``d1d831a`` (record
 R27) with the layouts of record R26, and the grade met 833 ps at both
 levels.

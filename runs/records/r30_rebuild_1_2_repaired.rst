@@ -125,6 +125,23 @@ Own checks
    slvt_share: PASS, SLVT over standard cells (fill, taps and decaps left out): slice 2.9%, top 20.0%, whole with 8 slices 9.3%, limit 32% (final)
    views_check: PASS, 637 slice and 2065 top pins alike in LEF, netlists and Liberty at 3 corners; the slice's views are those that the top's flow and sign-off read
 
+Release bars
+============
+
+After the rebuild, both levels ran again with the release bars
+(``--release``, each with its own ``--out``), the slice with four jobs and
+the top with eight, side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS igu_slice-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL igu_top-1200 (not signed off): 28 passed; failed: ir, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails on its two listed rows alone, as release 1.1's top did
+(record R24); its record check compares the whole run's figures (21 of
+21), and its slack and clocks checks read as in the whole run. The top's
+run took 132 minutes.
+
 Not run
 =======
 

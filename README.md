@@ -284,7 +284,8 @@ Closed:
   signoff` at commit `ff3bfad` passes every step. The slice's whole run
   ends in SIGNOFF PASS and the top's in SIGNOFF OPEN on its two listed rows
   alone; the views check, the drop-in check and the project's own checks
-  pass on the rebuilt layouts.
+  pass on the rebuilt layouts. With the release bars the slice passes and
+  the top fails on those two listed rows alone.
 
 Open, each with its figure in [signoff/pending](signoff/pending) or here:
 
