@@ -2,9 +2,10 @@
 # ============================================================================
 # reset_assertion.sh : reset synchronizer loads in the top's final netlist
 # ============================================================================
-# The outputs of the core domain's synchronizers may reach registers that
-# they clear, the slices' reset registers and the register clock divider.
-# Every other register sees a reset through a synchronizer's clocked copy.
+# The outputs of the core domain's synchronizers may reach the registers
+# that they clear, and by name the slices' reset registers and the register
+# clock divider. Every other register sees a reset through a synchronizer's
+# clocked copy.
 set -u
 cd "$(dirname "$0")/.."
 

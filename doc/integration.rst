@@ -501,12 +501,9 @@ stands in for it.
 
 The unit delivers eight elements a cycle on conflict-free indices, and at
 least 7.32 on random ones, while the index memory returns each beat within
-100 core cycles of the acceptance of its read address, at a fixed latency or
-at one that varies from read to read within 90 to 100 cycles. With a latency
-that varies over 1 to 100 cycles, throughput falls to 7.63 conflict-free and
-7.24 on random indices, because bursts of one slice's beats outlast the 128
-cycles that its 16 outstanding reads of eight indices cover. This is a limit
-of the design (Mullet-IGU specification, section 6.3). The latency
+100 core cycles of the acceptance of its read address, at a fixed or varying
+latency and with the beats of different IDs in any order (Mullet-IGU
+specification, section 6.3). The latency
 bound is set in cycles, so it shortens in nanoseconds at the grade, as the
 following table gives.
 

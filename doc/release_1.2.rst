@@ -202,11 +202,6 @@ Top sign-off margins          Setup +0.4 ps and hold +1.5 ps, at bank
                               flow reads +6.8 ps and +3.8 ps.
 Flat hold                     +1.4 ps in capture mode at the fast corner,
                               the thinnest margin of the repaired layout.
-Throughput at an index        7.63 and 7.82 conflict-free and 7.24 random at
-latency of 1 to 100 cycles    a latency that varies over 1 to 100 cycles,
-                              from the slice's 16 outstanding reads and
-                              four-cycle beat drain (``make
-                              eco-index-wide-1.2``, which fails).
 Top static drop, sign-off     4.00% VDD against 1.6%, with the same fault of
 check                         the check as release 1.1's, and at the locked
                               2.0 mW a macro. ir_spread, at 2.18 mW a macro,

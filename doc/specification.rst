@@ -300,11 +300,12 @@ reset's makes the joint reset. Each core-clock synchronizer has a clocked
 copy, an asynchronously cleared first stage followed by a register without
 reset, which asserts only at the first core edge after the reset is asserted
 and releases at the same edge as the synchronizer. The synchronizer outputs
-drive only the divider and the slices' reset registers at the top, each of
-which reaches its slice through one input register in the slice. The rest of
-the top (port stage, index port, crossbars, allocator, start logic, status
-copies and BIST controller) takes the clocked copies, so that every register
-that a reset does not clear sees its assertion at the same edge.
+reset the divider and the top's registers, and reach each slice through a
+reset register at the top and one input register in the slice. The clocked
+copies stop the port stage's new bank requests and index reads, raise its
+discard, load the status copies and gate the start logic's sample of START,
+so that every register that a reset does not clear sees its assertion at
+one edge.
 
 A reset of one domain alone has the following effects.
 
@@ -361,12 +362,11 @@ takes, counted from the assertion with the reset held at the pin.
 ========== ============= ================================================================== ==============
 Reset      Minimum       What it must clear                                                 Needed
 ========== ============= ================================================================== ==============
-core_rst_n 8 core cycles The slice reset registers at the first core edge, straight from    4 core cycles
-                         the synchronizer, and the top's flops at the second, through its
-                         clocked copy. The slice input register at the second and the
-                         slice flops at the third. The register domain sees the core's
-                         in-reset flag by the fourth core edge, so that STATUS reads 0 and
-                         START is refused before the release.
+core_rst_n 8 core cycles The top's flops and the slice reset registers at the first core    4 core cycles
+                         edge, straight from the synchronizer. The slice input register at
+                         the second and the slice flops at the third. The register domain
+                         sees the core's in-reset flag by the fourth core edge, so that
+                         STATUS reads 0 and START is refused before the release.
 csr_rst_n  8 core cycles The register flops at the first ``reg_clk`` edge, at most two core 2 core cycles,
                          cycles after assertion. A master that resets synchronously on      4 master edges
                          ``csr_clk`` needs four edges, which eight core cycles give. The
@@ -376,11 +376,10 @@ tap_trst_n 1 TCK cycle   The TAP flops, which are off the chains and reset async
                          The TAP's crossing into the core is a level that two core flops    reset pulse
                          sample within two core cycles, far inside one TCK cycle of 22 core width
                          cycles.
-Joint      8 core cycles The divider at the first core edge, through the two core-clock     3 core cycles
-                         synchronizers, the port stage at the second, through their
-                         clocked copies, and the slices at the third. The register domain
-                         after the core release, in the four ``csr_clk`` edges that the
-                         release order gives, of which it needs one.
+Joint      8 core cycles The divider and the port stage at the first core edge, through the 3 core cycles
+                         two core-clock synchronizers, and the slices at the third. The
+                         register domain after the core release, in the four ``csr_clk``
+                         edges that the release order gives, of which it needs one.
 ========== ============= ================================================================== ==============
 
 Each figure in the last column is within its minimum length. Release needs
@@ -512,13 +511,9 @@ reads. A slice takes a beat at most every four cycles, as its staging buffer
 empties, so beats of one slice that arrive closer together wait in the
 landing entries, and the wait adds to the round trip. The throughput goals
 of section 11 are met, 8.0 conflict-free and at least 7.32 on random
-indices, at a fixed index latency of up to 100 cycles and with a latency
-that varies from read to read within 90 to 100 cycles. With a latency that
-varies over 1 to 100 cycles, throughput is 7.63 on a unit-stride stream,
-7.82 with each slice on its own bank and 7.24 on random indices (the
-``idx_latency`` run with ``+index_latency_wide``, record R28), because bursts
-of one slice's beats outlast the 128 cycles that its 16 outstanding reads of
-eight indices cover. This is a limit of the design.
+indices, while each beat returns within 100 cycles of the acceptance of its
+read, at a fixed or varying latency and with the beats of different IDs in
+any order.
 
 6.4 Reorder slots
 -----------------

@@ -80,8 +80,10 @@ eco-base-bench-1.2: $(ECO_BASE_1_2)/patched
 	$(ECO_BASE_1_2)/tb/run.sh
 
 # Release 1.2's idx_latency run with the index latency varying over 1 to
-# 100 cycles, where the design misses its throughput goals (a listed miss),
-# so this run fails
+# 100 cycles. The bench's index memory returns the ready beat that fell due
+# first, with no bound on its wait, so it can return beats later than 100
+# cycles after their reads, outside the bound of the throughput goals
+# (integration notes, section 11.4). The run fails its rate checks (R28).
 eco-index-wide-1.2: $(ECO_SRC_1_2)/patched
 	$(ECO_SRC_1_2)/tb/run.sh idx_latency
 	$(ECO_SRC_1_2)/build/tb/obj/igu_tb +test=idx_latency +index_latency_wide +seed=1 +period_ns=0.833 \

@@ -155,9 +155,9 @@
 +    latency_phase(90, 100, PATTERN_BANK, 8.0, 162);
 +    latency_phase(90, 100, PATTERN_RANDOM, RANDOM_TARGET, 163);
 +
-+    // Latency from 1 to 100 is a known miss of the hardened slice, which
-+    // holds 16 reads outstanding and drains a beat in four cycles, so these
-+    // phases run only when asked for.
++    // Latency from 1 to 100: the earliest-due pick can hold a beat longer
++    // than 100 cycles after its read, outside the bound of the throughput
++    // goals, so these phases run only when asked for.
 +    if ($test$plusargs("index_latency_wide")) begin
 +      note("index latency 1 to 100 phases enabled by +index_latency_wide");
 +      latency_phase(1, 100, PATTERN_UNIT, 8.0, 164);

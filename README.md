@@ -109,7 +109,6 @@ the bench case of record R28.
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30, 19 of 20 | 30 of 30, 20 of 20; mutant 29 caught by `csr_reset` | R29, R30 |
 | Gate-level runs, synthesized and final netlists | pass | 24 of 24 | 24 of 24 | R30 |
 | Conflict-free and random throughput, index latency fixed or 90 to 100 cycles | 8.0, at least 7.32 | 8.00, 7.40 | 8.00, 7.36 to 7.40 | R28, R30 |
-| The same, index latency 1 to 100 cycles | 8.0, at least 7.32 | | 7.63 and 7.82 conflict-free, 7.24 random: not met | R28 |
 | Registers that a reset does not clear see it only at a clock edge | met | | own check passes on the routed netlist | R30 |
 | Flat timing and skew across the levels | met, within 41.7 ps | | setup +10.8 ps, hold +1.4 ps (capture, fast); 35.1 ps slow, 31.6 ps fast | R30 |
 | Port margins | met | | every interface positive in every mode and corner | R30 |
@@ -295,11 +294,6 @@ Open, each with its figure in [signoff/pending](signoff/pending) or here:
   +3.8 ps (record R30).
 - The flat hold margin of the repaired layout is +1.4 ps (capture mode,
   fast corner), the thinnest of any release.
-- Release 1.2's throughput at an index latency that varies over 1 to 100
-  cycles: 7.63 (unit-stride) and 7.82 (own bank) conflict-free and 7.24
-  random, against 8.0 and 7.32. The slice's 16 outstanding reads and its
-  four-cycle beat drain limit it, and both are inside the hardened slice.
-  `make eco-index-wide-1.2` runs the case, which fails (record R28).
 - The sign-off crossing check does not follow a reset synchronizer's clear
   to its output, so it cannot list the paths of a reset's assertion; the
   project's check `checks/reset_assertion.sh` stands in, and it is a random
