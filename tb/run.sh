@@ -44,10 +44,11 @@ sed "s|\${FLOW_HOME}|$FLOW_HOME|" tb/igu_tb.f > "$out/files.f"
 # ----------------------------------------------------------------------------
 if [ -z "$simulator" ] && [ $build -eq 1 ]; then
   start=$(date +%s)
-  cache=""
-  command -v ccache > /dev/null && cache="OBJCACHE=ccache"
+  # An empty -MAKEFLAGS argument would take the next option as its value
+  cache=()
+  command -v ccache > /dev/null && cache=(-MAKEFLAGS "OBJCACHE=ccache")
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-         --top-module igu_tb -Mdir "$out/obj" -o igu_tb -j 4 -MAKEFLAGS "$cache" \
+         --top-module igu_tb -Mdir "$out/obj" -o igu_tb -j 4 "${cache[@]}" \
          -f "$out/files.f" > "$out/build.log" 2>&1; then
     grep -m 20 "%Error" "$out/build.log"
     echo "build failed, see $out/build.log"
